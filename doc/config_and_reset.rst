@@ -30,16 +30,20 @@ Structure
        host LUT request, the acknowledge toggle and the response data.
    * - ``reset_sync``
      - own
-     - One per domain. Asynchronous assertion, two-stage release, bypassed
-       by ``test_mode``. The ``clk`` copy drives ``core_rst_n``.
+     - Three copies, each with asynchronous assertion, two-stage release and
+       a bypass by ``test_mode``. ``rst_n`` on ``clk`` drives ``core_rst_n``,
+       ``rst_cfg_n`` on ``clk_cfg`` resets the slave, and ``rst_n`` on
+       ``clk_cfg`` gives ``core_up``, which holds the slave's address ready
+       outputs low.
    * - ``link_reset``
      - ``clk``
      - Blocks and then clears the link between the domains while either
        domain is in reset. Its input passes through a ``level_sync``.
 
-The two reset synchronizers and the ``level_sync`` are the only
-synchronizers. Every other path between the domains is timed as a
-synchronous pair, one ``clk`` period long in the worst case.
+The three reset synchronizers and the ``level_sync`` are the only
+synchronizers, and the first stage of each feeds only its second stage.
+Every other path between the domains is timed as a synchronous pair, one
+``clk`` period long in the worst case.
 
 Access path
 -----------
@@ -53,18 +57,48 @@ The slave handles one access at a time:
   the same cycle are therefore taken write first.
 - The handshake loads the holding registers. One ``clk_cfg`` cycle later the
   slave flips ``req_toggle``.
-- The core side sees ``req_toggle`` differ from ``ack_toggle`` and performs
-  the access from the holding registers, which stay unchanged until the
-  answer. It loads the response data and error bit, and flips
-  ``ack_toggle`` one ``clk`` cycle later.
+- The core side sees ``req_toggle`` differ from ``ack_toggle`` and enters
+  EXEC, where it decodes the holding registers. These stay unchanged until
+  the answer.
+- A write flips ``ack_toggle`` on the ``clk`` edge that performs it. That
+  is the EXEC edge for a register, for ``LUT[d].LO`` and for a write
+  refused by the strobe rule, and the edge with ``lut_gnt`` at 1 for
+  ``LUT[d].HI``. The error bit is loaded at EXEC in every case, so the
+  edge that writes the SRAM changes nothing else on the core side.
+- A read loads the response data at EXEC for a register, or in the cycle
+  of ``lut_rvalid`` for the LUT, and flips ``ack_toggle`` one ``clk`` edge
+  later.
 - The slave sees the toggles equal again, copies the response into its own
   ``cfg_rdata`` and response registers and raises ``cfg_bvalid`` or
   ``cfg_rvalid``.
 
-A register write is answered 4 ``clk_cfg`` cycles after its address
-handshake when W comes with AW, and a register read 3 cycles after its AR
-handshake. A LUT read that is granted at once is answered after 5 cycles,
-and the wait for ``lut_gnt`` adds to both LUT reads and LUT writes.
+The table counts from the address handshake, for W presented with AW and a
+LUT grant at once. The answer is the ``clk_cfg`` edge that raises
+``cfg_bvalid`` or ``cfg_rvalid``. The perform edge is the ``clk`` edge that
+performs a write or captures the data of a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Answer (``clk_cfg`` cycles)
+     - Perform edge (``clk`` cycles)
+   * - Register or ``LUT[d].LO`` write
+     - 4
+     - 6
+   * - ``LUT[d].HI`` write
+     - 4
+     - 7
+   * - Register read
+     - 3
+     - 4
+   * - LUT read
+     - 5
+     - 7
+
+Each cycle spent waiting for ``lut_gnt`` adds one ``clk`` cycle to a LUT
+access.
 
 The toggles need no knowledge of the clock phase. ``req_toggle`` and the
 holding registers change only on ``clk_cfg`` edges, which are also ``clk``
@@ -137,10 +171,26 @@ told to stop looking at them by ``link_block``:
    * - release
      - ``link_clear`` falls first, and ``link_block`` one cycle later.
 
-Each toggle flips from a state register that was entered one cycle
-earlier, and that register is reset asynchronously. A reset that meets a
-flip can therefore only cut an access whose data were already captured on
-an earlier edge, so the other domain sees either a whole access or none.
+``link_block`` thus reaches the slave a few cycles after ``rst_n`` falls.
+To keep the address channels closed in those cycles, the slave also takes
+``core_up``, a copy of ``rst_n`` synchronized to ``clk_cfg``. ``core_up``
+falls with the pin and rises on the second ``clk_cfg`` edge after the pin
+rises. It is ANDed into the registered ``cfg_awready`` and ``cfg_arready``,
+and so into the address handshakes. ``cfg_wready`` is not held by
+``core_up``. The W of a write whose AW was taken before ``rst_n`` fell is
+still accepted, and the write ends with SLVERR.
+
+A write is acknowledged on the edge that performs it. If ``rst_n`` falls
+after that edge, the first stage of ``level_sync`` samples it at the next
+``clk`` edge at the earliest, and ``link_block`` rises two edges after
+that. The slave samples the toggle at its first edge after the perform
+edge and ``link_block`` at its first edge after the rise, which is always
+at least one ``clk_cfg`` cycle later. A performed access therefore always
+gets its own response, and SLVERR means exactly that the access was not
+performed. A read flips its toggle one edge after the capture, so that a
+reset that meets the capture edge clears the state before the toggle can
+flip and the slave never takes a half-loaded response.
+
 An access that saw ``link_block`` at any point after its address handshake
 is marked as cut and answered with SLVERR without a request, because its
 holding registers may have been cleared in between.
@@ -157,11 +207,11 @@ The table gives what each reset does on its own.
    * - ``rst_n``
      - Every register of the core takes its reset value at once. The LUT
        contents are kept. ``lut_req`` falls at once.
-     - The slave keeps running. An address handshake can still occur on the
-       first three ``clk_cfg`` edges after ``rst_n`` falls, and
-       ``cfg_awready`` and ``cfg_arready`` are then 0 until about 4
-       ``clk_cfg`` cycles after ``rst_n`` rises. Every transfer that had not
-       been answered ends with SLVERR, and a response already given is kept.
+     - The slave keeps running. ``cfg_awready`` and ``cfg_arready`` fall
+       with the pin and stay 0 until about 4 ``clk_cfg`` cycles after
+       ``rst_n`` rises. A transfer taken before the fall ends with OKAY if
+       the core performed it and with SLVERR if it did not. A response
+       already given is kept.
    * - ``rst_cfg_n``
      - Every AXI4-Lite ready and valid output falls at once, and the
        transfer in progress gets no response. ``cfg_awready`` returns about
@@ -174,26 +224,37 @@ The table gives what each reset does on its own.
      - As ``rst_n`` for the core and as ``rst_cfg_n`` for the slave.
      - Nothing is left running.
 
-The outcome of an access cut off by a reset:
+The outcome of an access by the point at which ``rst_n`` alone falls:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
-   * - Case
+   * - ``rst_n`` falls
      - Outcome
-   * - ``rst_n``, before the acknowledge reached the slave
-     - SLVERR. A register write is undone by the reset. The LUT entry of a
-       cut LUT write is undefined, because the SRAM write may have met the
-       reset, and the host writes it again.
-   * - ``rst_n``, after the acknowledge reached the slave
-     - The access was performed and keeps its response. A register write is
-       then wiped by the reset.
-   * - ``rst_cfg_n`` or both
-     - No response. The access was performed whole or not at all.
-   * - Access presented while or right after a reset
-     - Waits for ``cfg_awready`` or ``cfg_arready`` and is then performed
-       normally.
+   * - Before the address handshake
+     - The access waits for ``cfg_awready`` or ``cfg_arready``, is taken
+       after the reset and is performed normally with OKAY.
+   * - After the address handshake, before the perform edge of a write
+     - SLVERR. No register, LUT holding register or SRAM entry is written.
+   * - After the address handshake, before the toggle of a read flips
+     - SLVERR with data 0. This includes a LUT read whose SRAM access was
+       granted but whose data had not arrived.
+   * - After the perform edge of a write
+     - OKAY. A LUT write is kept. A register write or ``LUT[d].LO`` write
+       is then wiped by the reset.
+   * - After the toggle of a read flipped
+     - OKAY with the data read before the reset.
+   * - After the response was given
+     - The response is kept.
+
+With ``rst_cfg_n``, alone or with ``rst_n``, the transfer gets no
+response and was performed whole or not at all.
+
+Zero-delay simulation cannot show a reset that falls inside the setup and
+hold window of a perform edge. The SRAM write and the toggle of a LUT write
+both depend on ``lut_gnt``, which the reset is pulling low at that moment,
+and the two can resolve differently.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -223,14 +284,17 @@ Test mode
 ~~~~~~~~~
 
 With ``test_mode`` at 1 each ``reset_sync`` passes its pin straight through,
-so the tester controls ``core_rst_n`` and the ``clk_cfg`` reset directly. The
-link registers are ordinary scan flops.
+so the tester controls ``core_rst_n``, ``core_up`` and the ``clk_cfg`` reset
+directly. The link registers are ordinary scan flops.
 
 Clock gating
 ------------
 
 The registers are gated on access. Every gate is a ``clock_gate`` with
-``scan_en`` on its test enable.
+``scan_en`` on its test enable. A gate whose registers have an asynchronous
+reset is also open while that reset is asserted. A flop whose reset is low
+from the start, with no falling edge, takes its reset value only on a
+clock edge, so a closed gate would leave it in its random power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -247,33 +311,36 @@ The registers are gated on access. Every gate is a ``clock_gate`` with
      - W handshake, or ``link_clear``
    * - Slave read data
      - 32
-     - Read response loaded
+     - Read response loaded, or the ``clk_cfg`` reset
    * - Response data and error
      - 33
-     - Access finished, or ``link_clear``
+     - Write at EXEC, read data captured, or ``link_clear``
    * - ``CTRL``, ``LAST_ROW``, ``KNOT_THRESHOLD``
      - 22
-     - Write to one of them
+     - Write to one of them, or ``core_rst_n``
    * - ``STATUS`` bits 0 and 1, ``REJECT_COUNT``
      - 18
-     - Reject, frame cut or ``STATUS`` write
+     - Reject, frame cut or ``STATUS`` write, or ``core_rst_n``
    * - ``FRAME_COUNT``
      - 16
-     - ``frame_done_pulse``
+     - ``frame_done_pulse``, or ``core_rst_n``
    * - LUT holding register
      - 32
-     - Write to a ``LUT[d].LO``, or ``link_clear``
+     - Write to a ``LUT[d].LO``, ``link_clear`` or ``core_rst_n``
 
 Verification
 ------------
 
 The unit testbench is ``tests/cfg/cfg_block_tb.sv`` (Icarus, with the kit's
 cell models for the clock gate). ``make -C tests/cfg test`` runs it in about
-8 seconds, and ``make -C tests/cfg wrong-expectation`` shows that the bench
+5 seconds, and ``make -C tests/cfg wrong-expectation`` shows that the bench
 fails when one expected value is wrong. It contains a model of the dot LUT
 host port with random grants and the 2-cycle read, and an AXI4-Lite master
 that shares ``rst_cfg_n`` and presents AW and W in either order. It covers:
 
+- a power-up in which both resets are low from time 0 and the gated
+  registers and ``cfg_rdata`` are then set to random values, so they reach
+  their reset values only through clock edges,
 - every register, its reset value, byte strobes, the row limit, read-only
   and unused offsets, the status bits, wrapping and saturation of the
   counters and a core event in the cycle of a clearing write,
@@ -284,16 +351,36 @@ that shares ``rst_cfg_n`` and presents AW and W in either order. It covers:
   of the minimum length at a random point of every ``clk`` cycle from 3
   ``clk_cfg`` cycles before an access to 36 ``clk`` cycles into it, for six
   kinds of access from a random register and LUT state,
+- a register write and a ``LUT[d].HI`` write with every grant free, with
+  ``rst_n`` falling 1 ps, half a cycle and one cycle less 1 ps into each of
+  their first 20 ``clk`` cycles,
+- a register write and a register read first offered on each ``clk_cfg``
+  edge from 6 before to 4 after a fall of ``rst_n``, which falls 1 ps or
+  half a cycle into either ``clk`` cycle of a ``clk_cfg`` cycle,
 - an access in the first cycle after each reset ends, and a LUT request
   withdrawn by ``rst_cfg_n``.
 
-Monitors check the AXI4-Lite rules at the ports, that ``lut_req`` holds
-until its grant and is 0 in reset, that no LUT entry is written by an access
-that was not issued, and that the toggles, holding and response registers
-change only on an edge of their own clock. The last check fails at once on
-a toggle with an asynchronous reset.
+Wherever ``rst_n`` meets a transfer, an OKAY write must have been
+performed and an SLVERR write must not. For a LUT write the entry is
+compared with its old and new value. For a register write, which the reset
+wipes, the bench watches the register's output for the written value while
+``core_rst_n`` is high. A read answered SLVERR must return 0.
 
-Zero-delay simulation cannot show metastability or a reset that meets a
-clock edge. The one-cycle delay of each toggle behind its state register is
-kept on the reasoning above and is not shown by the bench, and no timing
-of the block on a placed design has been checked here.
+Monitors check the AXI4-Lite rules at the ports, that ``cfg_awready`` and
+``cfg_arready`` are 0 from 1 ps after a reset pin falls until both
+synchronized resets are high, that ``lut_req`` holds until its grant and
+is 0 in reset, that no LUT entry is written by an access that was not
+issued, and that the toggles, holding and response registers change only
+on an edge of their own clock. The last check fails at once on a toggle
+with an asynchronous reset.
+
+The two sweeps print their outcomes by cycle as a row of marks (O for
+OKAY and performed, E for SLVERR, L for taken after the reset), and the
+bench fails if a sweep shows no OKAY or no SLVERR, because it would then
+have missed the perform edge.
+
+The bench runs in zero delay, so it cannot show metastability or the reset
+inside a setup and hold window noted under Resets. The one-cycle delay of a
+read's toggle behind its capture is kept on the reasoning given there and
+is not shown by the bench, and no timing of the block on a placed design
+has been checked here.

@@ -2,6 +2,7 @@
 module axil_slave (
   input  logic        clk_cfg,
   input  logic        rst_n,
+  input  logic        core_up,       // rst_n released, in clk_cfg
   input  logic        scan_en,
   input  logic        link_block,
   input  logic        link_clear,
@@ -51,6 +52,8 @@ module axil_slave (
   logic   error;
   logic   response_error;
 
+  logic write_address_ready;
+  logic read_address_ready;
   logic aw_handshake;
   logic w_handshake;
   logic ar_handshake;
@@ -63,6 +66,13 @@ module axil_slave (
   logic address_clk;
   logic data_clk;
   logic read_data_clk;
+
+  // ADDRESS READY
+  // link_block arrives through the clk synchronizer a few cycles after rst_n
+  // falls. core_up falls with the pin, so no address is taken once the core
+  // reset has begun.
+  assign cfg_awready = write_address_ready & core_up;
+  assign cfg_arready = read_address_ready & core_up;
 
   assign aw_handshake = cfg_awvalid & cfg_awready;
   assign w_handshake = cfg_wvalid & cfg_wready;
@@ -131,9 +141,9 @@ module axil_slave (
       state <= IDLE;
       is_write <= 1'b0;
       cut <= 1'b0;
-      cfg_awready <= 1'b0;
+      write_address_ready <= 1'b0;
       cfg_wready <= 1'b0;
-      cfg_arready <= 1'b0;
+      read_address_ready <= 1'b0;
       cfg_bvalid <= 1'b0;
       cfg_rvalid <= 1'b0;
     end else begin
@@ -148,9 +158,9 @@ module axil_slave (
       end else if (state == DATA) begin
         cut <= cut | link_block;
       end
-      cfg_awready <= (state_next == IDLE) & ~link_block;
+      write_address_ready <= (state_next == IDLE) & ~link_block;
       cfg_wready <= (state_next == DATA);
-      cfg_arready <= (state_next == READ) & ~link_block;
+      read_address_ready <= (state_next == READ) & ~link_block;
       cfg_bvalid <= (state_next == WRITE_RESPONSE);
       cfg_rvalid <= (state_next == READ_RESPONSE);
     end
@@ -210,7 +220,9 @@ module axil_slave (
   end
 
   // RESPONSES
-  assign read_data_enable = respond & ~is_write;
+  // Also open in reset, so cfg_rdata takes its reset value from a reset
+  // that starts low without a falling edge.
+  assign read_data_enable = (respond & ~is_write) | ~rst_n;
 
   clock_gate u_gate_read_data (
     .clk         (clk_cfg),

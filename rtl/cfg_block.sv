@@ -44,6 +44,7 @@ module cfg_block (
 );
 
   logic        cfg_rst_n;
+  logic        core_up;
   logic        link_block;
   logic        link_clear;
   logic        req_toggle;
@@ -70,6 +71,13 @@ module cfg_block (
     .rst_out_n (cfg_rst_n)
   );
 
+  reset_sync u_core_up (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_up)
+  );
+
   link_reset u_link (
     .clk        (clk),
     .core_rst_n (core_rst_n),
@@ -82,6 +90,7 @@ module cfg_block (
   axil_slave u_slave (
     .clk_cfg     (clk_cfg),
     .rst_n       (cfg_rst_n),
+    .core_up     (core_up),
     .scan_en     (scan_en),
     .link_block  (link_block),
     .link_clear  (link_clear),

@@ -61,7 +61,10 @@ module cfg_regs (
   logic        strobe_error;
   logic        lut_low_write;
   logic        lut_start;
-  logic        finish;
+  logic        write_done;
+  logic        read_captured;
+  logic        capture;
+  logic        acknowledge;
   logic        register_write;
   logic        ctrl_write;
   logic        last_row_write;
@@ -70,7 +73,7 @@ module cfg_regs (
   logic        clear_reject;
   logic        clear_cut;
   logic [31:0] register_data;
-  logic [31:0] finish_data;
+  logic [31:0] capture_data;
 
   assign lut_space = hold_addr[10];
   assign register_space = ~hold_addr[10] & (hold_addr[9:3] == 7'd0);
@@ -91,7 +94,13 @@ module cfg_regs (
   assign clear_cut = status_write & hold_wstrb[0] & hold_wdata[1];
 
   // ACCESS SEQUENCE
-  assign finish = (exec & ~lut_start) | ((state == GRANT) & lut_gnt & hold_write) | ((state == DATA) & lut_rvalid);
+  // A write is acknowledged on the edge that performs it, so a core reset
+  // either cuts it before that edge or finds it already answered. A read is
+  // acknowledged one edge after its data are captured.
+  assign write_done = (exec & hold_write & ~lut_start) | ((state == GRANT) & lut_gnt & hold_write);
+  assign read_captured = (exec & ~hold_write & ~lut_start) | ((state == DATA) & lut_rvalid);
+  assign capture = (exec & hold_write) | read_captured;
+  assign acknowledge = write_done | (state == RESPOND);
 
   always_comb begin
     state_next = state;
@@ -104,13 +113,15 @@ module cfg_regs (
       EXEC: begin
         if (lut_start) begin
           state_next = GRANT;
+        end else if (hold_write) begin
+          state_next = IDLE;
         end else begin
           state_next = RESPOND;
         end
       end
       GRANT: begin
         if (lut_gnt & hold_write) begin
-          state_next = RESPOND;
+          state_next = IDLE;
         end else if (lut_gnt) begin
           state_next = DATA;
         end
@@ -147,13 +158,10 @@ module cfg_regs (
   assign lut_wdata = {hold_wdata, lut_low};
 
   // ACKNOWLEDGE
-  // The toggle flips one cycle after the access finished, from the RESPOND
-  // state, so a core reset that meets the access clears the state first and
-  // the slave never takes a response captured in the reset cycle.
   always_ff @(posedge clk) begin
     if (link_clear) begin
       ack_toggle <= 1'b0;
-    end else if (state == RESPOND) begin
+    end else if (acknowledge) begin
       ack_toggle <= ~ack_toggle;
     end
   end
@@ -175,13 +183,15 @@ module cfg_regs (
     end
   end
 
-  assign finish_data = (state == DATA) ? (hold_addr[0] ? lut_rdata[63:32] : lut_rdata[31:0]) : register_data;
+  assign capture_data = (state == DATA) ? (hold_addr[0] ? lut_rdata[63:32] : lut_rdata[31:0]) : register_data;
 
   // RESPONSE REGISTERS
+  // The error bit of a write depends only on the holding registers, so it is
+  // loaded at EXEC and the edge that writes the SRAM changes nothing else.
   logic response_enable;
   logic response_clk;
 
-  assign response_enable = finish | link_clear;
+  assign response_enable = capture | link_clear;
 
   clock_gate u_gate_response (
     .clk         (clk),
@@ -195,7 +205,7 @@ module cfg_regs (
       resp_data <= 32'd0;
       resp_error <= 1'b0;
     end else begin
-      resp_data <= finish_data;
+      resp_data <= capture_data;
       resp_error <= strobe_error;
     end
   end
@@ -204,7 +214,10 @@ module cfg_regs (
   logic control_enable;
   logic control_clk;
 
-  assign control_enable = ctrl_write | last_row_write | knot_write;
+  // Each gate of a register with a reset value also opens while rst_n is
+  // low. A flop whose reset starts low, with no falling edge, takes its reset
+  // value only on a clock edge.
+  assign control_enable = ctrl_write | last_row_write | knot_write | ~rst_n;
 
   clock_gate u_gate_control (
     .clk         (clk),
@@ -243,7 +256,7 @@ module cfg_regs (
   logic status_enable;
   logic status_clk;
 
-  assign status_enable = lut_reject_pulse | frame_cut_pulse | status_write;
+  assign status_enable = lut_reject_pulse | frame_cut_pulse | status_write | ~rst_n;
 
   clock_gate u_gate_status (
     .clk         (clk),
@@ -271,11 +284,14 @@ module cfg_regs (
   end
 
   // FRAME COUNT
+  logic frame_enable;
   logic frame_clk;
+
+  assign frame_enable = frame_done_pulse | ~rst_n;
 
   clock_gate u_gate_frame (
     .clk         (clk),
-    .enable      (frame_done_pulse),
+    .enable      (frame_enable),
     .test_enable (scan_en),
     .gclk        (frame_clk)
   );
@@ -292,7 +308,7 @@ module cfg_regs (
   logic lut_low_enable;
   logic lut_low_clk;
 
-  assign lut_low_enable = lut_low_write | link_clear;
+  assign lut_low_enable = lut_low_write | link_clear | ~rst_n;
 
   clock_gate u_gate_lut_low (
     .clk         (clk),

@@ -89,12 +89,13 @@ module cfg_block_tb;
   // ERRORS
   int errors = 0;
   int checks = 0;
+  int error_limit = 30;                        // errors printed
 
   string case_name = "";
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 30) begin
+    if (errors <= error_limit) begin
       $display("ERROR %0t ps: %s%s", $time, message, case_name);
     end
   endtask
@@ -124,8 +125,9 @@ module cfg_block_tb;
   int          cycles_since_reset = 1000;
 
   logic        hold_grants = 1'b0;
+  logic        free_grants = 1'b0;
 
-  assign lut_gnt = lut_req & grant_free & core_rst_n & ~hold_grants;
+  assign lut_gnt = lut_req & (grant_free | free_grants) & core_rst_n & ~hold_grants;
 
   always @(posedge clk) begin
     if (busy_run > 0) begin
@@ -210,8 +212,22 @@ module cfg_block_tb;
     end
   end
 
+  // ADDRESS READY IN RESET
+  // Either domain is in reset from its pin falling until its synchronizer
+  // releases. The check runs 1 ps after every change, once the asynchronous
+  // reset has settled.
+  logic in_reset;
+
+  assign in_reset = !rst_n || !rst_cfg_n || !core_rst_n || !dut.cfg_rst_n;
+
+  always @(in_reset or cfg_awready or cfg_arready) begin
+    #1;
+    if (in_reset && (cfg_awready || cfg_arready)) begin
+      fail($sformatf("cfg_awready %b cfg_arready %b while a domain is in reset", cfg_awready, cfg_arready));
+    end
+  end
+
   // AXI4-LITE PORT MONITOR
-  int   core_reset_edges = 0;
   logic previous_bvalid = 1'b0;
   logic previous_bready = 1'b0;
   logic [1:0] previous_bresp;
@@ -221,13 +237,8 @@ module cfg_block_tb;
   logic [31:0] previous_rdata;
 
   always @(posedge clk_cfg) begin
-    if (!core_rst_n) begin
-      core_reset_edges++;
-    end else begin
-      core_reset_edges = 0;
-    end
-    if (core_reset_edges > 3 && ((cfg_awvalid && cfg_awready) || (cfg_arvalid && cfg_arready))) begin
-      fail("address accepted while the core is in reset");
+    if (in_reset && ((cfg_awvalid && cfg_awready) || (cfg_arvalid && cfg_arready))) begin
+      fail("address accepted while a domain is in reset");
     end
     if (!rst_cfg_n && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
       fail("AXI4-Lite ready or valid is 1 during rst_cfg_n");
@@ -251,6 +262,7 @@ module cfg_block_tb;
   // The master shares rst_cfg_n, so its valid and ready outputs fall at once
   // when that reset is asserted and the transfer is abandoned.
   logic        master_abort = 1'b0;
+  logic        prompt_master = 1'b0;     // AW and W together, at once
   logic [1:0]  result_resp;
   logic [31:0] result_rdata;
   logic        result_aborted;
@@ -274,6 +286,10 @@ module cfg_block_tb;
     int   data_delay;
     address_delay = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : 0;
     data_delay = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 10) : 0;
+    if (prompt_master) begin
+      address_delay = 0;
+      data_delay = 0;
+    end
     master_abort = 1'b0;
     result_aborted = 1'b0;
     result_resp = 2'bxx;
@@ -530,14 +546,54 @@ module cfg_block_tb;
   time reset_time;
   time core_release_time;
 
+  // The resets start low, so no falling edge reaches the registers. The
+  // registers behind clock gates are then given random values, as in a
+  // gate-level start, and must take their reset values from clock edges.
   task automatic power_up_reset();
     rst_n = 1'b0;
     rst_cfg_n = 1'b0;
+    #(HALF / 2);
+    deposit_random_state();
     repeat (RESET_CYCLES) @(posedge clk);
     #(HALF / 3);
     rst_n = 1'b1;
     rst_cfg_n = 1'b1;
     wait_link_idle();
+  endtask
+
+  logic [8:0]  start_row;
+  logic [11:0] start_knot;
+  logic [15:0] start_frames;
+  logic [15:0] start_rejects;
+  logic [31:0] start_low;
+  logic [31:0] start_rdata;
+
+  task automatic deposit_random_state();
+    start_row = 9'($urandom_range(0, 262));
+    start_knot = 12'($urandom_range(0, 12'h17F));
+    start_frames = 16'($urandom_range(1, 16'hFFFF));
+    start_rejects = 16'($urandom_range(1, 16'hFFFF));
+    start_low = $urandom | 32'd1;
+    start_rdata = $urandom | 32'd1;
+    force dut.u_regs.ctrl_run = 1'b1;
+    force dut.u_regs.last_row_value = start_row;
+    force dut.u_regs.knot_threshold = start_knot;
+    force dut.u_regs.lut_reject = 1'b1;
+    force dut.u_regs.frame_cut = 1'b1;
+    force dut.u_regs.frame_count = start_frames;
+    force dut.u_regs.reject_count = start_rejects;
+    force dut.u_regs.lut_low = start_low;
+    force dut.u_slave.cfg_rdata = start_rdata;
+    #1;
+    release dut.u_regs.ctrl_run;
+    release dut.u_regs.last_row_value;
+    release dut.u_regs.knot_threshold;
+    release dut.u_regs.lut_reject;
+    release dut.u_regs.frame_cut;
+    release dut.u_regs.frame_count;
+    release dut.u_regs.reject_count;
+    release dut.u_regs.lut_low;
+    release dut.u_slave.cfg_rdata;
   endtask
 
   task automatic wait_link_idle();
@@ -593,6 +649,52 @@ module cfg_block_tb;
   int outcome_late [1:4] = '{0, 0, 0, 0};
   int cut_performed = 0;
 
+  // REGISTER WRITE WATCH
+  // Notes whether a control output showed the written value while the core
+  // was out of reset, which is the only trace that a register write cut by
+  // rst_n leaves.
+  int          watch_field = -1;         // register word, -1 for none
+  logic [11:0] watch_value;
+  logic        watch_seen;
+
+  function automatic logic [11:0] control_output(input int field);
+    case (field)
+      0: return {11'd0, ctrl_run};
+      1: return {3'd0, last_row};
+      default: return knot_threshold;
+    endcase
+  endfunction
+
+  always @(ctrl_run or last_row or knot_threshold) begin
+    if (watch_field >= 0 && core_rst_n === 1'b1 && control_output(watch_field) === watch_value) begin
+      watch_seen = 1'b1;
+    end
+  end
+
+  // Register write data that changes the field's output
+  task automatic arm_watch(input logic [12:0] addr, output logic [31:0] data);
+    data = $urandom;
+    case (addr[3:2])
+      2'd0: begin
+        data[0] = ~ref_run;
+        watch_value = {11'd0, data[0]};
+      end
+      2'd1: begin
+        data[31:9] = 23'd0;
+        do begin
+          data[8:0] = 9'($urandom_range(0, 263));
+        end while (data[8:0] == limited(ref_last_row));
+        watch_value = {3'd0, data[8:0]};
+      end
+      default: begin
+        data[11:0] = ~ref_knot;
+        watch_value = data[11:0];
+      end
+    endcase
+    watch_field = addr[3:2];
+    watch_seen = 1'b0;
+  endtask
+
   // RESET IN ONE CYCLE OF A TRANSFER
   // Each case starts one access and asserts a reset of the minimum length at
   // a given clk cycle of it, at a random point within that cycle.
@@ -646,6 +748,9 @@ module cfg_block_tb;
         write = 1'b1;
       end
     endcase
+    if (access_type == 0) begin
+      arm_watch(addr, data);
+    end
     old_value = ref_read(addr);
     old_entry = ref_lut[entry];
     new_entry = {data, ref_lut_low};
@@ -667,6 +772,7 @@ module cfg_block_tb;
       reset_pulse(kind, delay, RESET_CYCLES);
     join
     wait_link_idle();
+    watch_field = -1;
 
     core_hit = (kind != 2);
     if (result_aborted) begin
@@ -680,7 +786,7 @@ module cfg_block_tb;
     // Response rules while the master kept running
     if (!result_aborted && core_hit) begin
       if (result_address_time > reset_time && result_address_time < core_release_time) begin
-        expect_equal("response of a transfer accepted during the core reset", result_resp, SLVERR);
+        fail("transfer accepted during the core reset");
       end
       if (result_address_time > core_release_time) begin
         expect_equal("response of a transfer accepted after the core reset", result_resp, OKAY);
@@ -689,6 +795,16 @@ module cfg_block_tb;
         if (result_address_time < reset_time) begin
           expect_equal("read data cut by the core reset", result_rdata, old_value);
         end
+      end
+      if (result_resp == SLVERR && !write) begin
+        expect_equal("read data answered SLVERR", result_rdata, 32'd0);
+      end
+      // OKAY means performed and SLVERR not performed, exactly
+      if (access_type == 0 && result_address_time < reset_time) begin
+        expect_equal("register write seen at the output, against OKAY", watch_seen, result_resp == OKAY);
+      end
+      if (access_type == 3 && result_address_time < reset_time) begin
+        expect_equal("LUT entry after a write cut by rst_n", lut_memory[entry], (result_resp == OKAY) ? new_entry : old_entry);
       end
     end
     if (!result_aborted && !core_hit) begin
@@ -701,8 +817,8 @@ module cfg_block_tb;
     // Expected state after the reset
     performed_late = !result_aborted && result_resp == OKAY && core_hit && result_address_time > core_release_time;
     if (core_hit) begin
-      // The core reset wipes every register. A LUT write cut by it leaves
-      // that entry undefined, which the model shows as old or new.
+      // The core reset wipes every register. A LUT write that both resets
+      // cut may have been performed or not.
       reset_reference();
       if (performed_late) begin
         outcome_late[kind]++;
@@ -712,11 +828,8 @@ module cfg_block_tb;
           expect_equal("read data after the core reset", result_rdata, ref_read(addr));
         end
       end else if (access_type == 3) begin
-        if (lut_memory[entry] === new_entry) begin
+        if (result_aborted ? (lut_memory[entry] === new_entry) : (result_resp == OKAY)) begin
           ref_lut[entry] = new_entry;
-        end
-        if (!result_aborted && result_resp == OKAY) begin
-          expect_equal("LUT entry answered OKAY", lut_memory[entry], new_entry);
         end
       end
     end else if (!result_aborted) begin
@@ -780,6 +893,139 @@ module cfg_block_tb;
     case_name = "";
   endtask
 
+  // WRITES CUT IN EVERY CYCLE
+  // With the master prompt and every grant free, a write takes the same
+  // cycles each time, and rst_n falls at a chosen point of one of them. The
+  // marks give the outcome by cycle: O answered OKAY and performed, E
+  // SLVERR and not performed, L taken after the reset.
+  int sweep_okay [2] = '{0, 0};
+  int sweep_error [2] = '{0, 0};
+
+  task automatic cut_write_case(input int lut, input int offset, input int position, inout string marks);
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [8:0]  entry;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    int          writes_before;
+
+    entry = $urandom_range(0, 510);
+    if (lut) begin
+      write_checked(13'h1000 + 13'd8 * 13'(entry), $urandom, 4'hF);
+      addr = 13'h1004 + 13'd8 * 13'(entry);
+      data = ~ref_lut[entry][63:32];
+      new_entry = {data, ref_lut_low};
+    end else begin
+      addr = 13'd4 * 13'($urandom_range(0, 2));
+      arm_watch(addr, data);
+    end
+    case_name = $sformatf(" (write to %h, rst_n %0d ps into clk cycle %0d)", addr, position, offset);
+    old_entry = ref_lut[entry];
+    writes_before = lut_write_count;
+    allowed_entry = entry;
+    restrict_writes = 1'b1;
+    prompt_master = 1'b1;
+    free_grants = 1'b1;
+
+    @(posedge clk_cfg);
+    fork
+      access(1'b1, addr, data, 4'hF);
+      reset_pulse(1, longint'(offset) * PERIOD + position, RESET_CYCLES);
+    join
+    wait_link_idle();
+    watch_field = -1;
+    restrict_writes = 1'b0;
+    prompt_master = 1'b0;
+    free_grants = 1'b0;
+
+    reset_reference();
+    if (result_aborted) begin
+      fail("write abandoned with rst_cfg_n high");
+    end else if (result_address_time > core_release_time) begin
+      marks = {marks, "L"};
+      expect_equal("response of a write taken after the reset", result_resp, OKAY);
+      void'(ref_write(addr, data, 4'hF));
+    end else if (result_address_time > reset_time) begin
+      fail("write taken during the core reset");
+    end else if (result_resp == OKAY) begin
+      marks = {marks, "O"};
+      sweep_okay[lut]++;
+      if (lut) begin
+        ref_lut[entry] = new_entry;
+      end else begin
+        expect_equal("register write answered OKAY seen at the output", watch_seen, 1'b1);
+      end
+    end else begin
+      marks = {marks, "E"};
+      sweep_error[lut]++;
+      if (!lut) begin
+        expect_equal("register write answered SLVERR seen at the output", watch_seen, 1'b0);
+      end
+    end
+    expect_equal("LUT entry after the cut write", lut_memory[entry], ref_lut[entry]);
+    expect_equal("LUT writes of the cut write", lut_write_count - writes_before, (ref_lut[entry] !== old_entry) ? 1 : 0);
+    check_outputs();
+    read_checked(addr);
+    case_name = "";
+  endtask
+
+  // ACCESS OFFERED AROUND A RESET
+  // rst_n falls 1 ps or half a cycle into either clk cycle of a clk_cfg
+  // cycle. The access is first offered on a clk_cfg edge from 6 before the
+  // fall to 4 after it.
+  task automatic offer_case(input logic write, input int edge_offset, input int position, inout string marks);
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [31:0] old_value;
+
+    addr = 13'd4 * 13'($urandom_range(0, 2));
+    data = 32'd0;
+    if (write) begin
+      arm_watch(addr, data);
+    end
+    old_value = ref_read(addr);
+    case_name = $sformatf(" (%s of %h offered at edge %0d, rst_n %0d ps after an edge)", write ? "write" : "read", addr,
+                          edge_offset + (edge_offset >= 0 ? 1 : 0), position);
+    prompt_master = 1'b1;
+
+    @(posedge clk_cfg);
+    fork
+      begin
+        repeat (6 + edge_offset) @(posedge clk_cfg);
+        access(write, addr, data, 4'hF);
+      end
+      reset_pulse(1, 12 * PERIOD + position, RESET_CYCLES);
+    join
+    wait_link_idle();
+    watch_field = -1;
+    prompt_master = 1'b0;
+
+    reset_reference();
+    if (result_aborted) begin
+      fail("access abandoned with rst_cfg_n high");
+    end else if (result_address_time > core_release_time) begin
+      marks = {marks, "L"};
+      expect_equal("response of an access taken after the reset", result_resp, OKAY);
+      if (write) begin
+        void'(ref_write(addr, data, 4'hF));
+      end else begin
+        expect_equal("read data of an access taken after the reset", result_rdata, ref_read(addr));
+      end
+    end else if (result_address_time > reset_time) begin
+      fail("access taken during the core reset");
+    end else begin
+      marks = {marks, (result_resp == OKAY) ? "O" : "E"};
+      if (write) begin
+        expect_equal("register write seen at the output, against OKAY", watch_seen, result_resp == OKAY);
+      end else begin
+        expect_equal("read data cut by rst_n", result_rdata, (result_resp == OKAY) ? old_value : 32'd0);
+      end
+    end
+    check_outputs();
+    read_checked(addr);
+    case_name = "";
+  endtask
+
   // FIRST ACCESS AFTER A RESET
   task automatic first_access_after(input int kind);
     logic [31:0] data;
@@ -820,6 +1066,8 @@ module cfg_block_tb;
   // TESTS
   int seed;
   logic [31:0] value_list [5] = '{32'd262, 32'd263, 32'd264, 32'h1FF, 32'd0};
+  int sweep_positions [3] = '{1, HALF, PERIOD - 1};
+  int offer_positions [4] = '{1, HALF, PERIOD + 1, PERIOD + HALF};
 
   initial begin
     logic [31:0] value;
@@ -832,6 +1080,7 @@ module cfg_block_tb;
     end
     void'($urandom(seed));
     wrong_expectation = $test$plusargs("wrong_expectation");
+    void'($value$plusargs("error_limit=%d", error_limit));
 
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -858,7 +1107,9 @@ module cfg_block_tb;
 
     // Power-up and reset values
     power_up_reset();
+    expect_equal("cfg_rdata after power-up", cfg_rdata, 32'd0);
     check_registers();
+    write_checked(13'h1FFC, $urandom, 4'hF);
     $display("reset values checked");
 
     // Control registers, limits and byte strobes
@@ -1032,6 +1283,36 @@ module cfg_block_tb;
     end
 
     $display("abandoned writes found performed after rst_cfg_n: %0d", cut_performed);
+
+    // Register and LUT writes cut by rst_n in every cycle
+    foreach (sweep_okay[lut]) begin
+      foreach (sweep_positions[p]) begin
+        string marks;
+        marks = "";
+        for (int offset = 0; offset < 20; offset++) begin
+          cut_write_case(lut, offset, sweep_positions[p], marks);
+        end
+        $display("%s write, rst_n %4d ps into clk cycles 0 to 19: %s", lut ? "LUT" : "register", sweep_positions[p], marks);
+      end
+      checks++;
+      if (sweep_okay[lut] == 0 || sweep_error[lut] == 0) begin
+        fail($sformatf("%s write sweep gave %0d OKAY and %0d SLVERR, so it missed the edge that performs the write",
+                       lut ? "LUT" : "register", sweep_okay[lut], sweep_error[lut]));
+      end
+    end
+
+    // Accesses offered on the clk_cfg edges around a fall of rst_n
+    for (int write = 0; write < 2; write++) begin
+      foreach (offer_positions[p]) begin
+        string marks;
+        marks = "";
+        for (int edge_offset = -6; edge_offset <= 3; edge_offset++) begin
+          offer_case(write[0], edge_offset, offer_positions[p], marks);
+        end
+        $display("%s offered at edges -6 to 4 of a rst_n fall %5d ps after a clk_cfg edge: %s", write ? "write" : "read ",
+                 offer_positions[p], marks);
+      end
+    end
 
     // A LUT request that waits for its grant is withdrawn by a lone rst_cfg_n
     entry = 9'd77;
