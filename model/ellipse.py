@@ -1,5 +1,3 @@
-# Bit-exact integer model of the ellipse unit.
-
 # CONSTANTS
 
 ITERATIONS = 12
@@ -10,7 +8,7 @@ X_WIDTH = 24                    # unsigned CORDIC x
 ANGLE_WIDTH = 16                # CORDIC angle in 1/65536 of a turn
 QUARTER_TURN = 1 << (ANGLE_WIDTH - 2)
 
-# round(atan(2**-i) / (2 pi) * 2**16), see model/cordic_table.py
+# round(atan(2**-i) / (2 pi) * 2**16)
 ANGLE_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
 # round(K * 2**16) with K the gain of the 12 iterations
@@ -69,17 +67,13 @@ def central_moments(m00, m10, m01, m20, m02, m11):
     return a, b, c
 
 
-def bit_length(pattern):
-    return pattern.bit_length()
-
-
 def normalize(a, b, c):
     """Normalized s_n, d_n, e_n and the shift difference used to align r."""
     s = _mask(a + b, 46)
     d = _mask(a - b, 46)
     e = _mask(2 * c, 46)
 
-    s_length = bit_length(s)
+    s_length = s.bit_length()
     s_shift = s_length - S_WIDTH
     s_n = _shift(s, s_shift)
 
@@ -87,7 +81,7 @@ def normalize(a, b, c):
     e_signed = _signed(e, 46)
     d_magnitude = _mask(~d_signed, 46) if d_signed < 0 else d_signed
     e_magnitude = _mask(~e_signed, 46) if e_signed < 0 else e_signed
-    vector_length = max(1, bit_length(d_magnitude | e_magnitude))
+    vector_length = max(1, (d_magnitude | e_magnitude).bit_length())
     vector_shift = vector_length - VECTOR_WIDTH
     d_n = _shift(d_signed, vector_shift)
     e_n = _shift(e_signed, vector_shift)
