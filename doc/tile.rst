@@ -3,7 +3,7 @@ Moment tile
 
 The moment tile, ``moment_tile``, accumulates the six raw moments of the
 windows of one dot row at a time. The top places four copies and loads each
-with the dot rows that it owns. A tile holds SLOTS window slots (12 unless
+with the dot rows that it owns. A tile holds SLOTS window slots (9 unless
 the top overrides it, 16 at most because ``prm_slot`` has 4 bits). Each slot
 has an active parameter set, a pending parameter set and its moments. The
 behaviour is set out in the specification, section Tile operation, and the
@@ -25,11 +25,12 @@ Structure
      - Pending and active sets, frame parity, the match stage with the
        threshold and background subtraction.
    * - ``tile_beat_sums``
-     - The sum stage.
+     - The sum stage and the square of y_l.
    * - ``tile_increments``
-     - The increment stage.
+     - The increment stage, with one copy of the slot read select for each
+       moment.
    * - ``tile_accumulator``
-     - Slot moments and their read-modify-write.
+     - Slot moments, their read-modify-write and the close register.
    * - ``tile_register``
      - A register bank behind its own clock gates, split into groups of at
        most 64 flops.
@@ -37,7 +38,7 @@ Structure
 Pipeline
 --------
 
-A beat passes five register stages. In the table, the beat is sampled from
+A beat passes six register stages. In the table, the beat is sampled from
 the ``bc_*`` pins at edge n, and no stall occurs.
 
 .. list-table::
@@ -56,29 +57,41 @@ the ``bc_*`` pins at edge n, and no stall occurs.
        ``origin_row`` in 0 to 23, beat minus ``origin_col`` in 0 to 1, and
        equal frame parity. The hit gives the one-hot slot, y_l, xb (0 or 16),
        the first and last beat marks and the slot's threshold and background,
-       which turn the 16 pixels into values v(i). Pending sets move to the
-       active sets at this edge.
+       which turn the 16 pixels into values v(i). The window fields are
+       selected by the last-beat hit. Pending sets move to the active sets at
+       this edge.
    * - n + 2
      - sum
-     - A = sum v(i), B = sum i v(i) and C = sum i^2 v(i) for i = 0 to 15.
-       Groups of four pixels are summed first and then combined with their
-       offsets. C is kept as two halves (pixels 0 to 7 and 8 to 15).
+     - A = sum v(i), B = sum i v(i) and C = sum i^2 v(i) for i = 0 to 15,
+       and y_l^2. Groups of four pixels are summed first and then combined
+       with their offsets. C is kept as two halves (pixels 0 to 7 and 8 to
+       15).
    * - n + 3
      - increment
      - m00 += A, m10 += xb A + B, m01 += y_l A, m20 += xb^2 A + 2 xb B + C,
        m02 += y_l^2 A, m11 += y_l (xb A + B). The two halves of C are added
-       here.
+       here. The slot read select is the one-hot slot, or zero on a first
+       beat, and is registered once for each moment.
    * - n + 4
-     - slot moments, ``win_*``
-     - The slot's moments are selected by the one-hot slot and added to the
-       increments, or replaced by them on the first beat. The sum is written
-       back to the slot. On the last beat the sum, ``win_cut`` and the
-       window's dot, origin and offset are loaded into the ``win_*``
-       registers and ``win_valid`` is set for one cycle.
+     - slot moments, close
+     - The slot's moments are selected by the read select and added to the
+       increments. The sum is written back to the slot. On a last beat the
+       sum, ``win_cut`` and the window's dot, origin and offset are also
+       loaded into the close register.
+   * - n + 5
+     - ``win_*``
+     - The ``win_*`` registers load from the close register, and
+       ``win_valid`` is set for one cycle.
 
 The accumulate is a true one-cycle loop. The two beats of a window row come
 in consecutive cycles, and the second one reads the moments written by the
-first at the edge between them, so no bypass is needed.
+first at the edge between them, so no bypass is needed. A first beat reads no
+slot, so its increments are added to zero and a slot needs no clearing.
+
+The close register takes the last beat's sum on the same edge as the slot.
+The ``win_*`` registers therefore load from a register, and the final add is
+not in the path to the tile's outputs. The close register is a gated stage
+like the others, so a push that a freeze delays waits there.
 
 The window's dot, origin and offset are taken from the active set in the
 match stage on the last beat and travel down the pipeline in their own
@@ -100,18 +113,24 @@ They count only edges at which the tile is not frozen.
      - Latency
    * - Edge that samples a window's last beat from ``bc_*`` to the edge that
        sets ``win_valid``
-     - 4 edges
+     - 5 edges
    * - Last beat on the ``bc_*`` pins to ``win_valid`` on the pins
-     - 5 cycles
+     - 6 cycles
    * - Edge that launches a beat from the feeder's broadcast register to the
        edge that sets ``win_valid``
-     - 5 edges
+     - 6 edges
    * - ``prm_valid`` sampled at edge e to the pending set written
      - edge e + 1
    * - ``prm_valid`` sampled at edge e to ``prm_ready`` low on the pins
      - after edge e + 2
    * - Move of the last pending set at edge m to ``prm_ready`` high
      - after edge m + 1
+
+With the top's frame-end delay line of 7 edges from the broadcast register, a
+window that closes on the last beat of a frame reaches the window queue in
+the same cycle as the frame-end marker when no freeze falls in between, and
+one cycle earlier otherwise. The queue takes the windows of a cycle ahead of
+its marker, so the order holds, with no edge to spare.
 
 Pushes of one tile are at least two unfrozen edges apart, because the entry
 rules keep the last beats of a tile's windows at least two beats apart.
@@ -163,8 +182,9 @@ first edge after the release.
 - The ``stall``, ``prm_*``, ``win_*`` and ``prm_ready`` registers and the
   pending bits run on the ungated clock, so the tile sees the stall fall and
   the pending sets take every load.
-- A push requires ``advance``, so ``win_valid`` is set only at an unfrozen
-  edge and is a one-cycle pulse even when a freeze follows.
+- A push requires ``advance`` and a window in the close register, so
+  ``win_valid`` is set only at an unfrozen edge and is a one-cycle pulse
+  even when a freeze follows.
 - Beats in the frozen stages stay there and continue in order after the
   release.
 
@@ -192,18 +212,26 @@ and this saves about 600 multiplexers and their clock power while stalled.
      - 3, 1
      - ``advance``
    * - match beat
-     - SLOTS + 147
+     - SLOTS + 137
      - 3
      - ``advance`` and a hit
    * - sum beat, increment beat
-     - SLOTS + 81, SLOTS + 115
+     - SLOTS + 81, SLOTS + 114
      - 2, 2
      - ``advance`` and the previous stage's valid bit
+   * - slot read select, six copies
+     - SLOTS each
+     - 1 each
+     - ``advance`` and the sum stage's valid bit
    * - window fields, three stages
      - 34 each
      - 1 each
      - ``advance``, valid and last beat
-   * - stage valid bits, frame parity
+   * - close register
+     - 175
+     - 3
+     - ``advance``, increment valid and last beat
+   * - stage valid bits (four), frame parity
      - 1 each
      - 1 each
      - ``advance`` (parity also on ``bc_sof``)
@@ -224,6 +252,13 @@ and this saves about 600 multiplexers and their clock power while stalled.
      - none
      - ungated
 
+With SLOTS = 9 this is 3,279 flops and 73 clock gates. Synthesis keeps 3,277
+flops, because bit 0 of y_l^2 is bit 0 of y_l and bit 1 is always 0.
+
+The six copies of the read select each drive one moment's share of the slot
+read (18 to 27 bits of each slot) instead of all 141 bits. Each copy has its
+own clock gates, which keeps synthesis from merging them.
+
 All flops have an asynchronous reset from ``rst_n``, data included. The IHP
 flops all have a reset pin, so this costs only the reset buffer tree and
 avoids one tie cell per flop. It also leaves every output defined after
@@ -235,82 +270,144 @@ flow stitches the four chains after global placement.
 Size and timing
 ---------------
 
-We ran a trial synthesis with Yosys mapped to the slow liberty
-(1.08 V, 125 C): ``synth -flatten`` with the Kogge-Stone carry map that the
-flow uses, ``dfflibmap`` and ``abc -D 8333``, once with the default ABC script
-and once with the flow's speed script, which buffers and resizes. OpenSTA then
-timed the netlist at 8.333 ns with 0.25 ns setup uncertainty and a 5% late
-derate, without wires and with an ideal clock. The figures are estimates for
-the placed design.
+The figures below come from ``make tile-place`` with SLOTS = 9 (ORFS
+synthesis, floorplan and placement on four threads), read from the reports
+after global and detailed placement and from OpenSTA on the placed database.
+Placement is timed at the slow corner (1.08 V, 125 C) with scan flops and
+clock gates in, an ideal clock, 0.25 ns setup uncertainty and the 5% derate.
+ORFS runs no timing repair before the clock tree, so these are the figures of
+the netlist as synthesized and buffered for fanout and slew. Hold is timed at
+the fast corner (1.32 V, -40 C). We ran the previous RTL through the same flow
+for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 14 10 10 14 16
+   :widths: 46 27 27
 
-   * - SLOTS
-     - ABC script
-     - Cells
-     - Flops
-     - Clock gates
-     - Area (um2)
-     - Worst clk slack (ns)
-   * - 12
-     - speed
-     - 17,278
-     - 3,800
-     - 78
-     - 324,026
-     - +1.36
-   * - 12
-     - default
-     - 12,765
-     - 3,800
-     - 78
-     - 280,775
-     - -4.33
-   * - 8
-     - speed
-     - 14,729
-     - 2,808
-     - 58
-     - 257,816
-     - +1.11
-   * - 8
-     - default
-     - 10,901
-     - 2,808
-     - 58
-     - 222,460
-     - -1.41
+   * - Result
+     - Previous RTL
+     - Current RTL
+   * - Synthesized cells
+     - 14,274
+     - 15,220
+   * - Placed cells (of them buffers)
+     - 16,635 (3,133)
+     - 16,946 (2,431)
+   * - Flops, clock gates
+     - 3,056, 63
+     - 3,277, 73
+   * - Placed cell area, utilization
+     - 317,747 um2, 62%
+     - 332,719 um2, 60%
+   * - WNS, TNS after global placement
+     - -0.19 ns, -6.11 ns
+     - +0.17 ns, 0
+   * - WNS, TNS after detailed placement
+     - -0.57 ns, -25.70 ns
+     - +0.52 ns, 0
+   * - Worst hold slack, fast corner
+     - +0.09 ns
+     - +0.09 ns
 
-The default script leaves high-fanout nets unbuffered (the one-hot slot and
-hit nets drive about 140 loads each), which is where its negative slack comes
-from. The speed run is the closer estimate of the placed design.
-
-Worst slack by stage in the speed run with SLOTS = 12:
+Worst setup slack by endpoint group after detailed placement:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25
+   :widths: 46 27 27
+
+   * - Endpoints
+     - Previous RTL (ns)
+     - Current RTL (ns)
+   * - match stage
+     - -0.57
+     - +0.52
+   * - sum stage
+     - +0.19
+     - +0.87
+   * - increment stage
+     - +0.70
+     - +1.32
+   * - slot moments (the accumulate loop)
+     - -0.36
+     - +1.34
+   * - close register
+     - none
+     - +1.54
+   * - ``win_*``
+     - -0.25
+     - +3.92
+   * - clock gate enables
+     - +1.13
+     - +1.27
+   * - scan enable pins (from ``scan_en``)
+     - +0.98
+     - +0.95
+   * - reset recovery
+     - +0.81
+     - +0.73
+
+The worst path runs from ``in_col`` through the column compare, the hit, the
+threshold select and the pixel compare into the match register. Most of its
+delay is in small gates that drive long nets, which timing repair after the
+clock tree can resize. After global placement the worst path is ``scan_en``
+to the scan enable of a ``win_data`` flop (+0.17 ns), which repair of fanout
+and slew brings to +0.95 ns by detailed placement. The worst hold path is an
+input port into the input register (+0.09 ns). Registered paths hold by at
+least +0.17 ns.
+
+Cause of the previous failures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow maps the tile flat, and ABC's area recovery then relaxes every path
+to the depth of the deepest one. We synthesized each stage module alone with
+the flow's script and timed it without wires, with its inputs 0.45 ns after
+the clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
 
    * - Stage
-     - Slack (ns)
-   * - input to match
-     - +1.78
-   * - active sets to match
-     - +1.81
-   * - match to sum
-     - +1.36
-   * - sum to increment
-     - +1.50
-   * - increment to accumulate
-     - +2.26
+     - Arrival (ns)
+   * - match, with threshold and background
+     - 4.27
+   * - match, without them
+     - 2.75
+   * - sum
+     - 5.52
+   * - sum, with threshold and background
+     - 7.27
+   * - increment
+     - 4.96
    * - slot moments loop
-     - +2.56
+     - 3.98
 
-The reset input drives every flop without buffers in the trial, so its
-recovery checks fail there. The flow buffers the reset net. Wires, the clock
-tree and scan flops were not part of the trial.
+The sum stage is the deepest. In the flat netlist the shorter stages come out
+near its depth, and the stages whose nets have many loads then fail after
+placement. The previous RTL failed in the match stage, whose hit and
+threshold nets fan out widely, in the loop, whose slot select drove 141 loads
+from one flop, and at ``win_data``, which took the loop's final sum through
+its load multiplexer.
+
+- The close register takes the last beat's sum beside the slot, and the
+  ``win_*`` registers load from it one edge later. This adds one edge of
+  latency.
+- The four stage modules carry ``keep_hierarchy``, so that ABC maps each
+  stage alone and its area recovery stops at that stage's own depth. On an
+  intermediate version of this RTL the worst slack after detailed placement
+  was +0.26 ns flat and +0.41 ns with the stages kept apart, for 208 more
+  placed cells.
+- The slot read select has one copy for each moment. With one copy,
+  placement buffered the select as a chain of six buffers (3.2 ns), and the
+  loop closed with +0.64 ns. Six copies raised that to +2.10 ns on the same
+  version. In the current RTL, where the close register also loads the sum,
+  the loop closes with +1.34 ns.
+- The threshold and background subtraction stay in the match stage. Moved
+  into the sum stage, with the slot's levels registered in the match stage,
+  they made the sum stage the deepest by far, and detailed placement failed
+  there by 1.42 ns.
+- y_l^2 is formed in the sum stage, and the window fields are selected by
+  the last-beat hit, which takes 34 loads a slot off the hit nets.
 
 Unit test
 ---------
@@ -321,17 +418,20 @@ for one tile under the entry rules and random beats, and writes the case to
 testbench ``tile_tb.sv`` (Icarus) plays the feeder, the loader and the stall.
 Its feeder and loader freeze on their own copy of the stall, as the top's do.
 
-The case has three frames (264, 72 and 144 rows, 15,947 lines with idle
-cycles, 96 windows). It contains full dot rows of 12 adjacent windows, empty
-dot rows, short rows, cut beats, a short row that cuts a window's last beat,
-a frame with every pixel at 255 and no threshold (the largest moments), and a
-frame whose rows from 100 on are cut as after an early frame end.
+The case is written for SLOTS = 9 with seed 3. It has three frames (264, 72
+and 144 rows, 15,939 lines with idle cycles, 98 windows of which 28 are cut).
+It contains dot rows of up to 9 windows with some of them two beats apart,
+empty dot rows, short rows, cut beats, a short row that cuts a window's last
+beat, a frame with every pixel at 255 and no threshold (the largest moments),
+and a frame whose rows from 100 on are cut as after an early frame end. With
+seed 3 the loader also writes a slot in the cycle of that slot's move, and a
+set of the next frame is active under beats of the current one.
 
 For every ``win_valid`` the testbench checks:
 
 - the moments, ``win_cut``, ``win_dot``, ``win_row``, ``win_col`` and
   ``win_offset`` against the next expected push,
-- that exactly 4 unfrozen edges have passed since the edge that sampled the
+- that exactly 5 unfrozen edges have passed since the edge that sampled the
   window's last beat,
 - that ``win_valid`` is never high in two consecutive cycles and that no
   control output is unknown.
@@ -342,7 +442,7 @@ adds runs with no stall, with periodic stalls of 1 in 7, 3 in 11 and 4 in 5
 cycles, and with denser random bursts, so that the freeze falls on every
 phase of a load and a push. ``make case`` writes the case again.
 
-Results of the current RTL, with 96 pushes checked in every run:
+Results of the current RTL, with 98 pushes checked in every run:
 
 .. list-table::
    :header-rows: 1
@@ -352,23 +452,23 @@ Results of the current RTL, with 96 pushes checked in every run:
      - Cycles
      - Frozen cycles
    * - ``make test``, random bursts
-     - 26,425
+     - 26,415
      - 10,426
    * - no stall
-     - 16,011
+     - 16,003
      - 0
    * - stall 1 in 7 cycles
-     - 18,668
-     - 2,667
+     - 18,659
+     - 2,665
    * - stall 3 in 11 cycles
-     - 21,990
-     - 5,997
+     - 21,979
+     - 5,994
    * - stall 4 in 5 cycles
-     - 79,787
-     - 63,828
+     - 79,747
+     - 63,796
    * - dense random bursts
-     - 69,929
-     - 53,956
+     - 69,912
+     - 53,949
 
 ``make slots8`` builds the testbench with SLOTS = 8 and runs it on a case that
 it writes to the build folder with the same generator (seed 5, 79 pushes,
@@ -381,11 +481,34 @@ of these one-line changes to a copy of the RTL makes the random run fail:
 - a pending bit that is cleared while the tile is frozen,
 - a push that is not held by the stall,
 - an input register that is not held by the stall,
+- a close register that is not held by the stall,
+- a first beat that reads its slot instead of zero,
 - a match that ignores the frame parity,
 - a move that wins over a write in the same cycle.
 
 A loader that trusts ``prm_ready`` two edges after its last pulse, instead of
-three, also makes the test fail.
+three, also makes the test fail. With seed 1 the last two RTL changes pass,
+which is why the case uses seed 3.
 
 The unit test does not cover scan shift, reset in mid-traffic, or a gate-level
 netlist.
+
+Decisions
+---------
+
+The specification leaves these open, and we settled them as follows:
+
+- A window's last beat sampled at edge n gives ``win_valid`` at edge n + 5,
+  six edges after the feeder's broadcast register launches it.
+- The threshold and background subtraction stay in the match stage, because
+  the sum stage is the deepest stage without them (see Size and timing).
+- Each stage module is synthesized as its own module.
+- The closed window is held in a close register of 175 flops. Reading it
+  back from the slot registers one edge later needs a 141-bit, 9-way
+  multiplexer, and that version synthesized to 1,122 more cells.
+- The slot read select of the loop is registered six times, once for each
+  moment.
+
+Not run here: the clock tree, timing repair, routing and sign-off of the
+tile. The top-level smoke test (``tests/top_smoke``) passes with this tile
+(482 checks, 360 records).

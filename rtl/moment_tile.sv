@@ -47,15 +47,21 @@ module moment_tile #(
     if (!rst_n) begin
       stall_q <= 1'b0;
       prm_valid_q <= 1'b0;
-      prm_slot_q <= '0;
-      prm_data_q <= '0;
     end else begin
       stall_q <= stall;
       prm_valid_q <= prm_valid;
-      prm_slot_q <= prm_slot;
-      prm_data_q <= prm_data;
     end
   end
+
+  // The parameter word is clocked only by its own pulse, never by the stall.
+  tile_register #(.WIDTH(55)) u_prm_word (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (prm_valid),
+    .scan_en (scan_en),
+    .d       ({prm_slot, prm_data}),
+    .q       ({prm_slot_q, prm_data_q})
+  );
 
   assign advance = ~stall_q;
 
@@ -93,7 +99,6 @@ module moment_tile #(
   logic               match_last;
   logic               match_cut;
   logic [4:0]         match_y;
-  logic [9:0]         match_y_square;
   logic               match_xb;
   logic [127:0]       match_value;
   logic [33:0]        match_window;
@@ -119,7 +124,6 @@ module moment_tile #(
     .match_last       (match_last),
     .match_cut        (match_cut),
     .match_y          (match_y),
-    .match_y_square   (match_y_square),
     .match_xb         (match_xb),
     .match_value      (match_value),
     .match_window     (match_window)
@@ -151,7 +155,6 @@ module moment_tile #(
     .match_last       (match_last),
     .match_cut        (match_cut),
     .match_y          (match_y),
-    .match_y_square   (match_y_square),
     .match_xb         (match_xb),
     .match_value      (match_value),
     .match_window     (match_window),
@@ -173,7 +176,7 @@ module moment_tile #(
   // INCREMENTS
   logic               inc_valid;
   logic [SLOTS-1:0]   inc_slot;
-  logic               inc_first;
+  logic [5:0][SLOTS-1:0] inc_read;
   logic               inc_last;
   logic               inc_cut;
   logic [11:0]        inc_m00;
@@ -204,7 +207,7 @@ module moment_tile #(
     .sum_window   (sum_window),
     .inc_valid    (inc_valid),
     .inc_slot     (inc_slot),
-    .inc_first    (inc_first),
+    .inc_read     (inc_read),
     .inc_last     (inc_last),
     .inc_cut      (inc_cut),
     .inc_m00      (inc_m00),
@@ -216,9 +219,11 @@ module moment_tile #(
     .inc_window   (inc_window)
   );
 
-  // ACCUMULATE
-  logic [139:0] total_moments;
-  logic         total_cut;
+  // ACCUMULATE AND CLOSE
+  logic         close_valid;
+  logic [33:0]  close_window;
+  logic [139:0] close_moments;
+  logic         close_cut;
 
   tile_accumulator #(.SLOTS(SLOTS)) u_accumulator (
     .clk           (clk),
@@ -227,7 +232,8 @@ module moment_tile #(
     .advance       (advance),
     .inc_valid     (inc_valid),
     .inc_slot      (inc_slot),
-    .inc_first     (inc_first),
+    .inc_read      (inc_read),
+    .inc_last      (inc_last),
     .inc_cut       (inc_cut),
     .inc_m00       (inc_m00),
     .inc_m10       (inc_m10),
@@ -235,14 +241,17 @@ module moment_tile #(
     .inc_m20       (inc_m20),
     .inc_m02       (inc_m02),
     .inc_m11       (inc_m11),
-    .total_moments (total_moments),
-    .total_cut     (total_cut)
+    .inc_window    (inc_window),
+    .close_valid   (close_valid),
+    .close_window  (close_window),
+    .close_moments (close_moments),
+    .close_cut     (close_cut)
   );
 
   // WINDOW AND READY OUTPUTS
   logic push;
 
-  assign push = advance && inc_valid && inc_last;
+  assign push = advance && close_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,22 +263,14 @@ module moment_tile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      win_dot <= '0;
-      win_offset <= '0;
-      win_row <= '0;
-      win_col <= '0;
-      win_cut <= 1'b0;
-      win_data <= '0;
-    end else if (push) begin
-      win_dot <= inc_window[33:25];
-      win_offset <= inc_window[24:13];
-      win_row <= inc_window[12:5];
-      win_col <= inc_window[4:0];
-      win_cut <= total_cut;
-      win_data <= total_moments;
-    end
-  end
+  // The window word is clocked only on a push.
+  tile_register #(.WIDTH(175)) u_win_word (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (push),
+    .scan_en (scan_en),
+    .d       ({close_window, close_cut, close_moments}),
+    .q       ({win_dot, win_offset, win_row, win_col, win_cut, win_data})
+  );
 
 endmodule

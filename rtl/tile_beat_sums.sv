@@ -1,4 +1,5 @@
 // Sum stage, which forms the three pixel sums of a beat.
+(* keep_hierarchy *)  // synthesized apart, so that area recovery keeps to this stage's own depth
 module tile_beat_sums #(
   parameter int SLOTS = 12
 ) (
@@ -13,7 +14,6 @@ module tile_beat_sums #(
   input  logic               match_last,
   input  logic               match_cut,
   input  logic [4:0]         match_y,
-  input  logic [9:0]         match_y_square,
   input  logic               match_xb,
   input  logic [127:0]       match_value,
   input  logic [33:0]        match_window,
@@ -32,6 +32,11 @@ module tile_beat_sums #(
   output logic [18:0]        sum_c_high,       // sum of v * i^2 over pixels 8 to 15
   output logic [33:0]        sum_window
 );
+
+  // ROW SQUARE
+  logic [9:0] y_square;
+
+  assign y_square = {5'd0, match_y} * {5'd0, match_y};
 
   // GROUP SUMS
   // Pixels 4k to 4k + 3 are summed locally first, and the groups are then
@@ -95,7 +100,7 @@ module tile_beat_sums #(
     .rst_n   (rst_n),
     .enable  (advance && match_valid),
     .scan_en (scan_en),
-    .d       ({match_slot, match_first, match_last, match_cut, match_y, match_y_square, match_xb, a, b, c_low, c_high}),
+    .d       ({match_slot, match_first, match_last, match_cut, match_y, y_square, match_xb, a, b, c_low, c_high}),
     .q       ({sum_slot, sum_first, sum_last, sum_cut, sum_y, sum_y_square, sum_xb, sum_a, sum_b, sum_c_low, sum_c_high})
   );
 

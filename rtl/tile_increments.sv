@@ -1,4 +1,5 @@
 // Moment increments of a beat from its pixel sums and window position.
+(* keep_hierarchy *)  // synthesized apart, so that area recovery keeps to this stage's own depth
 module tile_increments #(
   parameter int SLOTS = 12
 ) (
@@ -23,7 +24,7 @@ module tile_increments #(
 
   output logic               inc_valid,
   output logic [SLOTS-1:0]   inc_slot,
-  output logic               inc_first,
+  output logic [5:0][SLOTS-1:0] inc_read,      // inc_slot, or none on a first beat, one copy a moment
   output logic               inc_last,
   output logic               inc_cut,
   output logic [11:0]        inc_m00,
@@ -45,6 +46,7 @@ module tile_increments #(
   logic [21:0] m02;
   logic [21:0] m11;
   logic [16:0] right_y_a;
+  logic [SLOTS-1:0] read;
 
   assign y_right = sum_xb ? sum_y : 5'd0;
   assign a_right = sum_xb ? sum_a : 12'd0;
@@ -56,6 +58,9 @@ module tile_increments #(
   assign right_y_a = {12'd0, y_right} * {5'd0, sum_a};
   assign m11 = {17'd0, sum_y} * {7'd0, sum_b} + {1'b0, right_y_a, 4'd0};
 
+  // A first beat reads no slot, so the accumulator adds its increments to zero.
+  assign read = sum_first ? '0 : sum_slot;
+
   // INCREMENT STAGE REGISTERS
   tile_register #(.WIDTH(1)) u_inc_valid (
     .clk     (clk),
@@ -66,14 +71,28 @@ module tile_increments #(
     .q       (inc_valid)
   );
 
-  tile_register #(.WIDTH(SLOTS + 3 + 112)) u_inc_beat (
+  tile_register #(.WIDTH(SLOTS + 2 + 112)) u_inc_beat (
     .clk     (clk),
     .rst_n   (rst_n),
     .enable  (advance && sum_valid),
     .scan_en (scan_en),
-    .d       ({sum_slot, sum_first, sum_last, sum_cut, sum_a, m10, m01, m20, m02, m11}),
-    .q       ({inc_slot, inc_first, inc_last, inc_cut, inc_m00, inc_m10, inc_m01, inc_m20, inc_m02, inc_m11})
+    .d       ({sum_slot, sum_last, sum_cut, sum_a, m10, m01, m20, m02, m11}),
+    .q       ({inc_slot, inc_last, inc_cut, inc_m00, inc_m10, inc_m01, inc_m20, inc_m02, inc_m11})
   );
+
+  // The slot select of the accumulate loop would drive 141 loads from one
+  // flop, so each moment reads through its own copy. The copies sit behind
+  // their own clock gates, which keeps synthesis from merging them.
+  for (genvar k = 0; k < 6; k++) begin : read_copy
+    tile_register #(.WIDTH(SLOTS)) u_read (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (advance && sum_valid),
+      .scan_en (scan_en),
+      .d       (read),
+      .q       (inc_read[k])
+    );
+  end
 
   tile_register #(.WIDTH(34)) u_inc_window (
     .clk     (clk),

@@ -1,4 +1,5 @@
 // Window slot parameters, and the match stage that assigns each beat to its slot and thresholds it.
+(* keep_hierarchy *)  // synthesized apart, so that area recovery keeps to this stage's own depth
 module tile_slot_match #(
   parameter int SLOTS = 12
 ) (
@@ -25,7 +26,6 @@ module tile_slot_match #(
   output logic               match_last,
   output logic               match_cut,
   output logic [4:0]         match_y,
-  output logic [9:0]         match_y_square,
   output logic               match_xb,
   output logic [127:0]       match_value,
   output logic [33:0]        match_window      // dot, offset, origin row, origin col
@@ -103,7 +103,8 @@ module tile_slot_match #(
   logic [SLOTS-1:0]       hit_first;
   logic [SLOTS-1:0][4:0]  masked_y;
   logic [SLOTS-1:0]       masked_xb;
-  logic [SLOTS-1:0][50:0] masked_set;
+  logic [SLOTS-1:0][15:0] masked_levels;
+  logic [SLOTS-1:0][33:0] masked_window;
 
   for (genvar s = 0; s < SLOTS; s++) begin : compare
     logic row_hit;
@@ -118,20 +119,26 @@ module tile_slot_match #(
     assign hit_last[s] = hit[s] && (row_offset[s] == 10'd23) && col_offset[s][0];
     assign masked_y[s] = {5{hit[s]}} & row_offset[s][4:0];
     assign masked_xb[s] = hit[s] & col_offset[s][0];
-    assign masked_set[s] = {51{hit[s]}} & active_set[s];
+    assign masked_levels[s] = {16{hit[s]}} & active_set[s][28:13];
+    assign masked_window[s] = {34{hit_last[s]}} & {active_set[s][49:29], active_set[s][12:0]};
   end
 
   // MATCHED SLOT FIELDS
+  // The window fields are kept only on a last beat, so they are selected by
+  // hit_last, which takes their load off the hit nets.
   logic [4:0]  hit_y;
   logic        hit_xb;
-  logic [50:0] hit_set;
+  logic [15:0] hit_levels;                     // background, threshold
+  logic [33:0] hit_window;                     // dot, offset, origin row, origin col
 
   always_comb begin
     hit_y = '0;
-    hit_set = '0;
+    hit_levels = '0;
+    hit_window = '0;
     for (int s = 0; s < SLOTS; s++) begin
       hit_y = hit_y | masked_y[s];
-      hit_set = hit_set | masked_set[s];
+      hit_levels = hit_levels | masked_levels[s];
+      hit_window = hit_window | masked_window[s];
     end
   end
 
@@ -141,10 +148,9 @@ module tile_slot_match #(
   logic [7:0]   threshold;
   logic [7:0]   background;
   logic [127:0] value;
-  logic [9:0]   y_square;
 
-  assign threshold = hit_set[20:13];
-  assign background = hit_set[28:21];
+  assign threshold = hit_levels[7:0];
+  assign background = hit_levels[15:8];
 
   // A pixel equal to the background gives zero either way, so the borrow of
   // the subtraction stands in for the comparison with the background.
@@ -157,8 +163,6 @@ module tile_slot_match #(
     assign value[8*i +: 8] = (p >= threshold && !difference[8]) ? difference[7:0] : 8'd0;
   end
 
-  assign y_square = {5'd0, hit_y} * {5'd0, hit_y};
-
   // MATCH STAGE REGISTERS
   tile_register #(.WIDTH(1)) u_match_valid (
     .clk     (clk),
@@ -169,13 +173,13 @@ module tile_slot_match #(
     .q       (match_valid)
   );
 
-  tile_register #(.WIDTH(SLOTS + 19 + 128)) u_match_beat (
+  tile_register #(.WIDTH(SLOTS + 9 + 128)) u_match_beat (
     .clk     (clk),
     .rst_n   (rst_n),
     .enable  (advance && |hit),
     .scan_en (scan_en),
-    .d       ({hit, |hit_first, |hit_last, in_cut, hit_y, y_square, hit_xb, value}),
-    .q       ({match_slot, match_first, match_last, match_cut, match_y, match_y_square, match_xb, match_value})
+    .d       ({hit, |hit_first, |hit_last, in_cut, hit_y, hit_xb, value}),
+    .q       ({match_slot, match_first, match_last, match_cut, match_y, match_xb, match_value})
   );
 
   tile_register #(.WIDTH(34)) u_match_window (
@@ -183,7 +187,7 @@ module tile_slot_match #(
     .rst_n   (rst_n),
     .enable  (advance && |hit_last),
     .scan_en (scan_en),
-    .d       ({hit_set[49:41], hit_set[40:29], hit_set[12:5], hit_set[4:0]}),
+    .d       (hit_window),
     .q       (match_window)
   );
 

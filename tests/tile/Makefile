@@ -29,8 +29,10 @@ slots8: $(BUILD)/tile_tb_8.vvp
 	vvp -n $< +case=$(BUILD)/case_8 | tee $(BUILD)/slots8.log
 	grep -q "TILE TEST PASS" $(BUILD)/slots8.log
 
+# Seed 3 writes a slot's parameters in the cycle of that slot's move, and
+# activates a set of the next frame under beats of the current one.
 case:
-	python3 gen_tile_case.py --out $(CASE)
+	python3 gen_tile_case.py --seed 3 --out $(CASE)
 
 $(BUILD)/tile_tb_8.vvp: tile_tb.sv $(RTL)
 	mkdir -p $(BUILD)

@@ -164,7 +164,7 @@ def write_hex(path, header, words, digits):
 def main():
     parser = argparse.ArgumentParser(description="Write a random moment tile case with its expected pushes.")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--slots", type=int, default=12)
+    parser.add_argument("--slots", type=int, default=9)
     parser.add_argument("--tile", type=int, default=2)
     parser.add_argument("--rows", default="264,72,144", help="rows broadcast in each frame")
     parser.add_argument("--saturate", type=int, default=1, help="frame with full pixels and no threshold")

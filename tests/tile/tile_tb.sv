@@ -1,10 +1,10 @@
 `timescale 1ns/1ps
 
 module tile_tb #(
-  parameter int SLOTS = 12
+  parameter int SLOTS = 9
 );
 
-  localparam int LATENCY = 4;                  // sampling edge to push edge, in unfrozen edges
+  localparam int LATENCY = 5;                  // sampling edge to push edge, in unfrozen edges
   localparam int MAX_LINES = 65536;
   localparam int MAX_LOADS = 4096;
   localparam int MAX_PUSHES = 4096;
