@@ -152,7 +152,7 @@ the capture registers take it on the first edge after the release.
 
 When the broadcast register takes the last beat of row 263, the feeder
 pulses ``frame_done_pulse`` (``FRAME_COUNT``) and puts the frame-end marker
-into a delay line of 7 stages that advances with ``go``. The tile takes 5
+into a delay line of 8 stages that advances with ``go``. The tile takes 6
 advancing edges from the broadcast register to ``win_valid`` (the moment tile
 document, section Latency), and the window FIFO captures one edge later, so
 the marker enters the order FIFO one edge after the frame's last window. As

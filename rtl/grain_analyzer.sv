@@ -40,7 +40,7 @@ module grain_analyzer (
 );
 
   localparam int SLOTS = 9;              // as moment_tile, which the top never overrides
-  localparam int TILE_LATENCY = 5;       // broadcast register edge to win_valid edge
+  localparam int TILE_LATENCY = 6;       // broadcast register edge to win_valid edge
   localparam int ELLIPSE_LATENCY = 32;   // bound on the edges from entry taken to out_valid set
   localparam int MARKER_DELAY = TILE_LATENCY + 2;
 
