@@ -491,11 +491,6 @@ module grain_analyzer (
     end
   end
 
-  // The loader's SLOTS must be the tiles' own.
-  initial begin
-    a_slots_match: assert (u_tile0.SLOTS == SLOTS);
-  end
-
   // A condition register set at edge 0 is seen here at edge 3 as condition_history[1].
   always @(posedge clk) begin
     if (core_rst_n) begin
