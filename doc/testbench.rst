@@ -294,3 +294,47 @@ and ``cfg_awready`` not held by the core reset), with assertions switched
 off. Every fault failed at least one run. A truncated ``expect.hex`` and a
 wrong expected record failed too. The gate-level runs have not been tried
 with this bench.
+
+Mutant survivors
+----------------
+
+The sign-off tool's mutant check draws 30 mutants over all modules and 20
+more in control logic, and passed at both levels on this bench (top: 388 s at
+6 cores, tile: 96 s at 4 cores). These mutants survived and still need a
+better test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Level
+     - Mutant
+     - Why the bench misses it
+   * - tile
+     - Slot moment registers never reset (``tile_register`` in
+       ``u_accumulator``), twice
+     - A window's first beat loads the moments, so the reset value is never
+       read. The bench has no run that reads a slot before its first beat.
+   * - tile
+     - The clock of one accumulator gate inverted at a pending-set gate
+     - Not analysed yet.
+   * - tile
+     - Bit 4 of a column offset stuck at 0 in the column compare of slot 8
+     - Only origin columns above 15 in slot 8 reach it, and no case puts
+       slot 8 there with a beat that tells the difference.
+   * - tile
+     - ``prm_valid_q`` never reset
+     - A random start leaves one stray parameter write, which the next load
+       of that slot overwrites before use.
+   * - top
+     - A slot moment register of tile 2 never reset
+     - As for the tile.
+   * - top
+     - A constant bit of the centroid quotient's saturation value
+     - Saturation needs moments that no legal window gives.
+   * - top
+     - The W-phase cut in the AXI4-Lite slave stuck at 0, the LUT read
+       capture flag, a tag load of the row buffer, ``cfg_rvalid`` and the
+       feeder's hold flag never reset
+     - Not analysed yet. Each needs a run that starts a W phase, a LUT read
+       or a frame from a state that a reset leaves.
