@@ -16,11 +16,38 @@ sdc = ["flow/sdc/grain_analyzer_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/grain_analyzer_shift.sdc"]
 
+# Ports that the locked limits leave open: scan and test ports in functional
+# mode, clocks and resets, and every port in shift mode, where the tester
+# gives each input 10 ns and takes each output 10 ns before the edge.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The hardened tile. Until the tile is routed its views come from its placed
+# database; the final views will come from its routed one.
+[[macro]]
+name = "moment_tile"
+lef = "build/grain_analyzer/tile_abstract/results/ihp-sg13g2/moment_tile/base/moment_tile.lef"
+gds = "build/moment_tile/results/ihp-sg13g2/moment_tile/base/6_final.gds"
+lib = { slow = "build/grain_analyzer/tile_abstract/results/ihp-sg13g2/moment_tile/base/moment_tile_slow.lib", typical = "build/grain_analyzer/tile_abstract/results/ihp-sg13g2/moment_tile/base/moment_tile_typ.lib", fast = "build/grain_analyzer/tile_abstract/results/ihp-sg13g2/moment_tile/base/moment_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
