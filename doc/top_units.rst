@@ -641,24 +641,24 @@ logic and the ellipse unit.
      - Full load (pJ)
      - Stalled (pJ)
      - Ratio
-   * - As built (3,520 and 1,148 flops, 414 gates)
+   * - First RTL (3,520 and 1,148 flops, 414 gates)
      - 281
      - 81
      - 29%
-   * - Tile port registers gated on their own load (2,600 and 228 flops,
-       430 gates)
+   * - As built, tile port registers gated on their own load (2,600 and
+       228 flops, 430 gates)
      - 234
      - 34
      - 15%
 
 The tiles' 243 ungated flops each (``win_*`` with a load enable, ``prm_*``
-and the stall input) make up most of the stalled figure, so the block is
-above the 18% limit as built. Gating the ``win_*`` registers on the push and
-the ``prm_*`` registers on ``prm_valid`` keeps them on clocks that the stall
-does not gate, and brings the estimate to about 15%. The top's own units
-clock 147 flops and 90 gates while stalled, about 12 pJ. The estimate rests
-on an assumed data activity, and the figure that counts is the one measured
-from the workload activity.
+and the stall input) made up most of the stalled figure of the first RTL,
+which was above the 18% limit. The tile now clocks its ``win_*`` registers
+only on a push and its ``prm_*`` registers only on ``prm_valid``, through
+gates that the stall does not close, which is the second row and about 15%.
+The top's own units clock 147 flops and 90 gates while stalled, about 12 pJ.
+The estimate rests on an assumed data activity, and the figure that counts is
+the one measured from the workload activity.
 
 Assertions
 ----------
