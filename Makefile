@@ -1,0 +1,5 @@
+.DEFAULT_GOAL := tile-place
+
+include flow/moment_tile.mk
+include flow/grain_analyzer.mk
+include flow/checks.mk

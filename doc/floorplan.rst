@@ -1,0 +1,464 @@
+Floorplan and clocking
+======================
+
+The top is a rectangle of about 2,640 x 1,909 um. The four tiles stand in a
+row along the north edge, all R0, with their signal pins on their south
+edges. Below them a band of 880 um holds the six SRAMs and the top's own
+logic. The row buffer's four two-port SRAMs sit at the southwest
+next to the pixel pins, and the LUT and the result buffer sit at the
+southeast next to the result pins. The configuration pins come in from the
+north through the channels between the tiles.
+
+The outline, every macro place and every blockage are computed by the flow
+scripts from the macros' LEF sizes and a handful of settings in the flow
+configuration (section Floorplan). Figures in this note that depend on the
+tile are for its current abstract, which comes from the placed tile and is
+632.62 x 1004.13 um. They move when the tile does, and the scripts follow.
+
+Outline
+-------
+
+The width is set by the tile row. Four tiles and three channels of at most
+30 um fill the core from edge to edge, so the core is 4 w + 3 c wide, with
+the tile step rounded down to whole sites (0.48 um) so that no channel grows
+past 30 um. The height is the tile height plus the band.
+
+The band height follows from the SRAM stacks and from the area of the
+top's own cells:
+
+- The row buffer's two rows take 2 x 219.77 um, and the logic channel
+  between them 100 um. The LUT and the result buffer take 2 x 191.34 um
+  with the same channel. With a 20 um halo above the upper SRAMs and a
+  20 um halo under the tiles, a band of 730 um leaves 150 um above the row
+  buffer and 205 um above the LUT, and 0.77 mm2 of rows outside the halos
+  (measured on the floorplan). That holds about 330,000 um2 of top cells at
+  half density.
+- The first syntheses of the whole top give about 675,000 um2 after scan
+  replacement, which would fill the 730 um band to 88%.
+- Every micron of band height adds one core width, 2,620 um2, of rows
+  above the SRAMs. For about 60% at placement the band needs 1.16 mm2 of
+  rows, which 880 um give. This leaves 301 um above the row buffer and
+  356 um above the LUT. The placed top fills the band's rows to 62%.
+
+The outline is then about 1.38:1, taller than the 3:2 aimed at. The band
+height is a setting of the flow and should come down again if the top's
+area does.
+
+The core margin is 10 um, rounded up to whole sites in x and whole rows in
+y, because rows and tracks count from the die's origin. With the current
+tile this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value (um)
+     - Rule
+   * - Die
+     - 2,640.00 x 1,908.90
+     - core plus margins
+   * - Core
+     - 2,619.84 x 1,886.22
+     - 4 w + 3 c, and h + 880, on the site and row grid
+   * - Tile step
+     - 662.40
+     - w + 30, rounded down to 0.48
+   * - Tile channels
+     - 29.78
+     - step minus w
+   * - Row buffer and SE stack channels
+     - 100 (60 of rows)
+     - two 20 um halos inside
+   * - Middle of the band
+     - 343.47
+     - between the SRAM groups' halos
+   * - Rows in the band outside halos
+     - 1.166 mm2
+     - measured on the floorplan
+
+The outline is checked by the macro script, which stops the flow if the
+SRAMs do not fit under the tiles with their halos.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 10 32
+
+   * - Part
+     - Instances, found by master
+     - Orient
+     - Lower left (um)
+   * - tile k
+     - the four ``moment_tile``, in name order west to east
+     - R0
+     - (10.08 + 662.40 k, 893.43)
+   * - row buffer, lower row
+     - first two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in name order
+     - MX
+     - (50.40, 11.34), (776.16, 11.34)
+   * - row buffer, upper row
+     - last two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in name order
+     - R0
+     - (50.40, 332.64), (776.16, 332.64)
+   * - result buffer
+     - the ``RM_IHPSG13_1P_512x64_c2_bm_bist`` under ``*result*``
+     - MX
+     - (1,845.12, 11.34)
+   * - LUT
+     - the ``RM_IHPSG13_1P_512x64_c2_bm_bist`` under ``*lut*``
+     - R0
+     - (1,845.12, 306.18)
+
+The places follow the data flow:
+
+- Every IHP SRAM has all its signal pins on the bottom edge. The lower row
+  of the row buffer is mirrored (MX), so the pins of all four face one
+  channel between the rows. ``pixel_input`` writes all four from the west
+  end of that channel, and the capture registers of the read data sit along
+  the pins, as the 1.1 ns left after the SRAM's clock-to-output requires.
+- The row buffer starts 40 um in from the west edge of the core. The column
+  that this leaves (20 um of rows beside the halo) carries the clock and
+  reset entry from the southwest corner up to the trunk.
+- The result buffer is mirrored at the southeast corner and the LUT stands
+  above it, so their pins face each other across the second channel. The
+  result stream registers sit at the east end of that channel, next to
+  ``res_*``. The LUT, which ``param_loader`` reads for the tiles, is the
+  one nearer the tile row.
+- The tiles span the core from edge to edge. Each tile's pins face the band
+  top, where the broadcast, parameter and window registers of the top sit.
+  The feeder and ``stall_ctrl`` belong under the middle of the tile row, so
+  that the broadcast and the stall reach tiles 0 and 3 over equal distances.
+  The window queue and the ellipse unit belong in the middle of the band
+  between the feeder and the LUT. These units are not fenced. At placement
+  the window queue lies along the band top, the ellipse unit in the middle
+  and east of the band, and the feeder and the loader lean towards the row
+  buffer and the LUT.
+- The SRAMs lie on the site and row grid of the core (0.48 um by 3.78 um).
+  The tiles lie on the site grid in x and flush with the core's north edge.
+  Every place is on the manufacturing grid, which the script checks.
+
+Blockages
+---------
+
+- Each SRAM has a hard placement blockage 20 um around it, so the placer
+  keeps logic clear of the macro edges and the pins keep their access. The
+  40 um gap between the two SRAMs of a row is all halo and serves as a
+  routing channel.
+- Each tile has a 20 um hard blockage under its south edge, in front of its
+  pins.
+- The three tile channels carry soft blockages. The placer keeps the band's
+  logic out of them, and repair and legalization can still put repeaters and
+  port buffers there for the ``cfg_*`` wires.
+
+The blockages are created after macro placement, because the stock macro
+placer counts them as lost area and stops (MPL-0065) although all macros are
+already fixed.
+
+Capture registers
+-----------------
+
+A register that takes SRAM read data directly has about 1.1 ns for the wire
+and its setup. The placer does not see that: in the first placement it put a
+row buffer capture register 600 um from its pin, at 0.0 ns of slack with
+ideal clocks. The script therefore places every register whose data input
+is an SRAM output in the rows just beyond the halo on the SRAM's pin side,
+before global placement, and holds them there (FIRM). Each SRAM's registers
+are spread over as many rows as they fill to three quarters, every n-th
+one to a row, and each row is packed about the x of the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SRAM
+     - Capture registers
+     - Rows
+   * - each row buffer SRAM
+     - 32
+     - 2
+   * - LUT
+     - 106
+     - 4
+   * - result buffer
+     - 192
+     - 6
+
+The placement regions of the global placer were tried first. It ignored
+their members unless they formed groups, and with groups it diverged at
+its first iteration (GPL-0304).
+
+Pins
+----
+
+Pin regions are set from the placed macros just before pin placement, and
+the placer orders the pins within each region. Pins go one a track where
+needed, since the data buses leave channels of 30 um. A port that matches no
+group stops the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 24 40
+
+   * - Ports
+     - Edge
+     - Region (um)
+     - Reason
+   * - ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
+     - west
+     - 11.34 to 31.34
+     - the southwest corner, at the foot of the entry column
+   * - ``pix_*``
+     - west
+     - 231.11 to 332.64
+     - the mouth of the row buffer channel
+   * - ``res_*``
+     - east
+     - 202.68 to 306.18
+     - the mouth of the channel between result buffer and LUT
+   * - ``cfg_aw*``, ``cfg_wstrb``, ``cfg_wvalid``, ``cfg_wready``, ``cfg_b*``
+     - north
+     - channel 0 to 1
+     - write control
+   * - ``cfg_wdata``, ``cfg_rdata``
+     - north
+     - channel 1 to 2
+     - the data buses, straight above the configuration block
+   * - ``cfg_ar*``, ``cfg_rresp``, ``cfg_rvalid``, ``cfg_rready``
+     - north
+     - channel 2 to 3
+     - read control
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - between the SRAM groups
+     - every chain starts and ends at the south edge
+
+The middle channel takes 64 pins on Metal2 and Metal4 out of 124 tracks,
+about half. The pins on the west and east edges use Metal3 and Metal5.
+
+Signals route on Metal2 to Metal5, and Metal1 serves the cells' own pins.
+Over an SRAM only Metal5 is free for signals, and it runs east and west, so
+wires that go north or south pass beside the SRAM groups or through the
+40 um gaps.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 16 42
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - rows
+     - rails under every row
+   * - Metal5
+     - horizontal
+     - 2.0
+     - 15.12 per pair
+     - over the SRAMs only, crossing their Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 4.0, 6.0 apart
+     - tile step / 17 (38.965)
+     - pairs over the band, one pair in the middle of each tile channel
+   * - TopMetal2
+     - horizontal
+     - 10.0, 10.0 apart
+     - 100 per pair
+     - the block's supply pins, full die width, across the tiles too
+
+Notes on the grid:
+
+- The SRAMs' ``VDD!`` and ``VDDARRAY!`` go to VDD and ``VSS!`` to VSS.
+  Their pins run upright on Metal4 over the whole macro (``VDD!`` over the
+  periphery, ``VDDARRAY!`` over the array). The Metal5 straps of the SRAM
+  grid cross them and rise to TopMetal1.
+- In the logic area the rails go straight to TopMetal1. Metal5 runs parallel
+  to the rails there and would add no path, so it is left to signals.
+- The tiles' supply pins are their own TopMetal1 straps. The top's TopMetal2
+  straps pass over the tiles and join them with TopVia2 only. The top puts
+  no TopMetal1 over a tile.
+- The TopMetal1 pitch divides the tile step, and the pairs are placed so
+  that one pair lies in the middle of every tile channel. Each channel row
+  then has both rails joined, and no strap ends on a tile's edge. Row
+  segments narrower than the pitch (the gap between two SRAMs) get their
+  straps from pdngen's channel repair. The grid passes
+  ``check_power_grid`` on both nets after placement.
+- The TopMetal2 pairs are offset so that the tiles' south edge falls
+  halfway between two pairs.
+- The kit's TM2.bR asks for 5 um between TopMetal2 lines when one is wider
+  than 5 um and they run side by side for more than 50 um. Every TopMetal2
+  line here is 10 um wide and at least 10 um from the next one. There is no
+  ring.
+
+IR budget
+~~~~~~~~~
+
+The requirement of 3% static drop per rail is split into 1.5% in the tile
+and 1.5% at the top, because the drops add. The top's share covers the path
+from its TopMetal2 pins to its own cells, to the SRAM pins and to the
+tiles' TopMetal1 pins.
+
+- The tiles draw their current through TopVia2 right under the top's
+  TopMetal2 straps, which are the block pins, so the top adds almost
+  nothing to a tile's own drop.
+- In the band, the current passes from TopMetal2 down TopMetal1 (at most
+  50 um) and through the via stacks to the rails, and along a rail at most
+  half a TopMetal1 pitch.
+- Estimate, on the placed top at the typical corner with the flow's
+  default activity (80 mW for the top's own cells and SRAMs, the tiles not
+  counted), from OpenROAD's static analysis fed over all TopMetal2 straps:
+  6.9 mV (0.57%) worst on VDD and 3.4 mV (0.28%) on VSS. The sign-off figure
+  uses the workload's activity and is still to come.
+- With TopMetal1 pairs at twice the pitch (73.6 um) the same estimate on an
+  earlier netlist (101 mW) was 1.84% on VDD and 2.45% on VSS, worst in the
+  entry column and in the middle of the band, over the top's share. TopMetal2 pairs at 50 um in place of
+  100 um changed nothing, so the drop is in the rails and via stacks and not
+  in TopMetal2.
+
+Clock plan
+----------
+
+Both clocks and both resets enter at the southwest corner from the clock
+unit beside the sensor receiver.
+
+- ``clk`` rises through the entry column west of the row buffer to the top
+  edge of the band, and the trunk runs east along it under the tile row.
+  Each tile gets one tap, at its clock pin in the middle of its south edge.
+  The band's regions (the row buffer channel, the middle, the southeast
+  channel) get taps of their own.
+- Each tile's clock pin is reached earlier than the top's flops by the
+  tile's own insertion delay, so that registers of both levels see the same
+  latency.
+- Each SRAM's clock pin hangs on the same leaf branch as its capture
+  registers and arrives no later than they do.
+- ``clk_cfg`` follows the same entry, and its tree gets a delay at the root
+  that matches ``clk`` at the registers where the two meet, in the
+  configuration block under the middle channel.
+
+The budget at the slow corner, an estimate until the trees are built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Budget (ns)
+     - Limit (ns)
+   * - tile internal insertion
+     - 1.5
+     -
+   * - top root to tile clock pin
+     - 2.5
+     -
+   * - top root to top registers
+     - 4.0
+     -
+   * - total insertion, either level
+     - 4.0
+     - 4.6
+   * - skew through the hierarchy
+     -
+     - 0.6
+
+The trunk from the corner to tile 3 is about 3 mm, which the 2.5 ns covers
+with repeaters every few hundred microns.
+
+Constraints
+-----------
+
+The constraints come in three files. The two mode files are for sign-off.
+The flow file is the functional one without case analysis on ``scan_en``,
+so that the flow times the shift paths and the scan enable at the
+functional period and repairs their hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - func
+     - shift
+     - flow
+   * - ``clk``
+     - 8.333 ns on ``clk``
+     - 40 ns
+     - 8.333 ns
+   * - ``clk_cfg``
+     - generated, ``clk`` / 2
+     - generated, ``clk`` / 1
+     - generated, ``clk`` / 2
+   * - ``scan_en``
+     - 0 by case analysis
+     - 1 by case analysis
+     - free, no input delay
+   * - ``test_mode``
+     - 0 by case analysis
+     - 1 by case analysis
+     - 0 by case analysis
+   * - ``pix_*``, ``res_*``, ``cfg_*``
+     - 3.3, 3.8 and 8.3 ns each way
+     - 10 ns each way
+     - as func
+   * - ``scan_in``, ``scan_out``
+     - 2.0 ns each way on ``clk``
+     - 10 ns, bit 23 on ``clk_cfg``
+     - as func
+   * - ``rst_n``, ``rst_cfg_n``
+     - max delay 8.0 ns, no hold
+     - max delay 20 ns, no hold
+     - max delay 8.0 ns, no hold
+
+All port delays count from the mean clock arrival at the registers, drivers
+are ``sg13g2_buf_2`` and loads 20 fF. Uncertainty is 0.25 ns for setup and
+0.05 ns for hold, and the derates are 5% early and late on cells and nets.
+
+Decisions
+---------
+
+These settle points that the specification leaves open:
+
+- ``clk_cfg`` is a generated clock on its own port, with ``clk`` as the
+  source. OpenSTA warns that no path joins the two ports (STA-1062) and
+  takes no source latency, which matches the clocks' alignment at the pins.
+- In shift mode both clocks are taken to rise together, so ``clk_cfg`` is
+  ``clk`` divided by 1 there.
+- The scan ports get a quarter of the period each way in every mode (2.0 ns
+  in func, 10 ns in shift), so that the paths into and out of the tiles and
+  the top's chain ends stay constrained. In shift mode the functional ports
+  get 10 ns too, because their flops still check setup and hold on D.
+- The resets are bounded by one core period in func (the synchronizers'
+  first stages) and by half a shift period in shift, where ``test_mode``
+  takes them to every reset pin.
+- In the flow file ``scan_en`` gets no input delay. It changes only between
+  modes, and with 2 ns its tree across the die missed the period by 0.8 ns
+  at placement.
+- The flow file holds ``test_mode`` at 0. Left free, it and the resets
+  reached ``cfg_awready``, ``cfg_arready`` and the AXI4-Lite slave's
+  registers through the synchronizer bypass at functional budgets that no
+  layout meets (missed by up to 3.7 ns). Those paths exist only in shift
+  mode, where the shift constraints time them (7.6 ns of slack at
+  placement), and the reset tree behind the bypass is the functional one.
+- The locked limits give budgets for ``pix_*``, ``res_*`` and ``cfg_*`` in
+  func only. The top's sign-off configuration therefore lists the scan ports
+  in func, every port in shift and the drivers of the clock, reset and test
+  inputs, with the values above.
+- The band is 880 um and not 730 um, for the area measured above.
+- The scan chains are stitched after global placement with the pins placed,
+  because each chain starts and ends at its own scan port on the south edge.
+  The chains may not end on the first stage of the two reset synchronizers
+  or of the link's level synchronizer, and the database escapes the
+  brackets of the register names, which the patterns allow for.
+- The tile's abstract comes from its placed database, one session a corner,
+  from its constraints with the drivers removed. It has no clock tree yet,
+  so the tile's insertion delay in it is zero, and the top's timing with it
+  is an estimate.

@@ -1,0 +1,336 @@
+Physical flow
+=============
+
+The tile ``moment_tile`` is a hard block of about 16,000 cells with all its
+signal pins on the south edge and its supply pins on TopMetal1. We harden it
+with OpenROAD-flow-scripts (ORFS) as installed, driven by the project's
+configuration, constraints and hook scripts under ``flow/``. Every stage's
+database stays under ``build/moment_tile``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Target
+     - Result
+     - Stages
+   * - ``tile-synth``
+     - ``1_synth.odb``
+     - Yosys with the slang reader
+   * - ``tile-floorplan``
+     - ``2_floorplan.odb``
+     - scan replacement, core size, tracks, pin constraints, power grid
+   * - ``tile-global-place``
+     - ``3_3_place_gp.odb``
+     - global placement without pins, pin placement, global placement,
+       chain stitching
+   * - ``tile-place``
+     - ``3_place.odb``
+     - repair of slew, capacitance and fanout, detailed placement, place
+       checks
+   * - ``tile-check``
+     - log only
+     - floorplan and scan targets, run by CI after placement
+   * - ``tile-image``
+     - ``moment_tile_place.png``
+     - picture of the placed tile
+   * - ``tile-early``
+     - sign-off report
+     - ``signoff run --early`` on the placed database
+
+ORFS tracks its own databases but not our hook scripts or our settings. Each
+stage rule in ``flow/moment_tile.mk`` therefore depends on the scripts of its
+stage and on a stamp that holds the settings of its sections of
+``config.mk``, and it clears that stage before ORFS rebuilds it. An edited
+placement setting or stitching script restarts from the saved floorplan, and
+an edited power grid script from the saved synthesis.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - File
+     - Mode
+     - Period
+     - ``scan_en``, ``test_mode``
+   * - ``moment_tile_func.sdc``
+     - func
+     - 8.333 ns
+     - 0 and 0 by case analysis
+   * - ``moment_tile_shift.sdc``
+     - shift
+     - 40 ns
+     - 1 and 1 by case analysis
+   * - ``moment_tile_flow.sdc``
+     - ORFS
+     - 8.333 ns
+     - free
+
+All three have the same uncertainty (0.25 ns setup, 0.05 ns hold), derates
+of 0.95 early and 1.05 late on cells and nets, ``sg13g2_buf_2`` driving every
+input (the clock too) and 20 fF on every output. The flow's file leaves
+``scan_en`` and ``test_mode`` free, so that ORFS times the shift paths and
+the scan enable at the functional period and repairs their hold. Sign-off
+holds them by case analysis in each mode.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile port is registered inside the tile, and the path to or from the
+top is one cycle from register to register with no logic on the way. The
+period less the setup uncertainty leaves 8.08 ns, which we split in about
+half:
+
+- An input arrives 4.0 ns after the clock. The tile keeps 4.08 ns from the
+  pin through its port buffer to the input register, whose setup with the
+  scan mux is about 0.4 ns. The top has 4.0 ns for its register's
+  clock-to-output (0.46 ns at the slow corner) and up to 1.5 mm of buffered
+  wire to the farthest tile.
+- An output is due 4.0 ns before the clock. The tile keeps 4.08 ns from its
+  output register to the pin, and the top has 4.0 ns from the pin to its
+  register.
+- Both minimum delays are 0. The top's registers see the same clock latency
+  as the tile's, and their clock-to-output is positive, so data never change
+  before the edge, and the tile holds its input registers without help.
+- The delays count from the mean clock arrival at the tile's registers
+  (``at_mean_arrival clk`` from the sign-off tool's ``sdc.tcl``). Before the
+  tree that is the clock edge. After it, the tile's insertion delay is taken
+  out of the budget, which is what the top balances its tap against.
+- ``rst_n`` and the scan ports carry the same budgets, and shift mode keeps
+  them at 40 ns, so the top works with one figure for every tile port.
+
+The budgets are the project's and are not in the locked limits. The tile's
+sign-off configuration must state them in a ``[[timing.port]]`` entry
+(``input_ns = [0.0, 4.0]``, ``output_ns = [0.0, 4.0]``, ``sg13g2_buf_2``,
+20 fF), because the sdc check fails a port budget that no entry gives.
+
+Synthesis
+---------
+
+- The RTL is read by slang. The clock gates are the RTL's ``clock_gate``
+  instances of ``sg13g2_slgcp_1`` and stay as they are. The flow infers no
+  clock gates, and the kit's list of cells not to use keeps the resizer from
+  adding any.
+- Yosys maps against the slow corner, where the clock has to close.
+- ABC runs its area script (``ABC_AREA = 1``), which maps for delay. On the
+  tile the speed script gave a worst setup slack of -0.32 ns after detailed
+  placement against -0.24 ns, with 4% more cell area.
+- The buffers that ABC inserts are removed at the floorplan
+  (``REMOVE_ABC_BUFFERS``), and repair adds back what placement needs.
+
+Floorplan
+---------
+
+The first synthesis gave 15,872 cells, of which 3,800 are flops and 78 are
+clock gates, in 300,614 um2. Each scan flop takes 63.5 um2 against 49.0 um2,
+so the netlist that sizes the core has 355,782 um2. At 58% the core needs
+613,400 um2. With the tile row's aspect of 1.6 (the top reserves about
+600 x 950 um a tile), that is 261 rows in a core of 618.7 x 986.6 um and a die
+of 632.6 x 1004.1 um. Once the 842 buffers from ABC are gone, the floorplan
+starts at 57.0%.
+
+The tile is about 5% wider than 600 um, because the RTL has 3,800 flops where
+the estimate had 3,200. Four tiles and three 30 um channels then need
+2,620 um of width.
+
+- The core margin of 6.72 um is a multiple of both track pitches (14 sites,
+  16 tracks of 0.42 um), and the core's bottom snaps to 7.56 um, two rows, so
+  that the rows start on the tracks.
+- Every routing layer gets tracks at 0.48 um in x and 0.42 um in y, the site
+  width and a ninth of the row height. The kit's own track script swaps the
+  two pitches.
+- Signals route on Metal2 to Metal4, with Metal1 for pin access. Global
+  routing keeps 35% of Metal2 (adjustment 0.65) for pin access and reduces
+  Metal3 and Metal4 by 0.15, since the tile has no Metal5 to take overflow.
+- Global placement aims at a density of 0.65.
+
+Pins
+----
+
+- Every signal pin is on the south edge, on Metal2 or Metal4. The 391 pins
+  take about 610 um of the 633 um edge.
+- ``clk`` sits within 5 um of the middle of the south edge, where the top's
+  clock tap meets the root of the tile's tree.
+- ``scan_in[k]`` takes the west half and ``scan_out[k]`` the east half of the
+  k-th quarter of the edge, below the stripe of chain k.
+- The pin placer puts the other pins next to the cells they connect to, after
+  a first global placement without pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails along every row
+     - 0.44 um
+     - 3.78 um, power and ground alternating
+   * - Metal5
+     - horizontal straps along the middle of a row
+     - 2.0 um
+     - 75.6 um (20 rows), power and ground 37.8 um apart
+   * - TopMetal1
+     - vertical straps, the tile's supply pins
+     - 2.2 um
+     - 76.8 um (160 tracks), power and ground 38.4 um apart
+
+Stacked vias join every rail to the TopMetal1 strap of its net, and the
+Metal5 straps join the TopMetal1 straps. The tile has no ring. The top's
+TopMetal2 straps cross the TopMetal1 straps and land on them.
+
+The Metal5 straps keep 0.67 um from the rails, because the Metal5 pads of the
+stacked vias at the rails would otherwise touch the strap of the other net,
+and the grid generator then stops with unrepaired channels (PDN-0179).
+
+The static drop inside the tile is an estimate. ``report_power`` on the
+placed tile at the typical corner, with an input activity of 0.2 and no clock
+tree, gives 22 mW. We allow 25 mW, which is 21 mA at 1.2 V over 0.61 mm2 of
+core.
+
+- A rail carries 0.26 uA per um (one rail of each net every 7.56 um). With
+  0.307 ohm per um (0.135 ohm per square at 0.44 um) and feeds 76.8 um apart,
+  the drop midway is 0.06 mV.
+- Each rail crossing feeds 76.8 um of rail, 20 uA, through four via levels of
+  five cuts and two TopVia1 cuts, about 18 ohm, for 0.36 mV.
+- Each of the eight TopMetal1 straps of a net carries 2.6 mA over 987 um at
+  0.0095 ohm per um. Fed by the top's TopMetal2 every 100 um, the drop along
+  it is 0.03 mV. Fed only at the tile's two ends, it would be 3.0 mV.
+
+The tile's share of the drop is therefore below 0.5 mV (0.04%), and about
+3.5 mV (0.3%) in the worst feeding, against the 18 mV (1.5% of 1.2 V) that
+the tile may use. The strap pitch is set by routing rather than by drop. Each
+TopMetal1 strap and its stacked vias block about 5 of the 160 vertical tracks
+of a pitch on Metal2 and Metal4, 6% for both nets.
+
+Scan
+----
+
+``scan_replace.tcl`` runs before the core is sized (``PRE_FLOORPLAN_TCL``).
+It calls OpenROAD's ``scan_replace``, which swaps each flop for its scan twin
+(``sg13g2_dfrbpq_1`` for ``sg13g2_sdfrbpq_1``), and joins every SCE pin to
+``scan_en``. A sequential cell without a scan twin stops it, clock gates
+aside. Run before the floorplan, it sizes the core for the scan netlist, which
+is 18% larger, and it runs before the power grid exists, since OpenROAD's scan
+replacement crashes on this kit once the grid is built.
+
+``scan_stitch.tcl`` runs after the final global placement
+(``POST_GLOBAL_PLACE_TCL``) and stitches by location:
+
+- A flop's clock is the SDC clock that reaches its clock pin. A flop with no
+  clock or two, a flop on the falling edge and a clock without chains stop
+  the script.
+- The flops of each clock are split into stripes of equal count from west to
+  east, one for each of that clock's chains. A chain runs up the west half of
+  its stripe and down the east half, band by band in alternate directions, so
+  both its ends lie at the south edge. For n flops in a box of w by h the band
+  height is sqrt(3 w h / n), which about minimizes the wire.
+- The scan input feeds the first flop's SCD pin, each Q feeds the next SCD,
+  and the last Q drives the scan output in place of the constant that the RTL
+  ties it to. The script buffers both scan ports itself, because ORFS buffers
+  the ports before global placement, when a scan input drives nothing and a
+  scan output is a constant.
+- The last flop of a chain drives a port, which a synchronizer's first stage
+  must not do. A flop that matches ``SCAN_END_EXCLUDE`` is moved off the end,
+  and the nearest allowed flop takes its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Variable
+     - Meaning
+     - Tile (top)
+   * - ``SCAN_ENABLE_PORT``
+     - scan enable port
+     - ``scan_en``
+   * - ``SCAN_IN_PORT``, ``SCAN_OUT_PORT``
+     - scan port buses
+     - ``scan_in``, ``scan_out``
+   * - ``SCAN_CHAINS``
+     - for each clock: SDC clock name, first port bit, chain count
+     - ``clk 0 4`` (``clk 16 7 clk_cfg 23 1``)
+   * - ``SCAN_END_EXCLUDE``
+     - instance patterns that may not end a chain
+     - empty (the reset synchronizers' first stages)
+
+The tile's 3,800 flops make four chains of 950.
+
+Checks
+------
+
+``tile_place_checks.tcl`` runs after detailed placement. It reads the SDC
+again and fails on a name that matches nothing, requires ``check_setup`` to be
+clean (no unconstrained endpoint and no port without a delay), joins the
+supply pins of the cells that repair added, and requires every supply pin on
+its net and ``check_power_grid`` clean on VDD and VSS. A failure writes
+``3_5_place_dp-failed.odb`` and stops the stage.
+
+``tests/flow/check_floorplan.tcl`` (``tile-check``) holds the databases and
+the settings as ORFS resolves them to the floorplan and scan targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Held to
+   * - utilization
+     - ``CORE_UTILIZATION`` is 58, and the floorplan starts within 2 points
+       of 58%
+   * - pins
+     - every signal pin on the south edge, none above Metal4
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` is Metal4, and so is the database's top routing
+       layer
+   * - supply pins
+     - VDD and VSS pins on TopMetal1 only, grid up to TopMetal1
+   * - scan
+     - every flop a scan flop, every SCE pin of a flop or a clock gate driven
+       from ``scan_en``, four chains from ``scan_in[k]`` to ``scan_out[k]``,
+       every scan flop on exactly one chain, lengths within one flop
+
+It fails when it cannot read a database or a setting. ``CHECK_FLOORPLAN_ODB``
+and ``CHECK_PLACE_ODB`` point it at other databases.
+
+Decisions
+---------
+
+The specification leaves these open, and we settled them as follows:
+
+- Scan flops replace the flops before the core is sized, so that 58% holds
+  for the scan netlist.
+- Chains are stitched after the final global placement, not after the
+  placement without pins, because the flops move between the two. Ordered on
+  the placement without pins, the distances between consecutive flops of the
+  tile's chains added up to 53 mm there and 118 mm after detailed placement.
+  Ordered after the final global placement, they add up to 50 mm there and
+  54 mm after detailed placement.
+- The tile's aspect ratio is 1.6, from the tile row of the top.
+- ``clk`` is at the middle of the south edge, and each chain's ports lie
+  below its stripe.
+- The minimum input and output delays are 0, and ``rst_n`` and the scan ports
+  share the functional budgets in both modes.
+- The Metal5 and TopMetal1 pitches follow from routing, since the drop is far
+  below its share.
+
+Status
+------
+
+Synthesis, floorplan and placement have been run on the tile's RTL on four
+threads, and ``tile-check`` passes on the result. Clock tree, routing, the
+tile's abstract and its timing views are not built yet. The clock tree and
+timing repair after it need ``SKIP_CTS_REPAIR_TIMING`` and a ``POST_CTS_TCL``
+that reads the SDC again once the tree is built, so that the port budgets
+follow the mean clock arrival.

@@ -1,0 +1,71 @@
+TOP_CONFIG := $(CURDIR)/flow/grain_analyzer/config.mk
+TOP_WORK := $(CURDIR)/build/grain_analyzer
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/grain_analyzer/base
+TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base
+
+TOP_RTL := $(filter-out rtl/moment_tile.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := flow/sdc/grain_analyzer_flow.sdc
+TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_query.tcl flow/scripts/top_macros.tcl \
+  flow/scripts/top_regions.tcl flow/scripts/top_tracks.tcl flow/scripts/top_fastroute.tcl \
+  flow/scripts/top_pdn.tcl flow/scripts/scan_replace.tcl
+TOP_PLACE_SCRIPTS := flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
+
+.PHONY: top-abstract top-synth top-floorplan top-global-place top-place top-early
+
+top-abstract: $(TOP_WORK)/tile_abstract/results/ihp-sg13g2/moment_tile/base/moment_tile.lef
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# TILE ABSTRACT
+# The tile's views come from its placed database through the flow's own
+# generate_abstract, one session a corner, because a session with several
+# corners gives every view the slow clock-to-output. The drivers are taken out
+# of the tile's constraints first, since write_timing_model would count the
+# clock driver into every arc.
+TILE_ABSTRACT_SOURCE ?= 3_place
+TILE_VIEWS := $(TOP_WORK)/tile_abstract/results/ihp-sg13g2/moment_tile/base
+TILE_ABSTRACT_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
+  WORK_HOME=$(TOP_WORK)/tile_abstract FLOW_VARIANT=base ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE)
+
+$(TILE_VIEWS)/moment_tile.lef: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
+	mkdir -p $(TILE_VIEWS)
+	cp $< $(TILE_VIEWS)/$(TILE_ABSTRACT_SOURCE).odb
+	sed '/set_driving_cell/d' $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_VIEWS)/$(TILE_ABSTRACT_SOURCE).sdc
+	$(TILE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
+	$(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
+	$(TILE_ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
+
+# SETTINGS BY STAGE
+# Each stamp holds the text of its sections of the configuration, as for the tile.
+$(TOP_WORK)/settings/synth.mk: TOP_SECTIONS := HARD MACROS|ALL STAGES|SYNTHESIS
+$(TOP_WORK)/settings/floorplan.mk: TOP_SECTIONS := FLOORPLAN|SCAN
+$(TOP_WORK)/settings/place.mk: TOP_SECTIONS := PLACEMENT
+
+$(TOP_WORK)/settings/%.mk: $(TOP_CONFIG) FORCE
+	@mkdir -p $(@D)
+	@awk '/^# [A-Z ]+$$/ { keep = ($$0 ~ /^# ($(TOP_SECTIONS))$$/) } keep' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# STAGES
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/moment_tile.lef $(TOP_WORK)/settings/synth.mk
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS) $(TOP_WORK)/settings/floorplan.mk
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS) $(TOP_WORK)/settings/place.mk
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) $@
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) place
+
+# CHECKS
+top-early: signoff/grain_analyzer.toml $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/grain_analyzer.toml --early $(TOP_RESULTS)/3_place.odb

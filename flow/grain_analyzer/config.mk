@@ -1,0 +1,78 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = grain_analyzer
+export DESIGN_NICKNAME = grain_analyzer
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PROJECT_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# HARD MACROS
+# The tile comes as the abstract of its own flow, the SRAMs as the kit's views.
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/grain_analyzer/tile_abstract/results/ihp-sg13g2/moment_tile/base
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/moment_tile.lef \
+                         $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(cell).lef)
+MACRO_SLOW_LIBS = $(TILE_VIEWS)/moment_tile_slow.lib \
+                  $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_slow_1p08V_125C.lib)
+MACRO_FAST_LIBS = $(TILE_VIEWS)/moment_tile_fast.lib \
+                  $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_fast_1p32V_m55C.lib)
+
+# ALL STAGES
+export NUM_CORES = 4
+export OR_SEED = 42
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS)
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/grain_analyzer_flow.sdc
+
+# SYNTHESIS
+# Synthesis maps against the slow corner. The macros' Liberty views make the
+# tile and the SRAMs black boxes, so the tile's RTL is left out.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/moment_tile.sv $(PROJECT_ROOT)/rtl/tile_%.sv, \
+                                    $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The outline, macro places and blockages follow from the macro sizes and the
+# settings below (Floorplan and clocking, section Outline).
+export TOP_CORE_MARGIN = 10
+export TOP_TILE_CHANNEL = 30
+export TOP_BAND_HEIGHT = 880
+export TOP_MACRO_HALO = 20
+export TOP_WEST_COLUMN = 40
+export TOP_SRAM_CHANNEL = 100
+export PRE_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_replace.tcl
+export MAKE_TRACKS = $(PROJECT_SCRIPTS)/top_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_SCRIPTS)/top_fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
+export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
+
+# SCAN
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = clk 16 7 clk_cfg 23 1
+# First stages of the two reset synchronizers and of the link's level
+# synchronizer. The database escapes the brackets of register names, so each
+# bracket counts as two characters here.
+export SCAN_END_EXCLUDE = *u_core_reset.stage??0??* *u_cfg_reset.stage??0??* *u_sync.first_stage*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+# The data buses leave 30 um channel mouths at one pin a track.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_pins.tcl
+# Chains are stitched once the pins are placed, since each chain starts and
+# ends at its own scan ports.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl

@@ -1,0 +1,60 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = moment_tile
+export DESIGN_NICKNAME = moment_tile
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PROJECT_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# ALL STAGES
+export NUM_CORES = 4
+export OR_SEED = 42
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/moment_tile_flow.sdc
+
+# SYNTHESIS
+# Yosys maps against the slow corner, where the clock has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/moment_tile.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile_*.sv)) \
+                       $(PROJECT_ROOT)/rtl/clock_gate.sv
+export SYNTH_HDL_FRONTEND = slang
+# ABC's area script maps for delay, and on this kit it gives faster logic
+# than the speed script.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export CORE_UTILIZATION = 58
+# Height over width of the tiles' row at the top
+export CORE_ASPECT_RATIO = 1.6
+# A multiple of both track pitches, 0.48 and 0.42 um, so that the rows start
+# on the tracks
+export CORE_MARGIN = 6.72
+export MAKE_TRACKS = $(PROJECT_SCRIPTS)/tile_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_SCRIPTS)/tile_fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+# Scan flops go in before the core is sized, so that 58% holds for the scan netlist.
+export PRE_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(PROJECT_SCRIPTS)/tile_pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export PDN_TCL = $(PROJECT_SCRIPTS)/tile_pdn.tcl
+
+# SCAN
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+# Clock, first scan port bit and chain count, for each clock domain
+export SCAN_CHAINS = clk 0 4
+export SCAN_END_EXCLUDE =
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/tile_place_checks.tcl
+# ORFS unsets SDC_FILE after synthesis, so the checks after detailed placement
+# read the same file under this name.
+export TILE_SDC_FILE = $(SDC_FILE)
