@@ -1,0 +1,92 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. WNS and TNS are setup
+figures at the slow corner with 5% OCV and 0.25 ns uncertainty, from the
+flow's own reports of that stage (ideal clocks, placement parasitics). Hold is
+at the fast corner. Overflow and DRC count are blank until a run reaches
+global and detailed routing. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P8
+     - tile, SLOTS 8
+     - e165242 (trial copy)
+     - detailed placement
+     - -0.23
+     - -5.84
+     -
+     -
+     -
+     - 294,345
+     - tile_slots_trial
+   * - P9
+     - tile, SLOTS 9
+     - e165242 (trial copy)
+     - detailed placement
+     - -0.38
+     - -9.06
+     -
+     -
+     -
+     - 316,284
+     - tile_slots_trial
+   * - R1
+     - tile, SLOTS 12
+     - first tile RTL
+     - detailed placement
+     - -0.24
+     - -4.79
+     - +0.09
+     -
+     -
+     - 378,478
+     - tile_place_timing
+   * - R2
+     - tile, SLOTS 9
+     - e165242
+     - detailed placement
+     - -0.57
+     - -25.70
+     - +0.09
+     -
+     -
+     - 317,747
+     - tile_place_timing
+   * - R3
+     - tile, SLOTS 9
+     - b54f024 without the port-word gates
+     - detailed placement
+     - +0.52
+     - 0
+     - +0.09
+     -
+     -
+     - 332,719
+     - tile_place_timing
+   * - T1
+     - top
+     - 6ac76da with the ellipse of 8ba57c7, tile abstract of R1
+     - detailed placement
+     - -0.62
+     - -10.90
+     -
+     -
+     -
+     - 723,405
+     - top_first_place
+
+Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``
+(T1).

@@ -1,0 +1,65 @@
+Top first placement
+===================
+
+Run T1 took the top through ORFS synthesis, floorplan, global placement and
+detailed placement at 4 threads, OR_SEED 42, with the tile's abstract made
+from run R1's placed tile (632.62 x 1004.13 um). The tile has changed since,
+so the run's outline and the tile timing arcs are out of date.
+
+Outline and area
+----------------
+
+The first floorplan used the plan's band of 730 um. The top's cells came to
+about 675,000 um2 after scan replacement, twice the plan's 330,000, and
+filled the band's free rows to 88%. The band was raised to 880 um, which
+makes the die 2,640 x 1,909 um (about 1.38:1). T1 placed 45,443 cells, of
+which 6,883 are buffers, with 723,405 um2 of cells: 48.3% of the core outside
+the macros and 62% of the free rows in the band.
+
+The ellipse unit alone is 20,764 cells of the top's logic (trial synthesis),
+against the plan's whole top of about 18,000.
+
+Timing
+------
+
+After global placement the worst path ran from ``cfg_awvalid`` to the AXI4-Lite
+slave's holding register, before the long port wire was buffered::
+
+    WNS -5.618 ns TNS -33.2 ns
+    PATH  -5.618  cfg_awvalid -> u_cfg.u_slave.hold_addr[3]$_SDFF_PP0_/D
+
+After repair and detailed placement, 57 endpoints fail, 56 of them in the
+ellipse unit::
+
+    WNS -0.615 ns TNS -10.9 ns
+    PATH  -0.615  u_ellipse.u_normalize.u_normalized.group[1].bits[50] -> u_ellipse.u_cordic.block[0].u_side.q[23]
+    PATH  -0.509  u_window_queue.order_rd[0] -> u_ellipse.u_moments.group[1].bits[57]
+    PATH  -0.463  u_ellipse.work[2] -> u_ellipse.u_moments_unit.u_products.group[1].bits[75]
+
+The SRAM read paths have at least +0.84 ns, once the capture registers were
+placed at the macro pins and held there.
+
+A first try with ``test_mode`` free in the flow's constraints gave paths
+from ``test_mode`` through the reset bypass that no layout can meet (-3.67
+ns into ``cfg_arready``). The flow's constraints now hold ``test_mode`` at 0,
+as the functional mode does, and leave ``scan_en`` free.
+
+Power grid
+----------
+
+With TopMetal1 straps about 74 um apart the flow's own IR estimate (default
+activity, not the workload's) was 1.84% on VDD and 2.45% on VSS, over the
+1.5% share of the top. Pairs about every 39 um gave 0.57% and 0.28%.
+``check_power_grid`` passes on both nets.
+
+Next
+----
+
+- Fix the ellipse unit's stage timing in the RTL and take the queue's output
+  into a register at the ellipse's input.
+- Place the tile at its current RTL, make its abstract again, and place the
+  top on it.
+- The feeder and loader drift towards the SRAMs instead of sitting under
+  the middle of the tile row. They are not fenced.
+
+Not run: clock tree, global route, IR drop with the workload's activity.
