@@ -97,7 +97,8 @@
   "model": "model/grain_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "moment_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
