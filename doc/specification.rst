@@ -102,7 +102,9 @@ row from the LUT in consecutive cycles, applies the entry rules of the
 interface document, and sends each accepted entry as one ``prm_valid`` pulse.
 Disabled and rejected entries are not sent. After dot row 39 it starts on the
 next frame with the frame parity inverted. The parity of the first frame after
-reset is 1.
+reset is 1. The loader starts on a frame only once the feeder has
+started the frame before it, so it is never more than one frame ahead, and
+after a core reset it waits for the first start of frame.
 
 The loader's reads have priority over host accesses at the LUT. The loader is
 frozen by the stall together with the feeder, so its progress against the
@@ -199,6 +201,32 @@ the loader, the frame-end delay line, and the ``stall`` input register of each
 tile. Every gated stage holds from edge 3. The feeder, the loader and all tiles
 therefore freeze on the same edge, and no beat is lost or repeated. The
 ellipse unit and the result buffer's write side keep running and drain.
+
+Size
+----
+
+Window slots a tile move the area most. We placed the tile with 8, 9 and 12
+slots and took the count nearest the plan's 16,000 cells a tile as placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLOTS
+     - Synthesized cells
+     - Placed cells
+   * - 8
+     - 13,257
+     - 15,455
+   * - 9
+     - 14,274
+     - 16,511
+   * - 12
+     - 15,872
+     - 18,545
+
+``SLOTS`` is 9, so a frame holds 40 x 9 = 360 dots and LUT entries 360 to
+511 are never loaded. The figures come from the runs of the tile size trial.
+Throughput does not depend on the slot count.
 
 Clocks and resets
 -----------------
