@@ -76,6 +76,17 @@ global and detailed routing. Area is standard-cell area without fill.
      -
      - 332,719
      - tile_place_timing
+   * - R4
+     - tile, SLOTS 9
+     - 9536657 (port words gated)
+     - detailed placement
+     - +0.12
+     - 0
+     -
+     -
+     -
+     - 324,716
+     - tile_place_timing
    * - T1
      - top
      - 6ac76da with the ellipse of 8ba57c7, tile abstract of R1
@@ -86,6 +97,17 @@ global and detailed routing. Area is standard-cell area without fill.
      -
      -
      - 723,405
+     - top_first_place
+   * - T2
+     - top
+     - 9536657, tile abstract of R4
+     - detailed placement
+     - -0.99
+     - -28.10
+     -
+     -
+     -
+     - 719,288
      - top_first_place
 
 Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``

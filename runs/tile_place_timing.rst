@@ -78,5 +78,21 @@ R3, after the fix
 Worst path of R3: ``in_col`` through the column compare, the hit, the
 threshold select and the pixel compare into the match register, +0.52 ns.
 The later change that clocks the tile's parameter and window words only by
-their own pulses (commit b54f024) was not placed in R3. No clock tree,
-routing or sign-off run has been made on the tile.
+their own pulses (commit b54f024) was not placed in R3.
+
+R4, port words gated
+--------------------
+
+R4 is the tile of commit 9536657, as CI places it from a clean checkout
+(10 minutes for the whole CI run). The gated port words cost 0.40 ns of the
+margin, since the parameter word's gate enable now comes straight from the
+``prm_valid`` pin::
+
+    global place report_worst_slack
+    worst slack max 0.15
+    detailed place report_worst_slack
+    worst slack max 0.12
+
+Placed cells 16,215 (2,342 buffers), 3,277 flops, 324,716 um2, 60%. The
+floorplan and scan check passes, with four chains of 819 and 820 flops. No
+clock tree, routing or sign-off run has been made on the tile.

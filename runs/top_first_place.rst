@@ -52,6 +52,23 @@ activity, not the workload's) was 1.84% on VDD and 2.45% on VSS, over the
 1.5% share of the top. Pairs about every 39 um gave 0.57% and 0.28%.
 ``check_power_grid`` passes on both nets.
 
+T2, on the current tile
+-----------------------
+
+T2 placed the top of commit 9536657 on the abstract of tile run R4. The tile
+is narrower, so the core shrank to 4.53 mm2 and the cells fill 52.5% of the
+core outside the macros (45,195 cells, 6,635 buffers). Every one of the 40
+worst endpoints is inside the ellipse unit::
+
+    WNS -0.988 ns TNS -28.1 ns
+    PATH  -0.988  u_ellipse.u_normalize.u_normalized.group[1].bits[46] -> u_ellipse.u_cordic.block[0].u_vector.q[38]
+    PATH  -0.738  u_ellipse.work[2] -> u_ellipse.u_centroid.u_stage_1.q[14]
+    PATH  -0.725  u_ellipse.work[2] -> u_ellipse.u_moments_unit.u_products.group[1].bits[78]
+
+The AXI4-Lite input path that led T1 after global placement is no longer
+among them. The band is denser than in T1, and the normalize-to-CORDIC stage
+and the fanout of ``work[2]`` grew worse with it. Both are RTL causes.
+
 Next
 ----
 
