@@ -22,20 +22,21 @@ measured and by which run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner | 8.333 ns | tile: WNS +0.52 ns after detailed placement; top: see note | runs: tile R3, top T1 |
+| Core clock at the slow corner | 8.333 ns | tile: WNS +0.12 ns after detailed placement; top: WNS -0.99 ns after detailed placement | tile R4, top T2 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,530 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass | bench |
 | Freeze within 3 cycles of a stall condition | 3 cycles | RTL assertions hold in every bench run | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches | coverage |
 | Mutants caught | 26 of 30, 14 of 20 | passed at both levels | mutants |
-| Tile cells as placed | about 16,000 | 16,946 | tile R3 |
-| Top cells of its own | about 18,000 | about 28,300 (estimate from placement) | top T1 |
+| Tile cells as placed | about 16,000 | 16,215 | tile R4 |
+| Top cells of its own | about 18,000 | 39,139 synthesized, 45,195 placed with 6,635 buffers (the tiles are macros) | top T1, T2 |
 | Stalled to full-load power | 18% | not measured yet | |
 | Static IR drop | 1.5% a level | not measured yet | |
 | Clock insertion and skew | 4.6 ns, 0.6 ns | no clock tree yet | |
 
-The top's placed timing is held back by paths in the ellipse unit and by the
-flow constraint's treatment of `test_mode`, set out in the top's run record.
+The top's placed timing is held back by paths inside the ellipse unit, set
+out in the top's run record. The run table and records are in `runs/`; the
+picture above is run T1.
 
 ## Layout of the repository
 
