@@ -1,0 +1,17 @@
+Grain analyzer
+==============
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   ellipse_algorithm
+   tile
+   top_units
+   config_and_reset
+   floorplan
+   flow
+   model
+   testbench
+   design_review
