@@ -65,10 +65,11 @@ Ports
      - 64
      - The dot record.
 
-``out_valid`` is set by the 25th rising edge after the edge that takes the
-entry, for windows and markers alike. The unit holds at most 13 entries.
-The entry fields go straight into the input register, and ``in_valid`` only
-enables its clock gate.
+``out_valid`` is set by the 28th rising edge after the edge that takes the
+entry, for windows and markers alike, so it is 1 in the 29th cycle after the
+cycle in which the entry is taken. The unit holds at most 14 entries. The
+entry fields go straight into the input register, and ``in_valid`` and
+``in_ready`` only enable its clock gates.
 
 Steps
 -----
@@ -137,6 +138,8 @@ orientation keeps its precision for nearly round spots.
 
 In the RTL each shift is one right shift of the value padded with zeros,
 by the position of the leading one, which covers left and right shifts alike.
+The shifter takes its largest step first, so that each level keeps only the
+bits that can still reach the 20 bits of the result.
 
 CORDIC
 ~~~~~~
@@ -159,7 +162,10 @@ Iteration i, for i = 0 to 11, is
 - for y >= 0, x = x + (y >> i), y = y - (x >> i), angle = angle + A(i),
 - for y < 0, x = x - (y >> i), y = y + (x >> i), angle = angle - A(i),
 
-with both updates taken from the values before the iteration. A(i) is
+with both updates taken from the values before the iteration. The RTL keeps
+the direction of each iteration (y >= 0 or not) instead of the angle, and
+after the last iteration it forms the angle once as the start angle plus A(i)
+or minus A(i) for each i, which is the same value modulo 2^16. A(i) is
 round(atan(2^-i) / (2 pi) 2^16), computed in floating point and checked by
 the float test below:
 
@@ -247,6 +253,10 @@ Ks and m are both in units of a quarter of the LSB of s_n, so N / D is
 (s + r) / (s - r). A restoring divider forms the 12 quotient bits, two a
 cycle. A positive D is below 2^23, so the divider works on 23 bits.
 
+The RTL splits the constant at bit 9 (107922 = 210 2^9 + 402) and adds
+2^14 m before the shift. This gives the same N and D, because 2^14 m has no
+bits below the shift.
+
 The saturation rule covers the single pixel (s = 0, so D = 0) and the single
 row or column (r = s). Both get 0xFFF. A round spot with s > 0 has m = 0 and
 gets exactly 0x100.
@@ -295,9 +305,9 @@ blocks, discs and 3 x 3 blobs. The reference uses the same exact a, b and c.
 Pipeline
 --------
 
-Cycle k is the k-th cycle after the edge that takes the entry. A block that
-serves a window for two cycles does the first half of its work in the first
-cycle and the second half in the next.
+Cycle k is the k-th cycle after the edge that takes the entry, and edge k
+ends cycle k. A block that serves a window for two cycles does the first half
+of its work in the first cycle and the second half in the next.
 
 .. list-table::
    :header-rows: 1
@@ -306,47 +316,88 @@ cycle and the second half in the next.
    * - Cycles
      - Module
      - Work
+   * - 0
+     - ``ellipse_unit``
+     - The input register takes the entry from the ports.
+   * - 1
+     - ``ellipse_unit``
+     - The flag (``in_cut`` or m00 = 0) and slot 1.
    * - 1, 2
      - ``ellipse_moments``
-     - Partial products of a in cycle 1 and of b in cycle 2, with the 26-bit
-       operands split at bit 13 and the squares at bit 11. Bits 12:0 of m11
-       and m01 for c in cycle 1, the bits above in cycle 2.
+     - The operand register takes m20, m10 and bits 12:0 of m11 and m01 at
+       edge 1, then m02, m01 and the bits above at edge 2.
    * - 2, 3
      - ``ellipse_moments``
-     - a in cycle 2, b and c in cycle 3.
-   * - 4
+     - Partial products of a and the low half of c in cycle 2, of b and the
+       high half of c in cycle 3. The 26-bit operands are split at bit 13
+       and the squares at bit 11.
+   * - 3, 4
+     - ``ellipse_moments``
+     - a and the low half of c in cycle 3, b and the high half in cycle 4.
+   * - 5
      - ``ellipse_moments``
      - s, d and e.
-   * - 1 to 6
+   * - 2 to 7
      - ``ellipse_centroid``
      - Five stages of two quotient bits (the last of one bit and the origin
        add). q_x runs one cycle ahead of q_y.
-   * - 5
+   * - 6
      - ``ellipse_normalize``
-     - Leading ones, shifts, align and zero.
-   * - 6 to 17
+     - Leading ones and the zero test.
+   * - 7
+     - ``ellipse_normalize``
+     - Shifts, align and the quarter turn.
+   * - 8 to 19
      - ``ellipse_cordic``
-     - Block j runs iteration 2j in cycle 6 + 2j and iteration 2j + 1 in the
-       next. Ks is formed in cycle 6 and travels with the blocks.
-   * - 18
+     - Block j runs iteration 2j in cycle 8 + 2j and iteration 2j + 1 in
+       the next.
+   * - 20
+     - ``ellipse_cordic``, ``ellipse_ratio``, ``ellipse_unit``
+     - The angle from the 12 directions and its rounding. The two halves of
+       the gain product and the aligned magnitude.
+   * - 21
      - ``ellipse_ratio``, ``ellipse_unit``
-     - m, N and D. Orientation rounding.
-   * - 19 to 24
+     - N and D. The grain angle.
+   * - 22 to 27
      - ``ellipse_ratio``
-     - Saturation test and two quotient bits a cycle.
-   * - 25
+     - Saturation test and two quotient bits a cycle, in three blocks.
+   * - 27
      - ``ellipse_unit``
-     - Saturation select, knot, grain angle and the record register.
+     - The record takes the centroid, orientation, grain angle and flag.
+   * - 28
+     - ``ellipse_unit``
+     - Saturation select and knot. The record takes the elongation and the
+       knot bit.
+
+The input register takes every entry, markers too, through clock gates
+enabled by ``in_valid`` and ``in_ready`` alone. No logic of the unit lies
+between the window queue and this register, and each of its bits drives one
+or two loads, so the register can be placed next to the queue. The
+multipliers read a separate operand register and never the input register.
+
+A block that uses a window for two cycles chooses its operands with a local
+copy of the cycle bit (``second`` in ``ellipse_moments``, ``ellipse_cordic``
+and ``ellipse_ratio``). Each copy is a flop with a reset on a clock gate of
+its own module. The gate keeps synthesis from merging the copy with the
+chain, whose bits also drive the enables of the clock gates. The reset
+makes the copy 0 for the first window after a reset.
 
 The origin, offset, flags and finished fields travel in slot registers that
-hold one entry for two cycles each. Every register loads only while its
-window is in the cycle that writes it, through a clock gate of at most 64
-flops (``ellipse_register``). Markers and flagged windows load only the
-input and slot registers. Only ``in_ready``, ``out_valid``, ``out_marker``
-and the two chains of per-cycle valid bits are reset. The chains have their
-own clock gate, which is open while any entry is inside, so an idle unit
-clocks only ``in_ready``, ``out_valid``, ``out_marker`` and the clock pins of
-its 54 clock gates.
+hold one entry for two cycles each. Slot k holds cycles 2k and 2k + 1 and
+loads at edge 2k - 1. Slots 1 to 3 carry the origin, slots 4 to 10 the
+centroid and the offset, and slots 11 to 13 the orientation and the grain
+angle in place of the offset. The record register stands in for slot 14. Its
+fields load at edge 27 and the elongation and knot bit at edge 28. The
+record is read only in cycle 29, so it is never seen half updated.
+
+Every register loads only while its window is in the cycle that writes it,
+through a clock gate of at most 64 flops (``ellipse_register``). Markers and
+flagged windows load only the input, slot and record registers. Only
+``in_ready``, ``out_valid``, ``out_marker``, the two chains of per-cycle
+valid bits and the ten select copies are reset. The chains have their own
+clock gate, which is open while any entry is inside, so an idle unit clocks
+only ``in_ready``, ``out_valid``, ``out_marker`` and the clock pins of its 66
+clock gates.
 
 Decisions
 ---------
@@ -360,88 +411,225 @@ them.
   knot.
 - The centroid quotient saturates at 511 and the centroid fields wrap at 13
   bits. Neither happens for a real window with a legal origin.
-- Moments that no window produces (s < 0, or abs(d) or abs(e) above s) go through
-  the same steps and widths. The result is defined but has no meaning, and it
-  is not flagged.
+- Moments that no window produces (s < 0, or abs(d) or abs(e) above s) go
+  through the same steps and widths. The result is defined but has no
+  meaning, and it is not flagged.
 - A marker leaves with ``out_valid`` and ``out_marker`` both 1 and a record of
   0, so that the result buffer sees every entry at the same latency.
 - ``in_ready`` alternates from the first cycle after reset, so entries are at
   least 2 cycles apart and the latency is fixed.
+- The latency is 28 edges. The top's ``ELLIPSE_LATENCY`` of 32 bounds it, and
+  the result buffer's reserve counts the 16 entries that this bound allows.
 
 Size and timing
 ---------------
 
-We ran a trial synthesis of ``ellipse_unit`` alone with Yosys (``synth``
-with Booth multipliers and the Kogge-Stone carry map of the flow,
-``dfflibmap``, and ``abc`` with a delay target of 8.333 ns and buffering) on
-the slow liberty (1.08 V, 125 C). OpenSTA then timed it with an 8.333 ns clock
-and 0.25 ns uncertainty, without wires and without derate.
+The top's first placement (slow corner, 5% OCV, 0.25 ns setup uncertainty,
+scan flops) missed setup by up to 0.63 ns inside the unit and on the path
+from the window queue's read select into the input register. There were
+three causes:
+
+- The cycle bits that choose the operands of the multipliers, the dividers
+  and the CORDIC blocks drove more than 100 muxes each, straight from the
+  chain.
+- The input register fed the multipliers, the centroid divider and the zero
+  test directly, with up to eight loads a bit after buffering, so it sat
+  among those loads and far from the queue's read logic.
+- The first CORDIC iteration shared its cycle with the quarter turn, and the
+  first side register with the gain product.
+
+The fixes are those of the pipeline above: an operand register behind the
+input register, local reset copies of the cycle bits, a second normalize
+stage that also does the quarter turn, and the gain product moved into the
+elongation divider with a stage of its own. The latency grew from 25 to 28
+edges.
+
+We measure with a placement of the unit alone in the flow, with these
+settings:
+
+- platform ``ihp-sg13g2``, corners slow and fast, synthesis on the slow
+  liberty with ``ABC_AREA`` and ``REMOVE_ABC_BUFFERS``
+- scan flops in place before the floorplan, core utilization 55%, placement
+  density 0.65
+- an 8.333 ns clock, 0.25 ns setup uncertainty, 0.95 and 1.05 derates on cell
+  and net delays, 2.0 ns on every input and output, ideal clocks
+
+The report after detailed placement reads::
+
+    detailed place report_tns
+    tns max 0.00
+    detailed place report_wns
+    wns max 0.00
+    detailed place report_worst_slack
+    worst slack max 0.94
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure
-     - Result
-     - Aim
-   * - Cells
-     - 20,764
-     - 6,000 to 9,000
+   * - Figure, unit alone
+     - Before
+     - After
+   * - Cells after synthesis
+     - 24,243
+     - 23,367
    * - Flops
-     - 2,242
-     -
+     - 2,241
+     - 2,442
    * - Clock gates
      - 54
-     -
-   * - Cell area
-     - 301,500 um2
-     -
-   * - Worst arrival (partial products, cycle 1)
-     - 6.83 ns
-     - about 5.5 ns
-   * - Worst slack
-     - +1.04 ns
-     - 0 or more
+     - 66
+   * - Cell area after synthesis
+     - 315,457 um2
+     - 317,463 um2
+   * - Cell area after detailed placement
+     - 363,648 um2
+     - 368,750 um2
+   * - Worst slack, global placement
+     - -0.20 ns
+     - +1.00 ns
+   * - Total negative slack, global placement
+     - -0.84 ns
+     - 0
+   * - Worst slack, detailed placement
+     - -0.26 ns
+     - +0.94 ns
+   * - Total negative slack, detailed placement
+     - -1.38 ns
+     - 0
+   * - Latency
+     - 25 edges
+     - 28 edges
 
-The worst arrival of the other stages is 6.3 ns (elongation divider), 6.2 ns
-(centroid divider, and s, d and e) and 6.1 ns (CORDIC iteration). Every stage
-is above the budget of 5.5 ns, by up to 1.3 ns.
+The closest path groups after detailed placement are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 70 15 15
 
-   * - Module, synthesized alone
-     - Cells
-     - Flops
+   * - From, to
+     - Before
+     - After
+   * - cycle bit to the centroid divider's first stage
+     - -0.26 ns
+     - (no select)
+   * - cycle bit or its copy to the elongation divider, first block
+     - +0.03 ns
+     - +1.00 ns
+   * - cycle bit to the partial products
+     - +0.18 ns
+     - (no select)
+   * - operand register to the partial products
+     -
+     - +0.94 ns
+   * - cycle bit or its copy to the CORDIC blocks
+     - +0.77 ns
+     - +1.19 ns
+   * - operand register to the centroid divider's first stage
+     -
+     - +1.20 ns
+   * - centroid divider, stage to stage
+     - +0.86 ns
+     - +1.36 ns
+
+The input register's data pins have 5.5 ns of slack with the 2.0 ns input
+delay, which is the input buffer and the wire alone.
+
+Note that the flow's ABC scripts take no delay target. ABC maps every path
+toward the delay of the longest path of the netlist that it is given. A
+24-bit adder between registers, for example, arrives at 2.75 ns alone and at
+4.22 ns when a 14 x 14 product shares its netlist. In the unit alone, every
+stage therefore arrives between about 4.5 and 5.1 ns after synthesis and
+near 6.5 to 6.8 ns after placement. In the top's synthesis the longest path
+of the whole top sets this depth, so the unit's margin there depends on paths
+outside the unit.
+
+We also looked for area that keeps every result exact. Each module was
+synthesized alone with the same script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Module
+     - Cells before
+     - Cells after
+     - Flops before
+     - Flops after
    * - ``ellipse_moments``
-     - 9,048
+     - 10,277
+     - 10,555
      - 477
+     - 615
    * - ``ellipse_cordic``
-     - 4,083
+     - 4,567
+     - 4,219
      - 371
+     - 323
    * - ``ellipse_ratio``
-     - 2,550
-     - 191
+     - 3,116
+     - 4,399
+     - 190
+     - 264
    * - ``ellipse_centroid``
-     - 2,165
+     - 2,683
+     - 2,662
+     - 185
      - 185
    * - ``ellipse_normalize``
-     - 1,344
+     - 2,048
+     - 1,525
      - 67
-   * - the rest of ``ellipse_unit`` (slot and input registers, gain, record)
-     - about 1,600
-     - 951
+     - 81
 
-The unit is more than twice the aim. The exact central moments need about
-1,200 partial-product bits a cycle at one window every 2 cycles, which alone
-is about 9,000 cells. The slow corner allows about one 24-bit add and select
-a cycle, so the CORDIC and the dividers run one iteration or two quotient bits
-a cycle. The 25-cycle latency then carries about 1,000 flops of side data and
-intermediate results. A rate of one window every 4 cycles would let each
-block serve a window for four cycles and would about halve the unit.
-Truncated products would save about a third of ``ellipse_moments`` but lose
-the agreement with the floating-point reference near an elongation of 16.
+The elongation divider grew mostly because the gain product moved into it
+from the unit's own logic. These changes were tried:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 30 15
+
+   * - Change
+     - Effect
+     - Kept
+   * - Angle formed once from the 12 directions
+     - 48 flops and 6 angle adders fewer
+     - yes
+   * - Normalizing shifters with the largest step first
+     - 25% less area a shifter with its registers
+     - yes
+   * - Record register in place of the last slot
+     - 51 flops fewer
+     - yes
+   * - Radix-4 Booth recoding of an 18 x 13 product
+     - 6% less area for that product with its registers
+     - no
+   * - Yosys ``booth`` on the same product
+     - 7% more area
+     - no
+   * - Plain product in place of the folded squares
+     - 41% more area with its registers
+     - no
+   * - One 22 x 13 product for m10 m01
+     - 0.5% more area for the unit
+     - no
+   * - Carry of the low 14 bits of K s_n formed once for N and D
+     - 0.1% more area for the unit
+     - no
+
+The unit is still more than twice the aim of 6,000 to 9,000 cells. The
+exact central moments need about 1,200 partial-product bits a cycle at one
+window every 2 cycles, which alone is about 10,000 cells. The slow corner
+allows about one 24-bit add and select a cycle, so the CORDIC and the
+dividers run one iteration or two quotient bits a cycle, and the 28-edge
+latency carries about 1,000 flops of side data and intermediate results. A
+rate of one window every 4 cycles would let each block serve a window for
+four cycles and would about halve the unit. Truncated products would save
+about a third of ``ellipse_moments`` but lose the agreement with the
+floating-point reference near an elongation of 16.
+
+Not checked here are the top's placement with this unit, clock tree
+synthesis, routing, hold and the fast corner.
 
 Verification
 ------------
@@ -452,29 +640,47 @@ models and runs it, then runs the float test. The vectors in
 the model.
 
 - The testbench checks every output bit for bit against the model, the
-  latency of every entry (26 cycles from the cycle in which it is taken to its
-  ``out_valid``), and that ``in_ready`` is never 1 in reset or in two cycles in
-  a row. Half of the entries follow at once, at one entry every 2 cycles.
-  The vectors cover m00 = 0, cut windows, discs and squares, single pixels,
+  latency of every entry, and that ``in_ready`` is never 1 in reset or in two
+  cycles in a row. Half of the entries follow at once, at one entry every 2
+  cycles. The unit drains and is reset before each change of the knot
+  threshold, 59 times in the run, so that many different windows are the
+  first after a reset. The reset starts high, so that every simulator sees
+  its falling edge.
+- The vectors cover m00 = 0, cut windows, discs and squares, single pixels,
   single rows and columns, diagonals, the largest moments (all pixels 255, at
   the largest origins), bright pixels with faint neighbours, 600 Gaussian
   spots, 3,000 random pixel blocks, 300 sets of unconstrained moments and 95
-  markers. The knot threshold changes between groups of vectors.
+  markers.
 - The float test (``tests/ellipse/check_float.py``) runs the comparison above
   and recomputes the angle table and the gain, and checks them in the model
   and the RTL.
 
+The testbench passes in Verilator (4,079 outputs) and in Icarus
+(``iverilog -g2012``, run by hand), and the float test passes on 80,000
+windows. The top's smoke test passes with this unit on the cases
+``stall_sweep``, ``workload``, ``adjacent_windows``, ``backpressure`` and
+``random``. On the workload frame its ``frame_cycles`` grows by exactly the 3
+added edges, from 8,531 to 8,534.
+
 Each check was seen to fail on a copy with one fault:
 
 - a flipped bit in one expected record (1 mismatch),
-- a wrong latency figure in the testbench,
+- a wrong latency figure in the testbench (every output),
 - ``in_ready`` held at 1 (protocol errors and record mismatches),
-- one wrong angle step in the RTL (238 mismatches, and the constant check of
-  the float test),
-- in the model a 2 LSB orientation offset, a rounded centroid and a narrowed
-  CORDIC (more than 900 float failures each),
+- one wrong angle step in the RTL (257 mismatches),
+- the elongation loaded into the record one edge early (3,870 mismatches),
+- a lost direction bit in the CORDIC (3,783 mismatches),
+- a select copy reset to 1 (60 mismatches, the first window after each
+  reset),
+- a wrong gain constant in the RTL (the constant check of the float test),
 - a missing vector file.
 
-The testbench also passes in Icarus (``iverilog -g2012``, run by hand). Not
-covered here are a reset in mid-traffic, scan shift, gate-level simulation and
-any formal proof.
+A sign fill of 0 in place of the sign in the shifts of d and e passes. This
+is expected, because the shift is at most 45, so the fill never reaches the
+20 bits that are kept.
+
+The model faults of the float test (a 2 LSB orientation offset, a rounded
+centroid and a narrowed CORDIC, more than 900 float failures each) were run
+on the model before these changes, and the model has not changed since. Not
+covered here are a reset in mid-traffic, scan shift, gate-level simulation
+and any formal proof.

@@ -2,14 +2,13 @@
 module ellipse_centroid (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [6:1]  active,         // a window is in this cycle of the unit
-  input  logic [17:0] m00,
-  input  logic [21:0] m10,
-  input  logic [21:0] m01,
-  input  logic [4:0]  origin_col,
+  input  logic [7:2]  active,         // a window is in this cycle of the unit
+  input  logic [17:0] m00,            // valid in cycles 2 and 3
+  input  logic [21:0] numerator,      // m10 in cycle 2, m01 in cycle 3
+  input  logic [4:0]  origin_col,     // valid in cycles 6 and 7
   input  logic [7:0]  origin_row,
-  output logic [12:0] centroid_x,     // registered, valid in cycle 6
-  output logic [12:0] centroid_y      // combinational, valid in cycle 6
+  output logic [12:0] centroid_x,     // registered, valid in cycle 7
+  output logic [12:0] centroid_y      // combinational, valid in cycle 7
 );
 
   // Restoring step on a remainder below the divisor, one quotient bit.
@@ -47,19 +46,17 @@ module ellipse_centroid (
   endfunction
 
   // STAGE 1: SATURATION, QUOTIENT BITS 8 AND 7
-  logic [21:0] numerator;
   logic        saturate;
   logic [19:0] pair_1;
   logic [41:0] stage_1;
 
-  assign numerator = active[2] ? m01 : m10;
   assign saturate = {1'b0, numerator[21:5]} >= m00;
   assign pair_1 = divide_pair({1'b0, numerator[21:5]}, numerator[4:3], m00);
 
   ellipse_register #(.WIDTH(42)) u_stage_1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (active[1] | active[2]),
+    .load    (active[2] | active[3]),
     .d       ({m00, numerator[2:0], saturate, pair_1}),
     .q       (stage_1)
   );
@@ -78,7 +75,7 @@ module ellipse_centroid (
   ellipse_register #(.WIDTH(42)) u_stage_2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (active[2] | active[3]),
+    .load    (active[3] | active[4]),
     .d       ({divisor_2, pending_2[0], quotient_2, pair_2}),
     .q       (stage_2)
   );
@@ -97,7 +94,7 @@ module ellipse_centroid (
   ellipse_register #(.WIDTH(43)) u_stage_3 (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (active[3] | active[4]),
+    .load    (active[4] | active[5]),
     .d       ({divisor_3, quotient_3, pair_3}),
     .q       (stage_3)
   );
@@ -115,7 +112,7 @@ module ellipse_centroid (
   ellipse_register #(.WIDTH(45)) u_stage_4 (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (active[4] | active[5]),
+    .load    (active[5] | active[6]),
     .d       ({divisor_4, quotient_4, pair_4}),
     .q       (stage_4)
   );
@@ -134,14 +131,14 @@ module ellipse_centroid (
 
   // quotient_5[8] is the saturation flag, the quotient bits 8 to 1 follow
   assign quotient = quotient_5[8] ? 9'h1FF : {quotient_5[7:0], step_0[18]};
-  assign origin = active[6] ? {1'b0, origin_row, 4'd0} : {origin_col, 8'd0};
+  assign origin = active[7] ? {1'b0, origin_row, 4'd0} : {origin_col, 8'd0};
   assign centroid = origin + {4'd0, quotient};
   assign centroid_y = centroid;
 
   ellipse_register #(.WIDTH(13)) u_centroid_x (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (active[5]),
+    .load    (active[6]),
     .d       (centroid),
     .q       (centroid_x)
   );

@@ -66,8 +66,8 @@ def check_constants():
     rtl_table = tuple(int(v) for v in re.findall(r"16'd(\d+)", body))
     if rtl_table != table:
         problems.append(f"RTL angle table {rtl_table} differs from {table}")
-    unit = (ROOT / "rtl" / "ellipse_unit.sv").read_text()
-    rtl_gain = int(re.search(r"GAIN = 17'd(\d+)", unit).group(1))
+    ratio = (ROOT / "rtl" / "ellipse_ratio.sv").read_text()
+    rtl_gain = int(re.search(r"GAIN = 17'd(\d+)", ratio).group(1))
     if rtl_gain != round(gain * 2 ** 16):
         problems.append(f"RTL gain {rtl_gain} differs from {round(gain * 2 ** 16)}")
     return problems

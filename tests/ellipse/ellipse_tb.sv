@@ -3,10 +3,10 @@
 module ellipse_tb;
 
   localparam int MAX_ENTRIES = 8192;
-  localparam int LATENCY = 26;       // from the cycle in which an entry is taken to its out_valid
+  localparam int LATENCY = 29;       // from the cycle in which an entry is taken to its out_valid
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [11:0]  knot_threshold = 12'h180;
   logic         in_valid = 1'b0;
   logic         in_ready;
@@ -109,8 +109,11 @@ module ellipse_tb;
 
   // STIMULUS
   // Half of the entries follow at once, so in_ready is met on every second cycle, the rest after
-  // a gap of up to 6 cycles. The unit drains before each change of the threshold.
+  // a gap of up to 6 cycles. The unit drains and is reset before each change of the threshold,
+  // so that many different windows are the first after a reset. The reset starts high, so that
+  // every simulator sees its falling edge.
   int unsigned state = 32'h1234_5678;
+  int          resets = 0;
 
   function automatic int unsigned next_random();
     state ^= state << 13;
@@ -122,12 +125,17 @@ module ellipse_tb;
   initial begin
     int unsigned seed;
     if ($value$plusargs("seed=%d", seed)) state = seed | 1;
+    #1 rst_n = 1'b0;
     repeat (5) @(posedge clk);
     #1 rst_n = 1'b1;
     for (int index = 0; index < entries; index++) begin
       if (inputs[index][179:168] != knot_threshold) begin
         while (outputs != index) @(posedge clk);
         #1 knot_threshold = inputs[index][179:168];
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #1 rst_n = 1'b1;
+        resets++;
       end
       if (next_random() % 2 == 0) begin
         repeat (1 + next_random() % 6) @(posedge clk);
@@ -146,6 +154,7 @@ module ellipse_tb;
       $display("ERROR: %0d outputs for %0d entries", outputs, entries);
       failures++;
     end
+    $display("%0d resets between entries", resets);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
   end
