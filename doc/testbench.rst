@@ -285,7 +285,8 @@ Status
 
 On the RTL of this revision, built with the kit's SRAM models and a
 behavioural model of ``sg13g2_slgcp_1``, all twelve runs pass in about 8 s
-together, and ``frame_cycles`` is 8,528. To show that the checks can fail, we
+together, and ``frame_cycles`` is 8,533 with the ellipse latency of 28
+edges. To show that the checks can fail, we
 ran the bench on ten copies of the RTL, each with one fault (the result or
 queue stall ignored, ``res_tlast`` held at 0, the ``FRAME_CUT`` clear on the
 wrong bit, partial LUT strobes accepted, short rows not cut, zero ``m00`` not

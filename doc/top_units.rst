@@ -381,7 +381,7 @@ every record that can still be written after edge 0:
      - 36
 
 The feeder and the tiles freeze from edge 3, so no window beyond these can
-close while the condition holds. The ellipse unit sets ``out_valid`` 24 edges
+close while the condition holds. The ellipse unit sets ``out_valid`` 28 edges
 after it takes an entry. The top's ``ELLIPSE_LATENCY`` of 32 bounds this with
 room for changes, and an assertion checks that the ellipse unit never holds
 more than 16 entries, so that a longer ellipse pipeline shows up in
@@ -451,10 +451,10 @@ either stream and no stall. Edge a takes the first beat.
    * - a + 8,503 + L
      - The receiver takes it.
 
-Here SLOTS is 9 and L is the ellipse unit's latency, 24 edges from taking an
+Here SLOTS is 9 and L is the ellipse unit's latency, 28 edges from taking an
 entry to setting ``out_valid``. The testbench's ``frame_cycles`` counts both
-end cycles, so it is 8,504 + L = 8,528, or one more when the marker meets a
-low ``in_ready``. The smoke test measures 8,528 on the workload frame. The
+end cycles, so it is 8,504 + L = 8,532, or one more when the marker meets a
+low ``in_ready``. The bench's workload run measures 8,533. The
 limit of 8,704 would allow L up to 200. The loader, not the first row, sets
 the start: row 0 is ready at a + 33, the loader at a + 39. Each further slot
 adds 4 cycles. Frames that follow each other start with no gap, since the

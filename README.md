@@ -23,7 +23,7 @@ measured and by which run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at the slow corner | 8.333 ns | tile: WNS +0.12 ns after detailed placement; top: WNS -0.99 ns after detailed placement | tile R4, top T2 |
-| Frame time (first beat to last record) | 8,704 cycles | 8,530 cycles | bench, workload run |
+| Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass | bench |
 | Freeze within 3 cycles of a stall condition | 3 cycles | RTL assertions hold in every bench run | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches | coverage |
