@@ -57,7 +57,7 @@ The specification starts at `doc/specification.rst`. Ports and registers are in
 ## Building and testing
 
 The tools are those of this machine: the sign-off command `signoff`, which is
-the project's sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
+the project's sign-off (only its SIGNOFF PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys with its built-in slang reader, Verilator 5, Icarus Verilog, KLayout,
 Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 `$PDK_ROOT`. `build/` holds every result; it may be a link to a cache folder.
