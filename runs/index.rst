@@ -109,6 +109,17 @@ global and detailed routing. Area is standard-cell area without fill.
      -
      - 719,288
      - top_first_place
+   * - T3
+     - top
+     - 5bc25bf, tile abstract of R4
+     - detailed placement
+     - -0.60
+     - -2.02
+     -
+     -
+     -
+     - 710,254
+     - top_first_place
 
 Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``
 (T1).

@@ -69,13 +69,34 @@ The AXI4-Lite input path that led T1 after global placement is no longer
 among them. The band is denser than in T1, and the normalize-to-CORDIC stage
 and the fanout of ``work[2]`` grew worse with it. Both are RTL causes.
 
+T3, with the ellipse timing fix
+-------------------------------
+
+T3 placed the top of commit 5bc25bf (ellipse run E2) on the same tile
+abstract. The ellipse unit is within 0.16 ns, and the worst paths are now the
+configuration handshake between the two clocks, 13 endpoints in all::
+
+    WNS -0.598 ns TNS -2.0 ns
+    PATH  -0.598  u_cfg.u_regs.ack_toggle -> u_cfg.u_slave.cfg_wready
+    PATH  -0.424  u_cfg.u_regs.ack_toggle -> u_cfg.u_slave.read_address_ready
+    PATH  -0.193  u_cfg.u_regs.ack_toggle -> u_cfg.u_slave.cfg_rvalid
+    PATH  -0.156  u_ellipse.u_ratio.second[2] -> u_ellipse.u_ratio.u_block_3.q[20]
+    PATH  -0.129  cfg_awvalid -> u_cfg.u_slave.hold_addr[10]
+
+The first path runs from a ``clk`` register to a ``clk_cfg`` register, one
+``clk`` period, through the slave's next-state logic. Its cells are minimum
+size and drive long wires (a ``nand2_1`` with 1.67 ns of slew on 0.18 pF),
+because the slave sits near the north pins and the core-side registers in
+the band, and timing repair does not run before the clock tree. Placed cells
+42,955 (4,377 buffers), 51.9% of the core outside the macros.
+
 Next
 ----
 
-- Fix the ellipse unit's stage timing in the RTL and take the queue's output
-  into a register at the ellipse's input.
-- Place the tile at its current RTL, make its abstract again, and place the
-  top on it.
+- Keep the two halves of the configuration block together (a placement
+  region near the configuration pins, or a register for the acknowledge
+  toggle on the ``clk_cfg`` side, which needs the reset analysis of the
+  configuration document redone).
 - The feeder and loader drift towards the SRAMs instead of sitting under
   the middle of the tile row. They are not fenced.
 
