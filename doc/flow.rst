@@ -127,17 +127,13 @@ Synthesis
 Floorplan
 ---------
 
-The first synthesis gave 15,872 cells, of which 3,800 are flops and 78 are
-clock gates, in 300,614 um2. Each scan flop takes 63.5 um2 against 49.0 um2,
-so the netlist that sizes the core has 355,782 um2. At 58% the core needs
-613,400 um2. With the tile row's aspect of 1.6 (the top reserves about
-600 x 950 um a tile), that is 261 rows in a core of 618.7 x 986.6 um and a die
-of 632.6 x 1004.1 um. Once the 842 buffers from ABC are gone, the floorplan
-starts at 57.0%.
-
-The tile is about 5% wider than 600 um, because the RTL has 3,800 flops where
-the estimate had 3,200. Four tiles and three 30 um channels then need
-2,620 um of width.
+The core is sized from the scan netlist at 58%, with the tile row's aspect of
+1.6 (the top reserves about 600 x 950 um a tile). The first synthesis, at 12
+slots, gave 15,872 cells with 3,800 flops, and a die of 632.6 x 1004.1 um.
+With 9 slots and the current RTL (run R4) the tile has 3,277 flops, 16,215
+cells as placed and 60% placed utilization. Each scan flop takes 63.5 um2
+against 49.0 um2 for a plain one. The ABC buffers are removed before the
+floorplan, so it starts a little under 58%.
 
 - The core margin of 6.72 um is a multiple of both track pitches (14 sites,
   16 tracks of 0.42 um), and the core's bottom snaps to 7.56 um, two rows, so
