@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. They worked concrete
-cases through it and reported only faults that they could show. A second
+The plan was reviewed before design work, from the requirements and the plan
+alone. The review worked concrete cases through it and kept only faults that
+it could show. A second
 reading of the plan added cases 9 to 13. The table keeps each failing case,
 its severity, the fix and the test or run that covers it. The bench runs are
 described in the testbench document.
