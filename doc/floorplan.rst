@@ -1,48 +1,52 @@
 Floorplan and clocking
 ======================
 
-The top is a rectangle of about 2,640 x 1,909 um. The four tiles stand in a
-row along the north edge, all R0, with their signal pins on their south
-edges. Below them a band of 880 um holds the six SRAMs and the top's own
-logic. The row buffer's four two-port SRAMs sit at the southwest
-next to the pixel pins, and the LUT and the result buffer sit at the
-southeast next to the result pins. The configuration pins come in from the
-north through the channels between the tiles.
+The top is a rectangle of 2,774.4 x 1,931.6 um. The four tiles stand in a
+row along the north edge from its west end, all R0, with their signal pins
+on their south edges. Below them a band of 960 um, which reaches 280 um
+further east than the tile row, holds the six SRAMs and the top's own
+logic. The row buffer's four two-port SRAMs sit at the southwest next to
+the pixel pins, and the LUT and the result buffer sit at the southeast next
+to the result pins. The configuration pins come in from the north through
+the channels between the tiles.
 
 The outline, every macro place and every blockage are computed by the flow
 scripts from the macros' LEF sizes and a handful of settings in the flow
-configuration (section Floorplan). Figures in this note that depend on the
-tile are for its current abstract, which comes from the placed tile and is
-632.62 x 1004.13 um. They move when the tile does, and the scripts follow.
+configuration (section Floorplan). The tile's abstract comes from its routed
+database and is 596.325 x 946.06 um. Figures that depend on it move when the
+tile does, and the scripts follow.
 
 Outline
 -------
 
-The width is set by the tile row. Four tiles and three channels of at most
-30 um fill the core from edge to edge, so the core is 4 w + 3 c wide, with
-the tile step rounded down to whole sites (0.48 um) so that no channel grows
-past 30 um. The height is the tile height plus the band.
+Four tiles and three channels of at most 30 um set the width of the tile
+row, 4 w + 3 c, with the tile step rounded down to whole sites (0.48 um) so
+that no channel grows past 30 um. The core is ``TOP_BAND_EXTENSION`` wider
+than the tile row, and as tall as the tile plus the band.
 
-The band height follows from the SRAM stacks and from the area of the
-top's own cells:
+The band follows from the SRAM stacks and from the area of the top's own
+cells:
 
-- The row buffer's two rows take 2 x 219.77 um, and the logic channel
-  between them 100 um (140 um since run T7, see below). The LUT and the result buffer take 2 x 191.34 um
-  with the same channel. With a 20 um halo above the upper SRAMs and a
-  20 um halo under the tiles, a band of 730 um leaves 150 um above the row
-  buffer and 205 um above the LUT, and 0.77 mm2 of rows outside the halos
-  (measured on the floorplan). That holds about 330,000 um2 of top cells at
-  half density.
-- The first syntheses of the whole top give about 675,000 um2 after scan
-  replacement, which would fill the 730 um band to 88%.
-- Every micron of band height adds one core width, 2,620 um2, of rows
-  above the SRAMs. For about 60% at placement the band needs 1.16 mm2 of
-  rows, which 880 um give. This leaves 301 um above the row buffer and
-  356 um above the LUT. The placed top fills the band's rows to 62%.
+- The row buffer's two rows take 2 x 219.77 um and the logic channel between
+  them 140 um. The LUT and the result buffer take 2 x 191.34 um with the
+  same channel. Halos of 20 um lie around every SRAM and under the tiles.
+- The top's cells come to about 0.73 mm2 at global placement and
+  0.84 mm2 after the tree, the hold buffers and the repair at global
+  routing (run T14c), against 0.33 mm2 in the first sketch. The window
+  queue alone holds several thousand flops.
+- With a band of 880 um under the tile row alone, the free rows held the
+  placed cells at 68% (run T9). The placer then filled the channels between
+  the row buffer's rows with ellipse logic whose nets crossed the macros,
+  where nothing runs upright, and global routing overflowed in 5,210 gcells.
+- Widening the band by 280 um east of the tile row gives a middle column
+  of 438 um between the row buffer and the LUT, and raising it to 960 um
+  gives 340 um of rows above the row buffer and 399 um above the LUT. The
+  global placer then has 1.43 mm2 of free rows for 0.73 mm2 of cells, a
+  minimum density of 0.47 against a target of 0.60, and global routing
+  converges without overflow (run T14c).
 
-The outline is then about 1.38:1, taller than the 3:2 aimed at. The band
-height is a setting of the flow and should come down again if the top's
-area does.
+The outline is 1.44:1, near the 3:2 aimed at. The band height is a setting
+of the flow and should come down again if the top's area does.
 
 The core margin is 10 um, rounded up to whole sites in x and whole rows in
 y, because rows and tracks count from the die's origin. With the current
@@ -56,26 +60,26 @@ tile this gives:
      - Value (um)
      - Rule
    * - Die
-     - 2,640.00 x 1,908.90
+     - 2,774.40 x 1,931.58
      - core plus margins
    * - Core
-     - 2,619.84 x 1,886.22
-     - 4 w + 3 c, and h + 880, on the site and row grid
+     - 2,754.24 x 1,908.90
+     - 4 w + 3 c + 280, and h + 960, on the site and row grid
    * - Tile step
-     - 662.40
+     - 625.92
      - w + 30, rounded down to 0.48
    * - Tile channels
-     - 29.78
+     - 29.59
      - step minus w
-   * - Row buffer and SE stack channels
-     - 100 (60 of rows)
+   * - Row buffer and southeast stack channels
+     - 140 (100 of rows)
      - two 20 um halos inside
    * - Middle of the band
-     - 343.47
+     - 438.03
      - between the SRAM groups' halos
-   * - Rows in the band outside halos
-     - 1.166 mm2
-     - measured on the floorplan
+   * - Free rows for the global placer
+     - 1.432 mm2
+     - outside hard and soft blockages, run T14c
 
 The outline is checked by the macro script, which stops the flow if the
 SRAMs do not fit under the tiles with their halos.
@@ -94,23 +98,23 @@ Macros
    * - tile k
      - the four ``moment_tile``, in name order west to east
      - R0
-     - (10.08 + 662.40 k, 893.43)
+     - (10.08 + 625.92 k, 974.18)
    * - row buffer, lower row
      - first two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in name order
      - MX
-     - (50.40, 11.34), (776.16, 11.34)
+     - (50.40, 11.34), (816.00, 11.34)
    * - row buffer, upper row
      - last two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in name order
      - R0
-     - (50.40, 332.64), (776.16, 332.64)
+     - (50.40, 374.22), (816.00, 374.22)
    * - result buffer
      - the ``RM_IHPSG13_1P_512x64_c2_bm_bist`` under ``*result*``
      - MX
-     - (1,845.12, 11.34)
+     - (1,979.52, 11.34)
    * - LUT
      - the ``RM_IHPSG13_1P_512x64_c2_bm_bist`` under ``*lut*``
      - R0
-     - (1,845.12, 306.18)
+     - (1,979.52, 343.98)
 
 The places follow the data flow:
 
@@ -127,7 +131,7 @@ The places follow the data flow:
   result stream registers sit at the east end of that channel, next to
   ``res_*``. The LUT, which ``param_loader`` reads for the tiles, is the
   one nearer the tile row.
-- The tiles span the core from edge to edge. Each tile's pins face the band
+- The tiles stand from the core's west edge. Each tile's pins face the band
   top, where the broadcast, parameter and window registers of the top sit.
   The feeder and ``stall_ctrl`` belong under the middle of the tile row, so
   that the broadcast and the stall reach tiles 0 and 3 over equal distances.
@@ -146,13 +150,21 @@ Blockages
 - Each SRAM has a hard placement blockage 20 um around it, so the placer
   keeps logic clear of the macro edges and the pins keep their access. The
   gap between the two SRAMs of a row, 80 um since run T9, serves as a
-  routing channel up from the row buffer's channel into the band.
+  routing channel up from the row buffer's channel into the band, and a
+  soft blockage keeps the global placer out of its 40 um of rows.
 - Each tile has a 20 um hard blockage under its south edge, in front of its
   pins.
-- The three tile channels carry hard blockages and hold routing only. With
-  soft ones, legalization left 21 logic cells in them (run T1). The
-  ``cfg_*`` wires run down the channels unbuffered, and their port buffers
-  stand at the channels' south ends, at the band top.
+- The three tile channels carry hard blockages and hold routing and
+  repeaters only. With soft ones, legalization left 21 logic cells in them
+  (run T1). The ``cfg_*`` port buffers stand at the channels' south ends,
+  at the band top. Each channel has three slots of four rows under soft
+  blockages, a quarter of its height apart, because repair at global
+  routing buffers the 950 um configuration wires, and a buffer inside a
+  hard blockage more than 100 rows from a free row cannot be legalized
+  (run T10a).
+- The core's northeast corner, east of the last tile, has a soft blockage.
+  Logic placed there (run T10a) reached the band only around the tile, and
+  its configuration nets crossed the tile in the global route.
 
 The blockages are created after macro placement, because the stock macro
 placer counts them as lost area and stops (MPL-0065) although all macros are
@@ -179,17 +191,20 @@ about the x of the pins.
    :widths: 40 30 30
 
    * - SRAM
-     - Capture registers
+     - Capture and launch registers
      - Rows
-   * - each row buffer SRAM
-     - 32
-     - 2
+   * - row buffer, bank 0
+     - 73
+     - 3
+   * - row buffer, banks 1 to 3
+     - 64 each
+     - 3
    * - LUT
-     - 106
-     - 4
+     - 170
+     - 5
    * - result buffer
-     - 192
-     - 6
+     - 256
+     - 8
 
 The placement regions of the global placer were tried first. It ignored
 their members unless they formed groups, and with groups it diverged at
@@ -217,11 +232,11 @@ group stops the flow.
      - the southwest corner, at the foot of the entry column
    * - ``pix_*``
      - west
-     - 231.11 to 332.64
+     - 231.11 to 374.22
      - the mouth of the row buffer channel
    * - ``res_*``
      - east
-     - 202.68 to 306.18
+     - 202.68 to 343.98
      - the mouth of the channel between result buffer and LUT
    * - ``cfg_aw*``, ``cfg_wstrb``, ``cfg_wvalid``, ``cfg_wready``, ``cfg_b*``
      - north
@@ -246,7 +261,7 @@ about half. The pins on the west and east edges use Metal3 and Metal5.
 Signals route on Metal2 to Metal5, and Metal1 serves the cells' own pins.
 Over an SRAM only Metal5 is free for signals, and it runs east and west, so
 wires that go north or south pass beside the SRAM groups or through the
-40 um gaps.
+80 um gap of the row buffer.
 
 Power grid
 ----------
@@ -273,7 +288,7 @@ Power grid
    * - TopMetal1
      - vertical
      - 4.0, 6.0 apart
-     - tile step / 17 (38.965)
+     - tile step / 16 (39.12)
      - pairs over the band, one pair in the middle of each tile channel
    * - TopMetal2
      - horizontal

@@ -90,6 +90,9 @@ $(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk
 $(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_tile_antennas.tcl $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/route.sha: STAMP_INPUTS = $(TOP_WORK)/settings/route.mk
+$(TOP_WORK)/settings/final.mk: TOP_SECTIONS := FINISH
+$(TOP_STAMPS)/final.sha: STAMP_INPUTS = $(TILE_RESULTS)/6_final.gds $(TOP_WORK)/settings/final.mk
+$(TOP_STAMPS)/final.sha: $(TILE_RESULTS)/6_final.odb $(TOP_WORK)/settings/final.mk
 
 .PHONY: top-cts top-grt top-route top-final
 
@@ -106,11 +109,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-5_1_grt
 
+# Detailed routing takes most of the top's run time, so it gets 8 threads.
+# The count is fixed here, so that a rebuild repeats the routed result.
+TOP_ROUTE_CORES := 8
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish do-gds
 

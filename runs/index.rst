@@ -211,3 +211,102 @@ global and detailed routing. Area is standard-cell area without fill.
 
 Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``
 (T4).
+   * - T10a
+     - top, band 880 + 280 east
+     - 6471645, tile B4
+     - global route, repair
+     - +0.06 (tree, placement parasitics)
+     -
+     - +0.08
+     - none at the end; stopped in repair (DPL-0036)
+     -
+     -
+     - top_route
+   * - T10b
+     - top, T10a with pin channels blocked
+     - 6471645, tile B4
+     - global route
+     - +0.09 (tree)
+     -
+     - +0.08
+     - 2,892 gcells at iteration 15
+     -
+     -
+     - top_route
+   * - T10c
+     - top, band 880 + 420 east
+     - 6471645, tile B4
+     - global route
+     - +0.04 (tree)
+     -
+     - +0.08
+     - 11,331 gcells at iteration 10
+     -
+     -
+     - top_route
+   * - T11a
+     - top, T10a with northeast corner blocked
+     - 6471645, tile B4
+     - global route
+     - -0.27 (tree)
+     -
+     - +0.08
+     - 1,658 gcells at iteration 15
+     -
+     -
+     - top_route
+   * - T11b
+     - top, T11a with row buffer gap blocked
+     - 6471645, tile B4
+     - global route
+     - +0.03 (tree)
+     -
+     - +0.08
+     - 127 gcells at iteration 25
+     -
+     -
+     - top_route
+   * - T12
+     - top, T11b with repeater slots
+     - 6471645, tile B4
+     - global route
+     - +0.05 (tree)
+     -
+     - +0.08
+     - 35 gcells after 93 iterations, stopped
+     -
+     -
+     - top_route
+   * - T14a
+     - top, T10a with repeater slots
+     - 6471645, tile B4
+     - global route and repair
+     - +0.036 (global route)
+     - 0
+     - -0.258
+     - none
+     -
+     - 832,879
+     - top_route
+   * - T14b
+     - top, T14a with row buffer gap blocked
+     - 6471645, tile B4
+     - global route
+     -
+     -
+     -
+     - none; stopped in repair (DPL-0036)
+     -
+     -
+     - top_route
+   * - T14c
+     - top, band 960 + 280 east, corner and gap blocked
+     - 6471645, tile B4
+     - global route and repair
+     - +0.034 (global route)
+     - 0
+     - -0.176
+     - none
+     -
+     - 843,810
+     - top_route

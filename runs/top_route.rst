@@ -137,3 +137,182 @@ data (``rd_data``), 128 bits from the capture registers in the channel up
 to the feeder in the band, which pass over the macros rather than through
 the 80 um gap. The run was still in global routing when this record was
 written.
+
+T9 was stopped in its first global route. Its congestion report, binned by
+100 um, puts nearly all of the overflow (13,791 of 15,158, upright) over
+the row buffer's upper macros and in its 80 um gap, and the nets there are
+not only the read data. The ellipse unit's own nets (``cross_term``,
+``difference``, the moment terms) cross the macros too, because the
+global placer had put part of the ellipse unit in the channel between the
+row buffer's rows::
+
+    [INFO GPL-1002] Placed Cell Area            745798.9736
+    [INFO GPL-1003] Available Free Area         996047.5392
+    [INFO GPL-1004] Minimum Feasible Density        0.6800 (cell_area / free_area)
+
+The band was simply too full. Its free rows held the top's cells at 68%
+before the tree and the 1,600 hold buffers, and the placer used every
+channel it could reach.
+
+T10 to T12: a wider band
+------------------------
+
+The outline now grows east by ``TOP_BAND_EXTENSION`` beyond the tile row.
+At 280 um the die is 2,774.4 x 1,852.2 um, 3:2 again, and the middle of
+the band between the row buffer and the LUT widens from 158 to 438 um.
+The core's northeast corner, east of the last tile, is new placement area
+as well. Three variants were run side by side at 4 threads from the T9
+netlist to the first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Extension
+     - Soft blockages
+     - Hold buffers
+     - Setup after tree (ns)
+     - Overflowing gcells
+     - Where
+   * - T10a
+     - 280 um
+     - none
+     - 1,528
+     - +0.06
+     - 4,428 at iteration 10, none at the end
+     - over tile 3
+   * - T10b
+     - 280 um
+     - SRAM pin channels
+     - 1,328
+     - +0.09
+     - 2,892 at iteration 15
+     - at the west mouth of the LUT channel
+   * - T10c
+     - 420 um
+     - SRAM pin channels
+     - 1,772
+     - +0.04
+     - 11,331 at iteration 10
+     - both of the above
+
+The row buffer's region was clear in all three. In T10a the last overflow
+was over tile 3, where configuration nets ran from the channel mouths to
+ellipse and configuration logic that the placer had put in the northeast
+corner. With the pin channels blocked (T10b), all of the 426 registers in
+front of the LUT and result buffer pins reach the band through the
+channel's west mouth, which is 100 um of horizontal tracks. T10a's global
+route converged, but the repair after it stopped::
+
+    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+    [INFO DPL-0035]  wire21516
+    [INFO DPL-0035]  wire21528
+    [ERROR DPL-0036] Detailed placement failed.
+
+A rerun of the same repair on T10a's tree database listed 36 new buffers,
+16 of them on ``cfg_*`` nets in the tile channels, 950 um from the pins to
+their port buffers at the band top. The channels are hard blockages, so
+those two lay more than 100 rows from any legal row. Each tile channel now
+has three slots of four rows under soft blockages, one every quarter of
+its height, where repeaters can go and the global placer does not.
+
+T11a blocked the northeast corner, and T11b the row buffer's gap as well;
+T12 is T11b with the repeater slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Soft blockages
+     - Hold buffers
+     - Setup after tree (ns)
+     - Overflowing gcells
+   * - T11a
+     - northeast corner
+     - 2,076
+     - -0.27
+     - 1,658 at iteration 15, upright over the row buffer
+   * - T11b
+     - northeast corner, row buffer gap
+     - 1,229
+     - +0.03
+     - 127 at iteration 25
+   * - T12
+     - as T11b, with repeater slots
+     - 1,229
+     - +0.05
+     - 35 to 57 at iteration 25 of each round
+
+T12's global route did not finish. After each 30 iterations the router
+dropped the non-default rule of one more clock net (GRT-0273) and started
+again, and after 93 iterations 35 gcells still overflowed, all in the band
+under tile 2 where the window queue's entries for tiles 2 and 3 meet the
+broadcast and parameter buses. With both the corner and the gap blocked the
+global placer had 1.21 mm2 of free area for 0.78 mm2 of cells, a minimum
+density of 0.56 against the target of 0.60, so it had almost no room to
+spread the crowded places.
+
+T13 and T14: room for the placer
+--------------------------------
+
+T13 repeated T12 at a target density of 0.55 and was stopped at placement:
+the placer raised the target to the minimum density of 0.56 by itself
+(GPL-0302), so it would have repeated T12. T14 then tried three ways to
+give the placer room, again side by side at 4 threads, each with the
+repeater slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Band
+     - Soft blockages
+     - Free rows (mm2)
+     - Hold buffers after tree
+     - First global route
+     - Repair at global routing
+   * - T14a
+     - 880 um
+     - none
+     - 1.506
+     - 1,588
+     - no overflow after 78 s
+     - setup +0.036 ns, hold -0.258 ns (2 endpoints)
+   * - T14b
+     - 880 um
+     - row buffer gap
+     - 1.506
+     - 1,355
+     - no overflow after 52 s
+     - stopped, 4 repair buffers not legalized (DPL-0036)
+   * - T14c
+     - 960 um
+     - northeast corner, row buffer gap
+     - 1.432
+     - 2,225
+     - no overflow after 43 s
+     - setup +0.034 ns, hold -0.176 ns (1 endpoint)
+
+All three routed globally without overflow. T14a's placement is T10a's,
+repeated exactly, and its repair buffers now fit into the slots; T14b lost
+four buffers whose Steiner points lay over a tile, since its northeast
+corner was open as well. T14c, with the taller band and the corner blocked,
+converged fastest and uses 29.7% of the routing resources against 33.3% for
+T14a, so it goes on to detailed routing::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1824522        542479           29.73%             0 /  0 /  0
+
+The one hold miss left at global routing is a scan hop,
+``u_ellipse.u_centroid.u_stage_1.q[18]`` to the scan input of
+``u_param_loader.running``, at -0.14 ns at the fast corner. Its capture
+register hangs on the register tree behind 14 ``sg13g2_buf_16`` delay
+buffers that the tree builder put in to balance the register tree against
+the gated branches, and its launch register on a gated branch. The repair
+gave up on it (RSZ-0064); it is left to the engineering change after
+routing.
+
+The flow's floorplan of T14c, rebuilt from the committed configuration in
+a folder of its own, is byte for byte the database of the run, so the
+build folder took T14c's databases up to global routing and goes on from
+there.

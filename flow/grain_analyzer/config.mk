@@ -41,8 +41,13 @@ export REMOVE_ABC_BUFFERS = 1
 # settings below (Floorplan and clocking, section Outline).
 export TOP_CORE_MARGIN = 10
 export TOP_TILE_CHANNEL = 30
-export TOP_BAND_HEIGHT = 880
+# The band's height and its reach east of the tile row. With a band of
+# 880 um under the tile row alone, the top's cells filled its free area to
+# 68% and global routing overflowed.
+export TOP_BAND_HEIGHT = 960
+export TOP_BAND_EXTENSION = 280
 export TOP_MACRO_HALO = 20
+export TOP_REPEATER_SLOTS = 3
 export TOP_WEST_COLUMN = 40
 # The channels in front of the SRAM pins carry every net of the macros and
 # the capture registers; at 100 um the first global route overflowed at
@@ -111,3 +116,8 @@ export HOLD_SLACK_MARGIN = 0.08
 # Filler cells only, as for the tile.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_tile_antennas.tcl
+
+# FINISH
+# The GDS takes the tile's own routed layout and the kit's SRAM layouts.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/moment_tile/results/ihp-sg13g2/moment_tile/base/6_final.gds \
+                        $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/gds/$(cell).gds)

@@ -35,8 +35,8 @@ set row_height [ord::dbu_to_microns [[$row getSite] getHeight]]
 set halo $::env(TOP_MACRO_HALO)
 
 # TILES
-# The tile row fills the north of the core from edge to edge, all R0, so that
-# the tiles' south pins face the band.
+# The tile row stands at the north of the core from its west edge, all R0, so
+# that the tiles' south pins face the band.
 set tiles [instances_of moment_tile]
 if {[llength $tiles] != 4} {
   error "top_macros: expected 4 instances of moment_tile, found [llength $tiles]"

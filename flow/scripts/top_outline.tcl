@@ -25,11 +25,12 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # CORE
-# The four tiles span the core from edge to edge, one step apart on the site
-# grid, so that no channel is wider than its limit. The tile row stands on the
-# south band, and the core is rounded up to whole sites and rows.
+# The four tiles stand one step apart on the site grid from the core's west
+# edge, so that no channel is wider than its limit, and the band reaches
+# TOP_BAND_EXTENSION further east than the tile row. The tile row stands on
+# the south band, and the core is rounded up to whole sites and rows.
 set tile_step [expr {floor(($tile_width + $::env(TOP_TILE_CHANNEL)) / $site_width + 1e-6) * $site_width}]
-set core_width [expr {ceil((3 * $tile_step + $tile_width) / $site_width - 1e-6) * $site_width}]
+set core_width [expr {ceil((3 * $tile_step + $tile_width + $::env(TOP_BAND_EXTENSION)) / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil(($tile_height + $::env(TOP_BAND_HEIGHT)) / $row_height - 1e-6) * $row_height}]
 
 # DIE

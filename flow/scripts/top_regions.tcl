@@ -32,12 +32,46 @@ foreach tile $tiles {
   block_region $x1 $band_top $x2 $tile_y hard
 }
 
+# SOFT BLOCKAGES
+# Soft blockages keep the global placer out and still let repair buffers in.
+# The core's northeast corner, east of the tile row, reaches the band only
+# from the south: logic that the placer put there took its configuration nets
+# across the last tile, and repair buffers on those nets landed over the
+# tile, out of the legalizer's reach.
+set tile_east [lindex [box_of [lindex $tiles end]] 2]
+if {$core_x2 - $tile_east > 1.0} {
+  block_region $tile_east $band_top $core_x2 $core_y2 soft
+}
+
+# The gap between the row buffer's two columns is kept for the channel's nets.
+set row_buffer [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set gap_west [lindex [box_of [lindex $row_buffer 0]] 2]
+set gap_east [lindex [box_of [lindex $row_buffer 1]] 0]
+set upper_top [lindex [box_of [lindex $row_buffer 2]] 3]
+block_region [expr {$gap_west + $halo}] $core_y1 [expr {$gap_east - $halo}] $upper_top soft
+
 # CHANNELS
-# The channels between the tiles hold routing only. Soft blockages let
-# legalization put 21 logic cells there, so they are hard, and the port
-# buffers of the configuration pins stand at the channels' south ends.
+# The channels between the tiles hold routing and repeaters only. Soft
+# blockages let legalization put 21 logic cells there, so they are hard, and
+# the port buffers of the configuration pins stand at the channels' south
+# ends. The configuration nets still need repeaters on the way down, which
+# the legalizer could not place inside a hard blockage, so each channel has
+# TOP_REPEATER_SLOTS slots of four rows under soft blockages.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set slot_height [expr {4 * $row_height}]
+set slot_count $::env(TOP_REPEATER_SLOTS)
 foreach west [lrange $tiles 0 2] east [lrange $tiles 1 3] {
-  block_region [lindex [box_of $west] 2] $tile_y [lindex [box_of $east] 0] $core_y2 hard
+  set x1 [lindex [box_of $west] 2]
+  set x2 [lindex [box_of $east] 0]
+  set bottom $tile_y
+  for {set slot 1} {$slot <= $slot_count} {incr slot} {
+    set middle [expr {$tile_y + $slot * ($core_y2 - $tile_y) / ($slot_count + 1)}]
+    set slot_y [expr {$core_y1 + round(($middle - $core_y1) / $row_height) * $row_height}]
+    block_region $x1 $bottom $x2 $slot_y hard
+    block_region $x1 $slot_y $x2 [expr {$slot_y + $slot_height}] soft
+    set bottom [expr {$slot_y + $slot_height}]
+  }
+  block_region $x1 $bottom $x2 $core_y2 hard
 }
 
 # CAPTURE AND LAUNCH REGISTERS
