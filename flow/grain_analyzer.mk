@@ -89,7 +89,7 @@ $(TOP_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/top_clock_detach.tcl flow/scr
 $(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk
 $(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_tile_antennas.tcl $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk
-$(TOP_STAMPS)/route.sha: STAMP_INPUTS = $(TOP_WORK)/settings/route.mk
+$(TOP_STAMPS)/route.sha: STAMP_INPUTS = flow/scripts/top_clock_ports.tcl $(TOP_WORK)/settings/route.mk
 $(TOP_WORK)/settings/final.mk: TOP_SECTIONS := FINISH
 $(TOP_STAMPS)/final.sha: STAMP_INPUTS = $(TILE_RESULTS)/6_final.gds $(TOP_WORK)/settings/final.mk
 $(TOP_STAMPS)/final.sha: $(TILE_RESULTS)/6_final.odb $(TOP_WORK)/settings/final.mk
@@ -113,10 +113,26 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha
 # The count is fixed here, so that a rebuild repeats the routed result.
 TOP_ROUTE_CORES := 8
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_3_fillcell
+
+# ENGINEERING CHANGE
+# The last timing misses are repaired on the routed database with the
+# parasitics that OpenRCX extracts from it, and the changed nets are routed
+# again. The result takes the place of the flow's copy 5_route.odb. The
+# flow's run target does not pass on the tool's exit status, so each step's
+# result must exist afterwards.
+TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
+$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
+	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF)
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	test -f $(TOP_ECO_SPEF)
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@ && test -f $(TOP_RESULTS)/5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) clean_finish

@@ -116,6 +116,10 @@ export HOLD_SLACK_MARGIN = 0.08
 # Filler cells only, as for the tile.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_tile_antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_clock_ports.tcl
+# One antenna violation was left after the first repair, with no diode
+# placed for it, and each further round reran the router's 64 iterations.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.

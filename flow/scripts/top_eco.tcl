@@ -1,0 +1,87 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+read_spef $::env(OBJECTS_DIR)/5_3_fillcell.spef
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      puts "top_eco: $label $corner $delay slack $slack"
+    }
+  }
+}
+
+report_slack before
+
+# REPAIR
+# The repair works on the extracted parasitics, with 0.05 ns of hold margin
+# for the difference to sign-off's extraction.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
+
+# A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
+# front of its endpoint alone.
+set mended 0
+foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  puts "top_eco: delay cell in front of [get_full_name $pin]"
+  incr mended
+}
+
+# Cells that the repair leaves alone are locked during legalization, so that
+# only new and resized cells move.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# ROUTING
+# Every net on a new or resized cell is routed again.
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "top_eco: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
