@@ -138,6 +138,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish do-gds
 
+$(TOP_WORK)/grain_analyzer_route.png: $(TOP_RESULTS)/6_final.odb flow/scripts/layout_image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl
+
 # CHECKS
 top-early: signoff/grain_analyzer.toml $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/grain_analyzer.toml --early $(TOP_RESULTS)/3_place.odb

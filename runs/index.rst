@@ -310,3 +310,14 @@ Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``
      -
      - 843,810
      - top_route
+   * - T15
+     - top, T14c routed again, first engineering change
+     - 6471645, tile B4
+     - GDS and sign-off run
+     - -0.510 (sign-off)
+     - -8.459
+     - +0.039
+     - none
+     - 0 (router); 2,358 (sign-off deck)
+     - 845,347
+     - top_route

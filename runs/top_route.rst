@@ -316,3 +316,168 @@ The flow's floorplan of T14c, rebuilt from the committed configuration in
 a folder of its own, is byte for byte the database of the run, so the
 build folder took T14c's databases up to global routing and goes on from
 there.
+
+Detailed routing of T14c
+------------------------
+
+The first detailed route of the top ran on 8 threads from T14c's global
+route. Its violations fell from 23,036 in the first iteration to 2 in the
+eleventh, and then stayed between 1 and 7 through all 64 iterations, after
+42 minutes::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer      Metal3
+    Metal Spacing        1
+
+The last violation lies on the west edge, between the pins of ``clk`` and
+``rst_cfg_n``, which the pin placer put one Metal3 track apart. The net from
+the ``clk`` port to its first buffer carries the clock tree's non-default
+rule of double spacing, which no route into the pin can keep. The antenna
+check after the route found 37 violations; the repair left one, for which it
+placed no diode, and each further round of the antenna loop (up to five)
+ran the router's 64 iterations again for the pin violation, about 20
+minutes a round. The run was stopped in its third round, after 100 minutes.
+
+Run T15 routes T14c's global route again with two changes: the nets from
+the ``clk`` and ``clk_cfg`` ports to their first buffers lose the
+non-default rule before detailed routing, and the antenna loop stops after
+two rounds.
+
+An engineering-change stage now follows detailed routing. It repairs setup
+and hold on the parasitics that OpenRCX extracts from the routed database,
+puts a delay cell in front of any hold endpoint that the repair gives up
+on, and routes only the changed nets again. Two things had to be found
+first, on copies of the routed tile:
+
+- With OpenRCX run in the same session, the detailed router then read the
+  routed wires wrongly: ``DRT-1010 Unsupported non-orthogonal wire`` on
+  port nets and 148,389 violations in its first iteration, mostly shorts,
+  where the tile's own first route had 6,625. The extraction now runs in a
+  session of its own and the change reads its SPEF.
+- Clearing the guides of untouched nets did not stop that; with the
+  extraction moved out, a change of two hold buffers on the tile started
+  at 333 violations and routed clean in its fourth iteration, 6 minutes in
+  all.
+
+T15: routed, changed and signed off once
+----------------------------------------
+
+T15 routed in 49 minutes on 8 threads: 23,030 violations in the first
+iteration, none after the twelfth, then two antenna rounds (37 violations
+after the first route, none at the end) with the router clean after each.
+The engineering change then found, on OpenRCX's parasitics, setup at
+-1.680 ns on 38 endpoints (the window queue's clock-gate enables and the
+configuration block's response data) where global routing had estimated
++0.034 ns::
+
+    [INFO RSZ-0094] Found 38 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 17 instances: 17 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0046] Found 56 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    top_eco: 70 new or resized cells, 156 nets routed again
+
+It ended at +0.022 ns setup and +0.050 ns hold on those parasitics, the
+scan hop of T14c included, and its route was clean after seven iterations.
+The flow's final report (OpenRCX, nominal) gives +0.059 ns setup and
++0.015 ns hold, 49,398 cells and 845,347 um2 of standard cells.
+
+The first sign-off run of the top on T15 (``signoff run`` with
+``--record``, 10 cores) passed lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, placement, macros, grid, routing, power, ir,
+parasitics, corners, constrained, exceptions and sdc. It failed or left
+open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Finding
+   * - slack
+     - setup -0.510 ns at the slow corner in func mode,
+       ``u_cfg.u_regs.state[4]`` to ``resp_data[19]``, 53 of 13,483
+       endpoints; hold met everywhere
+   * - electrical
+     - 238 pins over the slew limit and 176 over the capacitance limit at
+       the slow corner; the worst are the window queue's clock-gate enables
+       at 4.82 ns (limit 2.507 ns) and placement buffers driving 548 fF
+       (limit 300 fF)
+   * - clocks
+     - clock-pin slew of 263.8 ps at the typical corner at 20 of 6,066
+       registers (limit 150 ps)
+   * - antenna
+     - two nets that the change routed again, ratios 253.96 and 247.81
+       against 200
+   * - lvs
+     - 1,408 and 2,376 faults at the edges of the SRAMs: Metal1 rails
+       cross their edges
+   * - structure, crossings
+     - the constant response bits, the undecoded address bits and the two
+       reset synchronizers were not listed in the configuration
+
+The wire loads are the common cause of the first three. The flow's
+placement and global-route estimates load the band's long wires far less
+than the extraction does, so repair at those stages left nets that only
+the extraction shows, and the change repaired timing but not slew or
+capacitance. The LVS faults come from the floorplan: the registers in
+front of the SRAM pins are placed before the tapcell step cuts the rows
+around the macros, and ``cut_rows`` leaves every row that holds a placed
+cell whole::
+
+    [WARNING ODB-0386] ROW_56 contains 32 placed instances and will not be cut.
+    [WARNING ODB-0386] ROW_87 contains 42 placed instances and will not be cut.
+
+Six rows, three above the result buffer and three below the upper row
+buffer, therefore run across the neighbouring SRAMs' edges with their
+Metal1 rails. The own channel check found six logic cells (a tie cell and
+five gates) that legalization had put into the repeater slots of the tile
+channels.
+
+The sign-off deck found 2,102 Metal1 space (M1.b) and 256 wide-line space
+(M1.e) violations, all along the same six rows, where fill cells and rails
+meet the SRAM edges. The run took 39 minutes, 39 of them for the deck
+(2,347 s). Its figures are in ``runs/signoff.csv``: 71.19 mW, static drop
+0.051%, clock latency 3.31 ns and skew 0.78 ns over the top's own
+registers, 3,942,947 um of wire.
+
+The project's own checks on T15 (the sign-off netlists and parasitics of
+both levels, the tile from run B4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Check
+     - Verdict
+     - Figures
+   * - scan shift, top
+     - pass
+     - 24 chains, longest 853 flops, every bit delivered in 1,109 shift
+       cycles
+   * - four-state reset, top
+     - pass
+     - 8 control outputs known in all 364 cycles after reset
+   * - TopMetal2 spacing
+     - pass
+     - 39 wide lines in the GDS, closest 10.00 um
+   * - tile row and channels
+     - fail
+     - six logic cells in the tile channels' repeater slots
+   * - clock tree through the hierarchy
+     - fail
+     - ``clk`` at up to 3.703 ns (limit 4.6), skew 1.636 ns (limit 0.6)
+       over 19,084 sinks; ``clk_cfg`` 3.780 ns and 0.550 ns
+   * - flat timing, func
+     - fail
+     - slow: setup -0.624 ns at 113 endpoints, hold -0.137 ns at 2; fast:
+       hold -0.049 ns at 4
+
+The flat figures are worse than the top's own sign-off figures because
+they include the paths into and out of the tiles, where the tiles' views
+hide the wire loads at the top.
+
+Next change, not yet run: place the registers in front of the SRAM pins
+after the rows are cut (a hook after the tapcell step), so that the six rows
+are cut like the others; and, in the engineering change, repair slew and
+capacitance on the extracted parasitics as well as timing, move logic out
+of the channel slots, and rerun the antenna repair on the changed nets.

@@ -54,3 +54,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops before the floorplan and the top's own chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the configuration port answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "every configuration register is a 32-bit word, so address bits 1 and 0 are not decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg.u_core_reset.stage", "u_cfg.u_core_up.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg.u_cfg_reset.stage"]
+modes = ["func"]
+reason = "the configuration reset is asserted asynchronously and released through a two-stage synchronizer on clk_cfg"
+
