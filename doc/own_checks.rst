@@ -222,6 +222,15 @@ at each corner and mode, where our SDC limits the slew on clock paths
 sets such a limit, so the check does not apply and has no script. It
 becomes due when a limit is added.
 
+Results on the routed top
+-------------------------
+
+Run T15 is the first routed top. Its results, with the sign-off run's
+netlists and parasitics of both levels, are in the run record of the top's
+routing (section T15): scan shift, four-state reset and TopMetal2 spacing
+pass; the tile channels, the clock skew through the hierarchy (1.636 ns),
+flat timing and the power ratio (21.8%) fail.
+
 Results on the placed trial databases
 -------------------------------------
 

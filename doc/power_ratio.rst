@@ -217,6 +217,19 @@ in a stall, because only the leaves behind clock gates stop. A design
 change is needed: gating the branches that feed only stalled registers
 above the leaves, or fewer delay buffers on the ungated branches.
 
+On the routed top of run T15 with its SPEF from the flow's final report
+and the routed tile B4, every one of the 387,689 pins got activity and
+1,276 drivers had no parasitics::
+
+    POWER RATIO FAIL: stalled 16.971 mW / full load 77.997 mW = 0.2176 (limit 0.18)
+
+In the stalled window of T7 the tree builder's delay buffers took 6.4 mW
+(188 in the tiles, 93 at the top, every one a ``sg13g2_buf_16``) and the
+other clock buffers 5.5 mW at the top and 3.5 mW in the tiles. The delay
+buffers come from the tree builder's latency balancing between gated and
+free branches, which no option of this OpenROAD turns off
+(``-delay_buffer_derate 0`` still gave 44 on the tile's placement).
+
 The tile's SPEF of that build names antenna diodes (``ANTENNA_*``) that its
 netlist leaves out. OpenSTA warns about each and leaves their pin
 capacitance out.
