@@ -471,14 +471,6 @@ both levels, the tile from run B4):
      - fail
      - slow: setup -0.624 ns at 113 endpoints, hold -0.137 ns at 2; fast:
        hold -0.049 ns at 4
-   * - flat timing, shift
-     - fail
-     - setup met at both corners; hold -0.137 ns (slow) and -0.049 ns
-       (fast) at the same endpoints as in func
-   * - stalled to full-load power
-     - fail
-     - 16.971 mW stalled, 77.997 mW at full load, 21.8% (limit 18%), with
-       the flow's SPEF of both levels
 
 The flat figures are worse than the top's own sign-off figures because
 they include the paths into and out of the tiles, where the tiles' views

@@ -39,7 +39,7 @@ items and their figures are in `signoff/pending`.
 | Tile cells as placed | about 16,000 | 17,537 routed, 67.7% of the core | tile B4 |
 | Top cells of its own | about 18,000 | 38,315 synthesized, 49,398 routed (the tiles are macros) | top T15 |
 | Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T15 |
-| Stalled to full-load power | 18% | 21.8% (stalled 16.97 mW, full load 78.00 mW): **miss** | top T15, tile B4 |
+| Stalled to full-load power | 18% | see `signoff/pending`, row power_ratio: **miss** | top T15, tile B4 |
 | Static IR drop | 1.5% a level | tile 0.08%, top 0.05% (sign-off) | tile B4, top T15 |
 
 ## RTL freeze
