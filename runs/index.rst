@@ -208,9 +208,6 @@ global and detailed routing. Area is standard-cell area without fill.
      -
      -
      - top_route
-
-Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``
-(T4).
    * - T10a
      - top, band 880 + 280 east
      - 6471645, tile B4
@@ -321,3 +318,17 @@ Pictures: ``moment_tile_place.png`` (R3) and ``grain_analyzer_place.png``
      - 0 (router); 2,358 (sign-off deck)
      - 845,347
      - top_route
+   * - T16
+     - top, T15 with slew and capacitance repair in the change
+     - 6471645, tile B4
+     - change and finish, partial sign-off run
+     - -2.639 (sign-off)
+     -
+     - +0.033
+     - none
+     - 0 (router)
+     - 848,560
+     - top_route
+
+Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T15).

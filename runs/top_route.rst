@@ -476,8 +476,59 @@ The flat figures are worse than the top's own sign-off figures because
 they include the paths into and out of the tiles, where the tiles' views
 hide the wire loads at the top.
 
+T16: the change with repair of slew and capacitance
+----------------------------------------------------
+
+T16 ran the change again on T15's routed database, now also repairing slew
+and capacitance on the extracted parasitics (with 15% of margin), moving
+the six logic cells out of the channel slots and repairing antennas on the
+changed nets::
+
+    [INFO RSZ-0034] Found 107 slew violations.
+    [INFO RSZ-0035] Found 13 fanout violations.
+    [INFO RSZ-0036] Found 189 capacitance violations.
+    [INFO RSZ-0038] Inserted 191 buffers in 238 nets.
+    top_eco: 6 logic cells moved out of the tile channels
+    top_eco: 304 new or resized cells, 635 nets routed again
+
+A resized register in front of an SRAM pin, held FIRM, first overlapped its
+neighbours (DPL-0033). The incremental global route of the 635 nets took
+about ten minutes and dropped non-default rules to relieve congestion
+(GRT-0273), the detailed route started at 24,979 violations and needed two
+antenna rounds, and five antenna violations were left. A partial sign-off
+run (slack, electrical, clocks, antenna, routing, placement, parasitics)
+found it worse than T15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T15
+     - T16
+   * - setup, slow corner, func
+     - -0.510 ns, 53 endpoints
+     - -2.639 ns, 58 endpoints
+   * - worst capacitance, slow
+     - 548.5 fF
+     - 1,053 fF
+   * - worst slew, slow
+     - 4.82 ns
+     - 7.37 ns (at a tile-edge diode)
+   * - antenna nets
+     - 2
+     - 5
+   * - wire length
+     - 3.94 m
+     - 4.17 m
+
+The new buffers' nets were routed with long detours through the crowded
+band, so the repair of slew and capacitance has to happen before detailed
+routing, with wire loads close to the extraction's. The change was
+reverted, and the build folder rebuilt T15 from the committed stage.
+
 Next change, not yet run: place the registers in front of the SRAM pins
-after the rows are cut (a hook after the tapcell step), so that the six rows
-are cut like the others; and, in the engineering change, repair slew and
-capacitance on the extracted parasitics as well as timing, move logic out
-of the channel slots, and rerun the antenna repair on the changed nets.
+after the rows are cut (a hook after the tapcell step), so that the six
+rows are cut like the others; bring the flow's wire loads at placement and
+global routing close to the extraction's, so that slew, capacitance and
+setup are repaired before detailed routing; keep logic out of the channel
+slots at legalization; and give the change an antenna repair of its own.
