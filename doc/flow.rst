@@ -48,6 +48,28 @@ stage and on a stamp that holds the settings of its sections of
 placement setting or stitching script restarts from the saved floorplan, and
 an edited power grid script from the saved synthesis.
 
+The top's back end
+------------------
+
+The top follows the same scheme in ``flow/grain_analyzer.mk``, from
+``top-synth`` to ``top-final``. After global routing it differs from the
+tile in three places:
+
+- Detailed routing runs on 8 threads, fixed in the make rule, because it
+  takes most of the top's time (49 minutes in run T15). The nets from the
+  clock ports to their first buffers lose the tree's double-spacing rule
+  first, since their pins stand one track apart, and the antenna loop stops
+  after two rounds.
+- An engineering change on the routed database writes ``5_route.odb`` in
+  place of the flow's copy of the filled database. OpenRCX extracts the
+  routed wires in a session of its own (``eco_extract.tcl``), because the
+  detailed router misreads wires that OpenRCX has read in its session.
+  ``top_eco.tcl`` then repairs setup and hold on that SPEF with 0.05 ns of
+  hold margin, puts a delay cell in front of any hold endpoint that the
+  repair gives up on, legalizes only new and resized cells, and routes only
+  their nets again.
+- The GDS takes the tile's routed layout and the kit's SRAM layouts.
+
 Constraints
 -----------
 
