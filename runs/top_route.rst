@@ -384,7 +384,9 @@ The flow's final report (OpenRCX, nominal) gives +0.059 ns setup and
 The first sign-off run of the top on T15 (``signoff run`` with
 ``--record``, 10 cores) passed lock, design, bench, coverage, mutants,
 gatesim, size, equiv, rtl, placement, macros, grid, routing, power, ir,
-parasitics, corners, constrained, exceptions and sdc. It failed or left
+parasitics, corners, constrained, exceptions, sdc, levels and goals on
+their figures; 13 of them were reported as failed only because their rows
+still stood in the pending list, which now drops them. It failed or left
 open:
 
 .. list-table::

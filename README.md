@@ -28,7 +28,7 @@ items and their figures are in `signoff/pending`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, slack, electrical, clocks, antenna, drc and lvs fail | top T15 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass on their figures; slack, electrical, clocks, antenna, drc and lvs fail | top T15 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.248 ns, hold +0.041 ns (sign-off, extracted) | tile B4 |
 | Core clock, top, slow corner | 8.333 ns | setup -0.510 ns at 53 of 13,483 endpoints, hold +0.039 ns (sign-off, extracted) | top T15 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
