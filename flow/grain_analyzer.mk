@@ -1,5 +1,6 @@
 TOP_CONFIG := $(CURDIR)/flow/grain_analyzer/config.mk
 TOP_WORK := $(CURDIR)/build/grain_analyzer
+TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/grain_analyzer/base
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base
 
@@ -7,8 +8,9 @@ TOP_RTL := $(filter-out rtl/moment_tile.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*
 TOP_SDC := flow/sdc/grain_analyzer_flow.sdc
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_query.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_regions.tcl flow/scripts/top_tracks.tcl flow/scripts/top_fastroute.tcl \
-  flow/scripts/top_pdn.tcl flow/scripts/scan_replace.tcl
-TOP_PLACE_SCRIPTS := flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_place_repair.tcl
+  flow/scripts/top_sram_registers.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_replace.tcl
+TOP_PLACE_SCRIPTS := flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_place_repair.tcl \
+  flow/scripts/top_channel_cells.tcl flow/grain_analyzer/layer_rc.tcl
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place top-early
 
@@ -23,7 +25,9 @@ top-place: $(TOP_RESULTS)/3_place.odb
 # generate_abstract, one session a corner, because a session with several
 # corners gives every view the slow clock-to-output. The drivers are taken out
 # of the tile's constraints first, since write_timing_model would count the
-# clock driver into every arc.
+# clock driver into every arc. Each view gets a library name of its own: a
+# flow session reads the slow and fast views side by side, and the timer
+# warned that a library of that name already existed (STA-1140).
 TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_VIEWS := $(TOP_WORK)/tile_abstract/results/ihp-sg13g2/moment_tile/base
 TILE_ABSTRACT_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
@@ -37,10 +41,22 @@ $(TILE_VIEWS)/moment_tile.lef: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
 	$(TILE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 	$(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	$(TILE_ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
-	test $(TILE_ABSTRACT_SOURCE) != 6_final || \
+	for corner in slow fast typ; do \
+	  sed -i '1s/^library (moment_tile) {$$/library (moment_tile_'$$corner') {/' $(TILE_VIEWS)/moment_tile_$$corner.lib; \
+	  head -1 $(TILE_VIEWS)/moment_tile_$$corner.lib | grep -qx "library (moment_tile_$$corner) {" || exit 1; \
+	done
+
+# The tile's insertion delay is measured on the same constraints as its
+# views, without a driving cell on the clock port. With the buf_2 driver of
+# the tile's own constraints it read 1.467 ns instead of 1.175 ns (run B4's
+# tile), and the top balanced its registers against too late a tile.
+$(TOP_STAMPS)/insertion.sha: STAMP_INPUTS = flow/scripts/tile_clock_insertion.tcl $(TILE_VIEWS)/6_final.sdc
+$(TOP_STAMPS)/insertion.sha: $(TILE_VIEWS)/moment_tile.lef
+
+$(TILE_VIEWS)/clock_insertion.txt: $(TILE_VIEWS)/moment_tile.lef $(TOP_STAMPS)/insertion.sha
 	SLOW_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  INSERTION_ODB=$(TILE_RESULTS)/6_final.odb INSERTION_SDC=$(TILE_RESULTS)/6_final.sdc \
-	  INSERTION_SPEF=$(TILE_RESULTS)/6_final.spef INSERTION_FILE=$(TILE_VIEWS)/clock_insertion.txt \
+	  INSERTION_ODB=$(TILE_RESULTS)/6_final.odb INSERTION_SDC=$(TILE_VIEWS)/6_final.sdc \
+	  INSERTION_SPEF=$(TILE_RESULTS)/6_final.spef INSERTION_FILE=$@ \
 	  openroad -no_init -exit flow/scripts/tile_clock_insertion.tcl
 
 # SETTINGS BY STAGE
@@ -55,7 +71,6 @@ $(TOP_WORK)/settings/%.mk: $(TOP_CONFIG) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Inputs of each stage, by content (flow/stamps.mk)
-TOP_STAMPS := $(TOP_WORK)/stamps
 # Synthesis sees the tile only as a black box, so the tile's views count from
 # the floorplan on: its LEF for the floorplan and its timing for placement.
 $(TOP_STAMPS)/synth.sha: STAMP_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_WORK)/settings/synth.mk
@@ -85,9 +100,11 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_WORK)/settings/cts.mk: TOP_SECTIONS := CLOCK TREE
 $(TOP_WORK)/settings/route.mk: TOP_SECTIONS := ROUTING
 $(TOP_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/top_clock_detach.tcl flow/scripts/top_clock.tcl \
-  flow/scripts/post_cts_repair.tcl flow/scripts/clock_fanout.tcl $(TILE_VIEWS)/clock_insertion.txt $(TOP_WORK)/settings/cts.mk
-$(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk
-$(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_tile_antennas.tcl $(TOP_WORK)/settings/route.mk
+  flow/scripts/post_cts_repair.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
+  $(TILE_VIEWS)/clock_insertion.txt $(TOP_WORK)/settings/cts.mk
+$(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk $(TILE_VIEWS)/clock_insertion.txt
+$(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_tile_antennas.tcl \
+  flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/route.sha: STAMP_INPUTS = flow/scripts/top_clock_ports.tcl $(TOP_WORK)/settings/route.mk
 $(TOP_WORK)/settings/final.mk: TOP_SECTIONS := FINISH
@@ -125,7 +142,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # flow's run target does not pass on the tool's exit status, so each step's
 # result must exist afterwards.
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
-$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl
+$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF)

@@ -48,6 +48,10 @@ export TOP_BAND_HEIGHT = 960
 export TOP_BAND_EXTENSION = 280
 export TOP_MACRO_HALO = 20
 export TOP_REPEATER_SLOTS = 3
+# Slots of four rows held the port buffers of the configuration outputs but
+# not the diodes that global routing's antenna repair put beside them, and
+# legalization failed (DPL-0036, run T17).
+export TOP_REPEATER_SLOT_ROWS = 8
 export TOP_WEST_COLUMN = 40
 # The channels in front of the SRAM pins carry every net of the macros and
 # the capture registers; at 100 um the first global route overflowed at
@@ -65,6 +69,10 @@ export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
+# The registers in front of the SRAM pins are placed once the rows are cut
+# around the macros: rows that hold a placed cell stay whole (ODB-0386), and
+# their rails and fill then ran into the neighbouring SRAMs' edges.
+export POST_TAPCELL_TCL = $(PROJECT_SCRIPTS)/top_sram_registers.tcl
 export PDN_TCL = $(PROJECT_SCRIPTS)/top_pdn.tcl
 
 # SCAN
@@ -78,6 +86,14 @@ export SCAN_CHAINS = clk 16 7 clk_cfg 23 1
 export SCAN_END_EXCLUDE = *u_core_reset.stage??0??* *u_cfg_reset.stage??0??* *u_sync.first_stage*
 
 # PLACEMENT
+# Wire resistance and capacitance per layer, fitted to the sign-off
+# extraction of the routed top at the slow corner (flow/scripts/
+# layer_rc_fit.py). The platform's values put 0.086 fF/um on Metal5, where
+# the extraction finds 0.245, so repair before routing missed the band's
+# long wires.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/grain_analyzer/layer_rc.tcl
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
@@ -88,10 +104,11 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_pins.tcl
 # ends at its own scan ports.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_place_repair.tcl
-# The port buffers of the configuration pins start at the pins and move down
-# the hard-blocked tile channels to the band, up to 1000 um.
+# The port buffers of the configuration pins start at the pins, inside the
+# hard-blocked tile channels; one that finds no room in the channel's
+# uppermost slot moves down to the next slot, up to 1000 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 1200}
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 
 # CLOCK TREE
 # The tree builder balances the top's own registers. The tiles and SRAMs are
@@ -102,6 +119,13 @@ export SETUP_SLACK_MARGIN = 0.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 400
+# As in the tile, the tree builder's latency balancing is off (it put 71
+# sg13g2_buf_16 delay buffers into the top's tree in run T17), and the early
+# registers get small step buffers of their own (CLOCK_BALANCE). CTS_ARGS
+# replaces the settings above, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -no_insertion_delay
+export CLOCK_BALANCE = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_SCRIPTS)/top_clock_detach.tcl
 export CLOCK_STRUCTURE_TCL = $(PROJECT_SCRIPTS)/top_clock.tcl
@@ -109,13 +133,14 @@ export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts_repair.tcl
 export PROJECT_SDC_FILE = $(SDC_FILE)
 export TILE_CLOCK_INSERTION ?= $(shell cat $(TILE_VIEWS)/clock_insertion.txt 2>/dev/null)
 export TOP_TRUNK_STEP = 600
-export TOP_SRAM_CLOCK_LEAD = 0.6
+export TOP_SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING
 # Filler cells only, as for the tile.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_tile_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_clock_ports.tcl
 # One antenna violation was left after the first repair, with no diode
 # placed for it, and each further round reran the router's 64 iterations.

@@ -66,6 +66,13 @@ export TILE_SDC_FILE = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 400
+# The tree builder's latency balancing put 47 sg13g2_buf_16 delay buffers
+# above the clock gates, which run while the tile is stalled. It is turned
+# off, and the early registers get small step buffers of their own
+# (CLOCK_BALANCE). CTS_ARGS replaces the settings above, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -no_insertion_delay
+export CLOCK_BALANCE = 1
 # The port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the stock repair after the tree is skipped
 # and the hook reads the constraints again before it repairs.

@@ -80,9 +80,18 @@ proc clock_arrivals {pins} {
   return [lmap pin $pins {pin_arrival $pin}]
 }
 
-# Moves every load of a net, but one instance, behind a new step buffer
+# Moves every load of a net, but one instance, behind a new step buffer.
+# The newest step drives the whole tree below it, so it is a strong buffer,
+# and the step that drove the tree before becomes a small one.
+set ::root_steps {}
 proc add_step_behind {net keep_inst x y} {
-  set step [add_clock_buffer $::step_master $net $x $y]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $::root_steps [$iterm getInst]] >= 0} {
+      [$iterm getInst] swapMaster $::step_master
+    }
+  }
+  set step [add_clock_buffer $::buffer_master $net $x $y]
+  lappend ::root_steps $step
   set step_net [[$step findITerm X] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -153,6 +162,15 @@ foreach point $trunk_points {
   lappend trunk_nets [list $x $y $trunk_net]
 }
 
+# ROOT DRIVER
+# The port's assumed driver is a buf_2. While the port also drives the tree
+# builder's root nets, the trunk starts on a slow edge, and the tiles'
+# arrival read 1.4 ns later than it came out once root steps had taken the
+# tree off the port (run T17). A strong buffer at the first trunk buffer
+# takes the tree off the port before anything is measured.
+lassign [iterm_location [$first_trunk findITerm A]] root_x root_y
+set tree_root [add_step_behind $root $first_trunk $root_x $root_y]
+
 foreach point $tap_points {
   lassign $point tile pin_x
   set source ""
@@ -194,17 +212,33 @@ set tile_arrival [mean [lmap tile $tiles {pin_arrival "$tile/clk"}]]
 set tile_insertion $::env(TILE_CLOCK_INSERTION)
 set wanted [expr {$tile_arrival + $tile_insertion}]
 set steps 0
-set tree_root $root
-lassign [iterm_location [$first_trunk findITerm A]] root_x root_y
+set trunk_head $first_trunk
 while {[mean [clock_arrivals $clk_pins]] < $wanted - 0.04 && $steps < 24} {
-  set tree_root [add_step_behind $tree_root $first_trunk $root_x $root_y]
-  set first_trunk ""
+  set tree_root [add_step_behind $tree_root "" $root_x $root_y]
   refresh_timing
   incr steps
 }
 set clk_mean [mean [clock_arrivals $clk_pins]]
 puts [format "top_clock: tiles at %.3f ns with %.3f ns inside, top registers at %.3f ns after %d root steps" \
   $tile_arrival $tile_insertion $clk_mean $steps]
+
+# TRUNK DELAY
+# Where the tree builder's registers come later than the tiles' registers,
+# the trunk gets steps in front of its first buffer instead, which delay
+# every tile alike.
+set trunk_steps 0
+if {$steps == 0} {
+  while {$tile_arrival + $tile_insertion < $clk_mean - 0.04 && $trunk_steps < 24} {
+    add_step_before [$trunk_head findITerm A] $root_x $root_y
+    refresh_timing
+    set tile_arrival [mean [lmap tile $tiles {pin_arrival "$tile/clk"}]]
+    set clk_mean [mean [clock_arrivals $clk_pins]]
+    incr trunk_steps
+  }
+  set wanted [expr {$tile_arrival + $tile_insertion}]
+  puts [format "top_clock: tiles at %.3f ns after %d trunk steps, their registers at %.3f ns, top registers at %.3f ns" \
+    $tile_arrival $trunk_steps $wanted $clk_mean]
+}
 if {$clk_mean > $wanted + 0.15} {
   utl::warn FLW 835 "top_clock: the top's registers are later than the tiles' by [format %.3f [expr {$clk_mean - $wanted}]] ns"
 }
@@ -213,10 +247,11 @@ if {$clk_mean > $wanted + 0.15} {
 # Each SRAM is clocked from the clock tree above the leaf of its capture
 # registers, one level up and further while its clock pins come later than
 # the earliest of them, or less than TOP_SRAM_CLOCK_LEAD ahead of the
-# registers that launch its inputs. The lead covers most of the macro's
+# registers that launch its inputs. The lead covers part of the macro's
 # input hold time (about 0.4 ns at the fast corner), which hold buffers in
-# the crowded channels between the macros would otherwise have to make up;
-# the write paths have about 5 ns to spare.
+# the channels between the macros make up for the rest; the write paths
+# have about 5 ns to spare. The lead is held small, since the SRAM clock
+# pins count in the skew through the hierarchy (at most 0.6 ns).
 foreach entry $::top_macro_clock_pins {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]

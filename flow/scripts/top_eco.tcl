@@ -41,11 +41,18 @@ foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0.0 -gro
   incr mended
 }
 
+# Logic in the tile channels' repeater slots goes back to the band.
+source [file join [file dirname [info script]] top_channel_cells.tcl]
+set evicted [evict_channel_logic]
+
 # Cells that the repair leaves alone are locked during legalization, so that
-# only new and resized cells move.
-set touched {}
+# only new, resized and moved cells move.
+set touched $evicted
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[lsearch -exact $evicted $inst] >= 0} {
+    continue
+  }
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend touched $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -78,7 +85,19 @@ foreach net [dict values $nets] {
 }
 puts "top_eco: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Nets routed again can break the antenna rule (two nets in run T15), so
+# the change repairs antennas as the flow's routing stage does, two rounds
+# at most.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
