@@ -123,3 +123,73 @@ the same database figures.
 The mean register clock arrival of B4 at the slow corner, from the flow's
 own parasitics, is 1.467 ns with a spread of 0.217 ns; the top taps each
 tile by this figure. The routed picture is ``moment_tile_route.png``.
+
+The figure of 1.467 ns was read with the tile's own constraints, whose
+buf_2 driver on the clock port slows the edge into the tree. Read without
+that driver, as the top drives the tile from a strong tap, B4's mean is
+1.175 ns.
+
+B5: the tree without delay buffers
+----------------------------------
+
+The tree builder's latency balancing (CTS-0033, "inserted 47 delay
+buffers") had put 47 sg13g2_buf_16 above the clock gates, and those run
+while the tile is stalled. B5 rebuilt the tile from B4's placement with
+``clock_tree_synthesis -no_insertion_delay`` and the project's step buffers
+for the registers that the tree then leaves early
+(``flow/scripts/clock_balance.tcl``)::
+
+    clock_balance: clk median 1.430 ns over 3277 registers; 139 registers on 39 nets earlier than 1.280 ns
+    clock_balance: clk after 107 step buffers: 1.263 to 1.650 ns, median 1.434 ns
+
+A first trial on B4's placement with a bound of 0.1 ns took in 898
+registers on 169 nets and 233 step buffers, about as much switched
+capacitance as the delay buffers, so the bound is 0.15 ns. Detailed
+routing took 31 minutes (B4: 18) and ended clean, without antenna
+violations. The mean register arrival for the top, read without the port
+driver, is 1.100 ns.
+
+``signoff run signoff/moment_tile.toml --record`` on B5 ended::
+
+    SIGNOFF PASS moment_tile: 27 passed; not applicable: frozen, macros,
+    rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - B4
+     - B5
+   * - Setup slack, func, slow
+     - +0.248 ns
+     - +0.308 ns
+   * - Hold slack, func, fast
+     - +0.041 ns
+     - +0.076 ns
+   * - Clock latency, slow
+     - 1.436 ns
+     - 1.348 ns
+   * - Clock skew
+     - 0.199 ns
+     - 0.317 ns
+   * - Clock-pin slew, typical
+     - 62 ps
+     - 112 ps
+   * - Placed cells, cell area
+     - 17,537, 366,870 um2
+     - 17,627, 365,845 um2
+   * - Wire length, vias
+     - 924,335 um, 126,664
+     - 916,095 um, 126,451
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0
+   * - Power (workload, typical)
+     - 9.17 mW
+     - 8.05 mW (clock 2.86 mW)
+   * - IR drop
+     - 0.079%
+     - 0.081%
+
+The skew rose by 0.12 ns and the clock-pin slew by 50 ps, both inside
+their limits; the workload power fell by 1.11 mW (12%).
