@@ -156,12 +156,19 @@ Blockages
   pins.
 - The three tile channels carry hard blockages and hold routing and
   repeaters only. With soft ones, legalization left 21 logic cells in them
-  (run T1). The ``cfg_*`` port buffers stand at the channels' south ends,
-  at the band top. Each channel has three slots of four rows under soft
-  blockages, a quarter of its height apart, because repair at global
-  routing buffers the 950 um configuration wires, and a buffer inside a
-  hard blockage more than 100 rows from a free row cannot be legalized
-  (run T10a).
+  (run T1). Each channel has three slots of eight rows under soft
+  blockages, because repair at global routing buffers the 950 um
+  configuration wires, and a buffer inside a hard blockage more than 100
+  rows from a free row cannot be legalized (run T10a). The uppermost slot
+  lies under the ``cfg_*`` pins at the core's north edge and takes their
+  port buffers and the diodes that the long wires into the output buffers
+  need; the other two stand a third and two thirds of the way up from the
+  tiles' lower edge. With slots of four rows at a quarter of the height
+  apart, global routing's antenna diodes found no room beside the output
+  buffers (DPL-0036, run T17), and the output buffers stood up to 456 um
+  below their pins (run T17b). Logic that legalization puts into a slot is
+  moved back to the band after placement, after global routing and in the
+  engineering change (run T15 had six such cells).
 - The core's northeast corner, east of the last tile, has a soft blockage.
   Logic placed there (run T10a) reached the band only around the tile, and
   its configuration nets crossed the tile in the global route.
@@ -178,7 +185,12 @@ and its setup. The placer does not see that: in the first placement it put a
 row buffer capture register 600 um from its pin, at 0.0 ns of slack with
 ideal clocks. The script therefore places every register whose data input
 is an SRAM output in the rows just beyond the halo on the SRAM's pin side,
-before global placement, and holds them there (FIRM). Since run T9 it does
+before global placement, and holds them there (FIRM). It runs after the
+tapcell step has cut the rows around the macros: placed before it, as up
+to run T16, the registers kept six rows whole (``cut_rows`` leaves a row
+with a placed cell uncut, ODB-0386), and those rows' rails and fill ran
+into the neighbouring SRAMs' edges, which gave run T15's 2,358 Metal1
+spacing violations and its LVS faults at the SRAM edges. Since run T9 it does
 the same for every register that drives an SRAM input, because nothing runs
 upright over the macros: left to the placer, the pixel input registers went
 to the band, and every pixel bit crossed the upper row of the row buffer
@@ -392,6 +404,33 @@ The budget at the slow corner, an estimate until the trees are built:
 
 The trunk from the corner to tile 3 is about 3 mm, which the 2.5 ns covers
 with repeaters every few hundred microns.
+
+As built (``flow/scripts/top_clock.tcl``, after the tree builder and the
+step buffers of ``clock_balance.tcl``):
+
+- A strong buffer first takes the tree builder's root off the ``clk`` port.
+  The port's assumed driver is a ``sg13g2_buf_2``; while it also drove the
+  tree's root, the trunk started on a slow edge and the tiles' clock pins
+  read 2.72 ns during the script against 1.36 ns in the saved database
+  (run T17), and 1,905 hold buffers followed.
+- The trunk has a ``sg13g2_buf_16`` every 600 um and a tap in front of each
+  tile's clock pin. The earlier tiles get ``sg13g2_buf_2`` steps in front of
+  their taps until all four pins agree within 0.04 ns.
+- The top's registers must arrive at the tile pins' arrival plus the
+  tile's own insertion delay, the mean register arrival of the tile's
+  routed database at the slow corner without the clock port's driver
+  (1.100 ns for tile B5). The later side gets steps: the tree's root when
+  the top's registers are early, the trunk's head when the tiles are.
+- Each SRAM's clock hangs one level or more above the leaf of its capture
+  registers, until it is no later than they are and at least 0.3 ns ahead
+  of the registers that launch its inputs.
+- ``clk_cfg`` gets steps at its root until its registers reach the mean
+  arrival of ``clk`` at the configuration block's registers.
+
+In run T18 (placement parasitics, slow corner) the tiles' clock pins came
+to 1.41 ns and the top's registers to 2.50 ns, after two root steps;
+``clk_cfg`` needed no steps (2.57 ns against 2.33 ns for ``clk`` in the
+configuration block).
 
 Constraints
 -----------

@@ -52,9 +52,29 @@ The top's back end
 ------------------
 
 The top follows the same scheme in ``flow/grain_analyzer.mk``, from
-``top-synth`` to ``top-final``. After global routing it differs from the
-tile in three places:
+``top-synth`` to ``top-final``. It differs from the tile in these places:
 
+- Wire parasitics. The platform's layer values put 0.086 fF/um on Metal5,
+  where the sign-off extraction of the routed top found 0.245 fF/um, so
+  repair before routing did not see the band's long wires: run T15 read
+  +0.034 ns of setup at global routing and -0.510 ns at sign-off, with 238
+  slew misses. ``flow/scripts/layer_rc_fit.py`` fits resistance and
+  capacitance per layer and per via to that extraction at the slow
+  corner's scale of 1.12 (11,658 nets; the capacitance fit explains 97.6%
+  of the variance), and every top stage reads the result, ``flow/grain_analyzer/layer_rc.tcl``, through
+  ``LAYER_PARASITICS_FILE``. Slew and capacitance repair keep 20% of margin
+  and setup repair 0.1 ns.
+- Clock tree. Tile and top build their trees with
+  ``clock_tree_synthesis -no_insertion_delay``; the tree builder's latency
+  balancing had put chains of ``sg13g2_buf_16`` delay buffers above the
+  clock gates (47 in a tile, 71 to 93 at the top), which run while the
+  design is stalled. ``clock_balance.tcl`` then gives each group of
+  registers that arrives more than 0.15 ns before the median a chain of
+  ``sg13g2_buf_2`` steps of its own. The top's own structure
+  (``top_clock.tcl``) follows; it is described under Floorplan and clocking.
+- Channel slots. Legalization ignores soft blockages, so after placement,
+  after global routing and in the engineering change, any logic cell in a
+  tile channel goes back to the band (``top_channel_cells.tcl``).
 - Detailed routing runs on 8 threads, fixed in the make rule, because it
   takes most of the top's time (49 minutes in run T15). The nets from the
   clock ports to their first buffers lose the tree's double-spacing rule
@@ -63,11 +83,15 @@ tile in three places:
 - An engineering change on the routed database writes ``5_route.odb`` in
   place of the flow's copy of the filled database. OpenRCX extracts the
   routed wires in a session of its own (``eco_extract.tcl``), because the
-  detailed router misreads wires that OpenRCX has read in its session.
-  ``top_eco.tcl`` then repairs setup and hold on that SPEF with 0.05 ns of
-  hold margin, puts a delay cell in front of any hold endpoint that the
-  repair gives up on, legalizes only new and resized cells, and routes only
-  their nets again.
+  detailed router misreads wires that OpenRCX has read in its session, and
+  writes one copy a corner with sign-off's capacitance scale (1.12 at the
+  slow corner, 0.88 at the fast one). ``top_eco.tcl`` repairs setup and
+  hold on those copies with 0.05 ns of hold margin, puts a delay cell in
+  front of any hold endpoint that the repair gives up on, legalizes only
+  new, resized and moved cells, routes only their nets again, and repairs
+  antennas on them in at most two rounds. Repairing slew and capacitance in
+  the change made the top worse (run T16) and is left to the stages before
+  routing.
 - The GDS takes the tile's routed layout and the kit's SRAM layouts.
 
 Constraints

@@ -175,6 +175,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0
      - 366,870
      - tile_route
+   * - B5
+     - tile, B4's placement, tree without delay buffers
+     - 6471645
+     - GDS, SIGNOFF PASS
+     - +0.31 (sign-off)
+     - 0.0
+     - +0.08 (sign-off)
+     - 0
+     - 0
+     - 365,845
+     - tile_route
    * - T6
      - top
      - 6471645, tile B4
@@ -328,6 +339,39 @@ global and detailed routing. Area is standard-cell area without fill.
      - none
      - 0 (router)
      - 848,560
+     - top_route
+   * - T17
+     - top, fitted wire RC, SRAM registers after the row cut, tile B4
+     - 6471645, tile B4
+     - clock tree; global routing stopped (DPL-0036)
+     - +0.14
+     -
+     - +0.08
+     -
+     -
+     -
+     - top_route
+   * - T17n
+     - top, T17's placement, tree without delay buffers
+     - 6471645, tile B4
+     - clock tree
+     - +0.12
+     -
+     - +0.08
+     -
+     -
+     - 841,080
+     - top_route
+   * - T17b
+     - top, T17 with the tree taken off the port and slots of 8 rows
+     - 6471645, tile B4
+     - global routing
+     - -1.88
+     - -1.88
+     -
+     - none
+     -
+     - 829,912
      - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),

@@ -534,3 +534,78 @@ rows are cut like the others; bring the flow's wire loads at placement and
 global routing close to the extraction's, so that slew, capacitance and
 setup are repaired before detailed routing; keep logic out of the channel
 slots at legalization; and give the change an antenna repair of its own.
+
+T17, T17n, T17b: wire loads, rows and the clock, to global routing
+------------------------------------------------------------------
+
+The next change was built in three runs from T15's synthesis, on tile B4's
+views, up to global routing:
+
+- The flow's wire parasitics were fitted to T15's sign-off extraction
+  (``flow/scripts/layer_rc_fit.py``). The platform's values and the fit
+  differ most on Metal5, which carries a third of the top's wire::
+
+      platform:  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+      fit (T15): set_layer_rc -layer Metal5 -resistance 4.39867E-04 -capacitance 2.44841E-04
+
+  On T15's global route, the configuration block's worst nets read 0.16 to
+  0.19 pF with the platform's values and 0.27 to 0.29 pF in sign-off's
+  extraction.
+- The registers in front of the SRAM pins were placed after the tapcell
+  step. The rows were cut without ODB-0386 (1,496 rows from 505).
+- The tile's insertion delay was read without its clock port's driver:
+  1.175 ns for B4, not 1.467 ns.
+
+T17 built the top's tree as before and failed in global routing. Its clock
+script measured the tiles' clock pins at 2.72 ns, but the saved database
+gave 1.36 ns: the ``clk`` port, whose assumed driver is a
+``sg13g2_buf_2``, still drove the tree builder's root while the trunk was
+measured, and the slow edge went down the trunk. The top's registers were
+balanced to 3.92 ns against tiles that really came at about 2.5 ns, and the
+repair after the tree inserted 1,905 hold buffers. Global routing's antenna
+repair then put diodes beside the configuration port buffers in the
+uppermost channel slot, and legalization failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 16 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+T17n repeated T17's tree on the same placement with the tree builder's
+latency balancing off (``-no_insertion_delay``) and the project's step
+buffers for early registers (with a bound of 0.1 ns in that run). Before
+the project's steps, the registers' mean arrival was 3.48 ns in T17 (with
+71 delay buffers) and their median 3.13 ns in T17n; the spread after the
+steps was about 0.53 ns in both (T17: 3.83 to 4.36 ns after its root
+steps; T17n: 3.02 to 3.56 ns).
+
+T17b ran T17 again with a strong buffer that takes the tree off the port
+before anything is measured, trunk steps for the case where the top's
+registers are the later ones, slots of eight rows, and the T17n tree. The
+tiles' pins came to 1.41 ns and the top's registers to 2.58 ns after three
+root steps (tile insertion 1.175 ns); the repair after the tree inserted
+682 hold buffers. Global routing had no overflow (4.60 m of wire), and its
+repair left setup at -1.88 ns on one endpoint (``u_cfg.u_link.link_clear``
+to ``u_cfg.u_slave.hold_addr[5]``, through a repair buffer in the
+uppermost slot), 25 slew and 11 capacitance misses. Four of the worst were
+the output buffers of ``cfg_rdata``, which stood up to 456 um below their
+pins in the middle slot because the uppermost one, at three quarters of
+the channel's height, was full. The uppermost slot was therefore moved to
+the core's north edge, under the pins.
+
+T18: tile B5 and the changed slots, to global routing
+------------------------------------------------------
+
+T18 took the changes of T17b, the uppermost slot at the north edge, and the
+views of tile B5 (1.100 ns insertion), from the floorplan. After placement
+the worst setup was -1.75 ns with ideal clocks; after the tree and its
+repair, +0.10 ns and +0.08 ns of hold (837 hold buffers)::
+
+    clock_balance: clk median 3.145 ns over 5966 registers; 428 registers on 94 nets earlier than 2.995 ns
+    clock_balance: clk after 259 step buffers: 2.997 to 3.717 ns, median 3.163 ns
+    top_clock: tiles at 1.407 ns with 1.100 ns inside, top registers at 2.500 ns after 2 root steps
+
+Global routing had no overflow (4.71 m of wire). Its repair inserted 118
+buffers for 72 slew and 64 capacitance misses and 206 hold buffers, and
+left setup at -0.29 ns on one endpoint (a product register of the ellipse
+unit, behind a chain of the repair's own ``rebuffer`` cells), 9 slew misses
+(the ``test_mode`` tree, four tile-edge diodes) and 5 fanout misses, with
+no capacitance miss. T18 went on to detailed routing.
