@@ -145,9 +145,9 @@ TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
-	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF)
+	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef)
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	test -f $(TOP_ECO_SPEF)
+	test -f $(TOP_ECO_SPEF:.spef=_slow.spef) && test -f $(TOP_ECO_SPEF:.spef=_fast.spef)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@ && test -f $(TOP_RESULTS)/5_route.sdc
 

@@ -2,7 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-read_spef $::env(OBJECTS_DIR)/5_3_fillcell.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
+}
 
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -25,7 +27,62 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
+
+# TEST MODE TREE
+# test_mode is held at 0 by case analysis in the flow's constraints, so the
+# port buffering and the resizer leave its net alone, and the port's own
+# driver drove the whole net, from the south edge to the four tiles' pins
+# (2.86 ns of slew at global routing in run T18, 3.71 ns at sign-off in
+# T15). The net gets a strong buffer at the port and one buffer beside each
+# tile pin, which also drives the tile-edge diode there.
+proc add_signal_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+set test_net [$block findNet test_mode]
+set test_port [lindex [$test_net getBTerms] 0]
+set port_box [$test_port getBBox]
+set root [add_signal_buffer test_mode_root sg13g2_buf_8 $test_net \
+  [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}] [expr {[$port_box yMax] / 1000.0 + 15.0}]]
+set root_net [[$root findITerm X] getNet]
+set tile_pins {}
+foreach iterm [$test_net getITerms] {
+  if {[$iterm getInst] eq $root} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $root_net
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend tile_pins $iterm
+  }
+}
+foreach pin $tile_pins {
+  lassign [iterm_center $pin] pin_x pin_y
+  set leaf [add_signal_buffer "test_mode_[[$pin getInst] getName]" sg13g2_buf_4 $root_net $pin_x [expr {$pin_y - 30.0}]]
+  set leaf_net [[$leaf findITerm X] getNet]
+  foreach iterm [$root_net getITerms] {
+    lassign [iterm_center $iterm] x y
+    if {$iterm eq $pin || ([[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" && abs($x - $pin_x) < 10.0 && abs($y - $pin_y) < 40.0)} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+}
+puts "top_eco: test_mode buffered at its port and at [llength $tile_pins] tile pins"
+
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
 # front of its endpoint alone.
