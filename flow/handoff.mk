@@ -2,7 +2,9 @@
 # Each level's views go to build/handoff/LEVEL: GDS, netlist, parasitics,
 # the functional constraints, the abstract LEF and Liberty at the slow,
 # typical and fast corners. The Liberty views are written one corner a
-# session, from constraints without the driving cell.
+# session, from constraints without the driving cell, and each gets a
+# library name of its own (grain_analyzer_slow and so on), so that a tool
+# can read them side by side.
 HANDOFF := $(CURDIR)/build/handoff
 TOP_VIEWS := $(TOP_WORK)/top_abstract/results/ihp-sg13g2/grain_analyzer/base
 TOP_ABSTRACT_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -19,6 +21,10 @@ $(TOP_VIEWS)/grain_analyzer.lef: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 	$(TOP_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	$(TOP_ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
+	for corner in slow fast typ; do \
+	  sed -i '1s/^library (grain_analyzer) {$$/library (grain_analyzer_'$$corner') {/' $(TOP_VIEWS)/grain_analyzer_$$corner.lib; \
+	  head -1 $(TOP_VIEWS)/grain_analyzer_$$corner.lib | grep -qx "library (grain_analyzer_$$corner) {" || exit 1; \
+	done
 
 tile-handoff: $(TILE_VIEWS)/moment_tile.lef
 	mkdir -p $(HANDOFF)/moment_tile
