@@ -133,7 +133,11 @@ export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts_repair.tcl
 export PROJECT_SDC_FILE = $(SDC_FILE)
 export TILE_CLOCK_INSERTION ?= $(shell cat $(TILE_VIEWS)/clock_insertion.txt 2>/dev/null)
 export TOP_TRUNK_STEP = 600
-export TOP_SRAM_CLOCK_LEAD = 0.3
+# The SRAM clock pins count in the skew through the hierarchy: with a lead
+# of 0.3 ns the LUT's and the result buffer's clocks stood 0.36 ns before
+# their registers (run T18), so the lead is 0.1 ns and hold repair makes up
+# the rest of the macros' input hold time.
+export TOP_SRAM_CLOCK_LEAD = 0.1
 export HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING

@@ -171,6 +171,88 @@ foreach point $trunk_points {
 lassign [iterm_location [$first_trunk findITerm A]] root_x root_y
 set tree_root [add_step_behind $root $first_trunk $root_x $root_y]
 
+# GATED BRANCHES
+# The large gated branches (the feeder's pixel registers, the ellipse
+# unit's stages) sit a clock gate and a tree of their own below the leaves
+# and came 0.4 to 0.5 ns after the median register (run T18). A clock gate
+# of clk whose registers come more than 0.2 ns after the median takes its
+# clock one level further up the tree, through buffers only and never onto
+# a port's net, up to three levels, while that holds.
+proc gate_registers {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      set pins [concat $pins [gate_registers [[$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]]]
+    }
+  }
+  return $pins
+}
+
+# Input net of the buffer that drives a net, or NULL where the driver is
+# anything but a non-inverting buffer (a gate, an inverter, a port)
+proc net_above_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return NULL
+      }
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+
+refresh_timing
+set sorted [lsort -real [clock_arrivals $clk_pins]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+if {[catch {
+set hoisted 0
+set clk_pin_set [dict create]
+foreach pin $clk_pins {
+  dict set clk_pin_set [string map {\\ {}} $pin] 1
+}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_pins [gate_registers [[$inst findITerm GCLK] getNet]]
+  set clock_iterm [$inst findITerm CLK]
+  if {[llength $gate_pins] == 0 || [$clock_iterm getNet] eq "NULL" || ![dict exists $clk_pin_set [string map {\\ {}} [lindex $gate_pins 0]]]} {
+    continue
+  }
+  for {set level 0} {$level < 3} {incr level} {
+    if {[mean [clock_arrivals $gate_pins]] <= $median + 0.2} {
+      break
+    }
+    set above [net_above_buffer [$clock_iterm getNet]]
+    if {$above eq "NULL" || [llength [$above getBTerms]] > 0} {
+      break
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $above
+    refresh_timing
+    incr hoisted
+  }
+}
+} hoist_error]} {
+  puts "top_clock: the gated branches stopped: $::errorInfo"
+  error $hoist_error
+}
+set sorted [lsort -real [clock_arrivals $clk_pins]]
+puts [format "top_clock: %d clock gate moves up the tree; registers %.3f to %.3f ns, median %.3f ns before %.3f ns" \
+  $hoisted [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]] $median]
+
 foreach point $tap_points {
   lassign $point tile pin_x
   set source ""
@@ -317,8 +399,20 @@ foreach entry $::top_macro_clock_pins {
     [$buffer findITerm A] connect $source
     incr levels
   }
-  puts [format "top_clock: %s clock %.3f ns, earliest capture register %.3f ns, earliest launch register %.3f ns, %d levels up" \
-    $inst_name $sram_arrival $capture_arrival $launch_arrival $levels]
+  # A level of the tree is a coarse step: the SRAM's clock then gets buf_2
+  # steps while it stays early enough, so that it stands no further ahead
+  # of its registers than it must.
+  set bound [expr {min($capture_arrival, $launch_arrival - $::env(TOP_SRAM_CLOCK_LEAD))}]
+  set fine_steps 0
+  while {$sram_arrival < $bound - 0.12 && $fine_steps < 8} {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    add_step_before [$buffer findITerm A] [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]
+    refresh_timing
+    set sram_arrival [tcl::mathfunc::max {*}[lmap iterm $clock_iterms {pin_arrival [iterm_name $iterm]}]]
+    incr fine_steps
+  }
+  puts [format "top_clock: %s clock %.3f ns, earliest capture register %.3f ns, earliest launch register %.3f ns, %d levels up, %d steps" \
+    $inst_name $sram_arrival $capture_arrival $launch_arrival $levels $fine_steps]
   if {$sram_arrival > $capture_arrival} {
     utl::warn FLW 833 "top_clock: the clock of $inst_name is later than its capture registers"
   }

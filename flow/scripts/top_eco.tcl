@@ -9,8 +9,10 @@ foreach corner {slow fast} {
 proc report_slack {label} {
   foreach corner {slow fast} {
     foreach delay {max min} {
+      # One path a group comes back, so the worst of them is the figure.
       set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      set slacks [lmap path $paths {get_property $path slack}]
+      set slack [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
       puts "top_eco: $label $corner $delay slack $slack"
     }
   }
@@ -97,6 +99,8 @@ foreach path [find_timing_paths -corner fast -path_delay min -slack_max 0.0 -gro
   puts "top_eco: delay cell in front of [get_full_name $pin]"
   incr mended
 }
+
+report_slack after
 
 # Logic in the tile channels' repeater slots goes back to the band.
 source [file join [file dirname [info script]] top_channel_cells.tcl]
