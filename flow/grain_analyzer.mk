@@ -71,19 +71,29 @@ $(TOP_WORK)/settings/%.mk: $(TOP_CONFIG) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Inputs of each stage, by content (flow/stamps.mk)
-# Synthesis sees the tile only as a black box, so the tile's views count from
-# the floorplan on: its LEF for the floorplan and its timing for placement.
+# Yosys sees the tile only as a black box. The synthesized database, though,
+# holds the macros' LEF masters, and the floorplan takes them from there, so
+# the database is written again from the netlist when the tile's LEF
+# changes: run T18 was laid out with tile B4's obstructions under tile B5's
+# LEF, and sign-off's macros check failed. The tile's timing counts from
+# placement.
 $(TOP_STAMPS)/synth.sha: STAMP_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_WORK)/settings/synth.mk
 $(TOP_STAMPS)/synth.sha: $(TILE_VIEWS)/moment_tile.lef $(TOP_WORK)/settings/synth.mk
+$(TOP_STAMPS)/synth_odb.sha: STAMP_INPUTS = $(TILE_VIEWS)/moment_tile.lef
+$(TOP_STAMPS)/synth_odb.sha: $(TILE_VIEWS)/moment_tile.lef
 $(TOP_STAMPS)/floorplan.sha: STAMP_INPUTS = $(TOP_FLOORPLAN_SCRIPTS) $(TILE_VIEWS)/moment_tile.lef $(TOP_WORK)/settings/floorplan.mk
 $(TOP_STAMPS)/floorplan.sha: $(TILE_VIEWS)/moment_tile.lef $(TOP_WORK)/settings/floorplan.mk
 $(TOP_STAMPS)/place.sha: STAMP_INPUTS = $(TOP_PLACE_SCRIPTS) $(TILE_VIEWS)/moment_tile_slow.lib $(TILE_VIEWS)/moment_tile_fast.lib $(TOP_WORK)/settings/place.mk
 $(TOP_STAMPS)/place.sha: $(TOP_WORK)/settings/place.mk
 
 # STAGES
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/synth_odb.sha
+	rm -f $@
+	$(TOP_ORFS) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ORFS) clean_floorplan
@@ -104,7 +114,8 @@ $(TOP_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/top_clock_detach.tcl flow/scr
   $(TILE_VIEWS)/clock_insertion.txt $(TOP_WORK)/settings/cts.mk
 $(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk $(TILE_VIEWS)/clock_insertion.txt
 $(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_tile_antennas.tcl \
-  flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl $(TOP_WORK)/settings/route.mk
+  flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl flow/scripts/top_rebuffer_chains.tcl \
+  $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/route.sha: STAMP_INPUTS = flow/scripts/top_clock_ports.tcl $(TOP_WORK)/settings/route.mk
 $(TOP_WORK)/settings/final.mk: TOP_SECTIONS := FINISH
@@ -142,7 +153,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # flow's run target does not pass on the tool's exit status, so each step's
 # result must exist afterwards.
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
-$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl
+$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
+  flow/scripts/top_rebuffer_chains.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef)

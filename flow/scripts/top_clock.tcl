@@ -115,6 +115,64 @@ if {![string is double -strict $::env(TILE_CLOCK_INSERTION)]} {
   utl::error FLW 836 "top_clock: no tile insertion delay (TILE_CLOCK_INSERTION '$::env(TILE_CLOCK_INSERTION)')"
 }
 
+# SPREAD LEAVES
+# The tree builder left some leaves of the small gated trees serving
+# registers hundreds of microns apart: in run T18 one leaf of
+# u_cfg.u_slave.data_clk reached from (2058, 854) to (2403, 317) um, and its
+# registers saw 464 ps of clock-pin slew at the typical corner (limit
+# 150 ps). A leaf whose registers span more than 300 um is split: its
+# registers are grouped in squares of 150 um, and each group gets a
+# sg13g2_buf_4 at its centre, driven by the leaf. On T19's tree a bound of
+# 150 um took in 174 leaves (515 buffers), 300 um took in 36 (107).
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split_leaves 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      lappend loads $iterm
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] || [llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [iterm_location $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [iterm_location $iterm] 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span <= 300.0} {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm $loads x $xs y $ys {
+    dict lappend groups "[expr {int(floor($x / 150.0))}] [expr {int(floor($y / 150.0))}]" [list $iterm $x $y]
+  }
+  dict for {square members} $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set buffer [add_clock_buffer $leaf_master $net $cx $cy]
+    set buffer_net [[$buffer findITerm X] getNet]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    incr leaf_buffers
+  }
+  incr split_leaves
+}
+puts "top_clock: $split_leaves clock leaves spread over more than 300 um split with $leaf_buffers buffers"
+
 set_propagated_clock [all_clocks]
 refresh_timing
 set clk_pins [register_clock_pins clk]
@@ -422,6 +480,11 @@ foreach entry $::top_macro_clock_pins {
 # clk_cfg meets clk only in the configuration block, so its root gets the
 # delay that brings its registers to the mean arrival of clk at the
 # configuration block's clk registers.
+# Its registers that no clock gate serves are early, as those of clk were:
+# u_cfg.u_slave.cfg_rvalid came 0.52 ns before the mean of the port
+# registers of clk_cfg in run T18 (sign-off, limit 0.5 ns). They get step
+# buffers as clk's did (clock_balance.tcl, sourced before this script).
+balance_clock clk_cfg 0.15
 set cfg_core_pins [lsearch -all -inline -glob $clk_pins u_cfg.*]
 set cfg_core_mean [mean [clock_arrivals $cfg_core_pins]]
 set cfg_pins [register_clock_pins clk_cfg]

@@ -84,6 +84,13 @@ foreach pin $tile_pins {
 }
 puts "top_eco: test_mode buffered at its port and at [llength $tile_pins] tile pins"
 
+# The stages before routing repair slew and capacitance on wire estimates
+# fitted to the extraction, and T18's sign-off run found six pins over the
+# slew limit and one over the capacitance limit, all on the configuration
+# block's nets. The change repairs those on the extraction itself with 10%
+# of margin. On T15, whose estimates were far lower, the same repair
+# inserted 191 buffers and made the top worse (run T16).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
