@@ -373,6 +373,17 @@ global and detailed routing. Area is standard-cell area without fill.
      -
      - 829,912
      - top_route
+   * - T18
+     - top, T17b with tile B5 and the uppermost slot under the pins
+     - 6471645, tile B5
+     - GDS and sign-off run
+     - +0.055 (sign-off)
+     - 0.0
+     - +0.042 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 840,321
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T15).

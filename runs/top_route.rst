@@ -609,3 +609,120 @@ left setup at -0.29 ns on one endpoint (a product register of the ellipse
 unit, behind a chain of the repair's own ``rebuffer`` cells), 9 slew misses
 (the ``test_mode`` tree, four tile-edge diodes) and 5 fanout misses, with
 no capacitance miss. T18 went on to detailed routing.
+
+T18 routed, changed and signed off
+-----------------------------------
+
+Detailed routing on 8 threads started at 6,870 violations (T15: 23,030),
+was clean after its iterations, and its two antenna rounds left two nets.
+The engineering change read the extraction with sign-off's capacitance
+scale for each corner, buffered ``test_mode`` (a ``sg13g2_buf_8`` at the
+port, a ``sg13g2_buf_4`` at each tile pin) and repaired hold::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 65 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 64 hold buffers.
+    top_eco: 69 new or resized cells, 134 nets routed again
+
+Its route was clean, and its two antenna rounds left one net.
+
+``signoff run --record`` on T18 ended::
+
+    SIGNOFF FAIL grain_analyzer (not signed off): 23 passed; failed: macros,
+    drc, lvs, slack; open: antenna, clocks, electrical
+
+drc, lvs and slack failed only because their rows still stood in the
+pending list ("nothing fails under the pending row"): the deck found no
+violation, LVS matched, and setup (+0.055 ns) and hold (+0.042 ns) were met
+in both modes at every corner. The rows were removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Finding
+   * - macros
+     - the tile's obstructions in the layout differ from the LEF given
+       (Metal1 to TopMetal1, by one site at the east edge): the floorplan
+       took the tile's master from ``1_synth.odb``, written with tile B4's
+       LEF, while the views were tile B5's
+   * - antenna
+     - one net (``net7176``, Metal2, ratio 269.64 against 200)
+   * - clocks
+     - port skew of ``clk_cfg`` 0.522 ns (``u_cfg.u_slave.cfg_rvalid``
+       0.52 ns early; limit 0.5); clock-pin slew 464 ps at the typical
+       corner at 20 registers on a leaf of ``u_cfg.u_slave.data_clk`` whose
+       registers lie 550 um apart
+   * - electrical
+     - six slew pins (worst 2.702 ns against 2.507) and one capacitance
+       pin (605.4 fF against 600), all on configuration nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - T15
+     - T18
+   * - Setup slack, slow, func
+     - -0.510 ns
+     - +0.055 ns
+   * - Hold slack, fast
+     - +0.039 ns
+     - +0.042 ns
+   * - Slew and capacitance pins over, slow
+     - 238 and 176
+     - 6 and 1
+   * - DRC violations
+     - 2,358
+     - 0
+   * - Power (workload, typical)
+     - 71.19 mW
+     - 64.87 mW (clock 8.52 mW)
+   * - Static drop
+     - 0.051%
+     - 0.061%
+   * - Wire length
+     - 3.94 m
+     - 3.93 m
+   * - Placed cells, cell area
+     - 49,398, 845,347 um2
+     - 50,053, 840,321 um2
+
+The project's own checks on T18, on the sign-off netlists and parasitics of
+both levels (tile B5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Check
+     - Verdict
+     - Figures
+   * - power ratio
+     - pass
+     - stalled 10.103 mW, full load 71.696 mW: 14.1% (limit 18%; T15:
+       21.8%)
+   * - tile row and channels
+     - pass
+     - no cell other than repeaters in the channels
+   * - TopMetal2 spacing
+     - pass
+     - 39 wide lines, closest 10.00 um
+   * - flat timing
+     - fail
+     - func slow: setup -0.182 ns at one endpoint, an ellipse product
+       register reached through 24 chained ``rebuffer`` cells (2.7 ns);
+       func fast, shift slow and shift fast pass (hold +0.005 ns at the
+       fast corner)
+   * - clock tree through the hierarchy
+     - fail
+     - ``clk`` at 2.596 ns at most (limit 4.6) with 1.132 ns of skew: SRAM
+       clock pins 1.464 to 1.735 ns, the top's registers 1.888 to 2.595 ns,
+       the tiles' 2.262 to 2.596 ns; ``clk_cfg`` 0.931 ns of skew
+
+The top's registers spread over 0.71 ns; the late ones are the large gated
+branches of the feeder and the ellipse unit, and the SRAM clocks stand up
+to 0.8 ns before them. The next run moves late clock gates up the tree,
+narrows the SRAMs' lead, splits the spread leaf, balances ``clk_cfg``,
+removes rebuffer chains and repairs slew and capacitance in the change.
