@@ -84,6 +84,57 @@ foreach pin $tile_pins {
 }
 puts "top_eco: test_mode buffered at its port and at [llength $tile_pins] tile pins"
 
+# SPREAD CLOCK NETS
+# A clock net whose registers lie far apart gives them a slow edge. The
+# clock structure splits leaves of that kind before routing, but the step
+# buffers that bring early registers of clk_cfg up to the median were
+# placed at the centre of registers up to 1.9 mm apart (run T20). Here the
+# registers of every clock net that span more than 300 um are grouped in
+# squares of 150 um, and each group gets a sg13g2_buf_4 at its centre,
+# driven by the net.
+set spread_nets 0
+set spread_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      lassign [iterm_center $iterm] x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  if {[llength $registers] < 2} {
+    continue
+  }
+  set xs [lmap register $registers {lindex $register 1}]
+  set ys [lmap register $registers {lindex $register 2}]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 300.0} {
+    continue
+  }
+  set squares [dict create]
+  foreach register $registers {
+    lassign $register iterm x y
+    dict lappend squares "[expr {int(floor($x / 150.0))}] [expr {int(floor($y / 150.0))}]" $register
+  }
+  dict for {square members} $squares {
+    set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set buffer [add_signal_buffer "eco_clock_$spread_buffers" sg13g2_buf_4 $net $cx $cy]
+    set buffer_net [[$buffer findITerm X] getNet]
+    $buffer_net setSigType CLOCK
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $buffer_net
+    }
+    incr spread_buffers
+  }
+  incr spread_nets
+}
+puts "top_eco: $spread_nets clock nets with registers over more than 300 um split with $spread_buffers buffers"
+
 # The stages before routing repair slew and capacitance on wire estimates
 # fitted to the extraction, and T18's sign-off run found six pins over the
 # slew limit and one over the capacitance limit, all on the configuration
