@@ -413,6 +413,15 @@ step buffers of ``clock_balance.tcl``):
   tree's root, the trunk started on a slow edge and the tiles' clock pins
   read 2.72 ns during the script against 1.36 ns in the saved database
   (run T17), and 1,905 hold buffers followed.
+- Clock leaves whose registers span more than 300 um are split into
+  squares of 150 um, each behind a ``sg13g2_buf_4`` (36 leaves, 103
+  buffers in run T20); one leaf of ``u_cfg.u_slave.data_clk`` in T18 served
+  registers 550 um apart with 464 ps of clock-pin slew.
+- A clock gate of ``clk`` whose registers come more than 0.2 ns after the
+  median register takes its clock from one level higher in the tree,
+  through buffers only and at most three levels (51 moves in T20). The
+  large gated branches of the feeder and the ellipse unit came 0.4 to
+  0.5 ns late in T18.
 - The trunk has a ``sg13g2_buf_16`` every 600 um and a tap in front of each
   tile's clock pin. The earlier tiles get ``sg13g2_buf_2`` steps in front of
   their taps until all four pins agree within 0.04 ns.
@@ -422,15 +431,23 @@ step buffers of ``clock_balance.tcl``):
   (1.100 ns for tile B5). The later side gets steps: the tree's root when
   the top's registers are early, the trunk's head when the tiles are.
 - Each SRAM's clock hangs one level or more above the leaf of its capture
-  registers, until it is no later than they are and at least 0.3 ns ahead
-  of the registers that launch its inputs.
+  registers, until it is no later than they are and at least 0.1 ns ahead
+  of the registers that launch its inputs, and then gets ``sg13g2_buf_2``
+  steps while it stays that early, since a level is a coarse step. With a
+  lead of 0.3 ns and no steps (T18) the SRAM clock pins stood up to 0.8 ns
+  before the top's registers at sign-off.
+- ``clk_cfg``'s registers that no clock gate serves get step buffers as
+  those of ``clk`` do (``u_cfg.u_slave.cfg_rvalid`` came 0.52 ns early in
+  T18).
 - ``clk_cfg`` gets steps at its root until its registers reach the mean
   arrival of ``clk`` at the configuration block's registers.
 
-In run T18 (placement parasitics, slow corner) the tiles' clock pins came
-to 1.41 ns and the top's registers to 2.50 ns, after two root steps;
-``clk_cfg`` needed no steps (2.57 ns against 2.33 ns for ``clk`` in the
-configuration block).
+In run T20 (placement parasitics, slow corner) the tiles' clock pins came
+to 1.41 ns and the top's registers to 2.49 ns after two root steps, the
+SRAM clocks to 2.14 to 2.51 ns; ``clk_cfg`` needed no root steps (2.73 ns
+against 2.34 ns for ``clk`` in the configuration block). The sign-off
+parasitics give lower latencies than these placement estimates (T18: the
+top's registers at 1.89 to 2.60 ns).
 
 Constraints
 -----------

@@ -72,6 +72,15 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   registers that arrives more than 0.15 ns before the median a chain of
   ``sg13g2_buf_2`` steps of its own. The top's own structure
   (``top_clock.tcl``) follows; it is described under Floorplan and clocking.
+- Synthesized database. ORFS writes the macros' LEF masters into
+  ``1_synth.odb``, and the floorplan takes them from there, so that
+  database is written again from the netlist (``do-1_synth``) whenever the
+  tile's LEF changes; run T18 was laid out with an older tile's
+  obstructions and failed sign-off's macros check.
+- Rebuffer chains. Setup repair at global routing strung up to 24
+  single-load ``rebuffer`` cells on a path (T18); after global routing
+  every rebuffer cell that drives only another one is removed and setup is
+  repaired again (53 removed in T20, worst setup +0.09 ns after).
 - Channel slots. Legalization ignores soft blockages, so after placement,
   after global routing and in the engineering change, any logic cell in a
   tile channel goes back to the band (``top_channel_cells.tcl``).
@@ -85,13 +94,17 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   routed wires in a session of its own (``eco_extract.tcl``), because the
   detailed router misreads wires that OpenRCX has read in its session, and
   writes one copy a corner with sign-off's capacitance scale (1.12 at the
-  slow corner, 0.88 at the fast one). ``top_eco.tcl`` repairs setup and
-  hold on those copies with 0.05 ns of hold margin, puts a delay cell in
+  slow corner, 0.88 at the fast one). ``top_eco.tcl`` buffers
+  ``test_mode`` (held by case analysis, so no repair touches it), splits
+  clock nets whose registers lie more than 300 um apart, repairs slew and
+  capacitance with 10% of margin, and setup and hold on those copies with
+  0.05 ns of margin each, puts a delay cell in
   front of any hold endpoint that the repair gives up on, legalizes only
   new, resized and moved cells, routes only their nets again, and repairs
   antennas on them in at most two rounds. Repairing slew and capacitance in
-  the change made the top worse (run T16) and is left to the stages before
-  routing.
+  the change made T15 worse (run T16), when the stages before routing had
+  left 238 slew misses; since the wire estimates were fitted, a handful
+  are left for it (six in T18).
 - The GDS takes the tile's routed layout and the kit's SRAM layouts.
 
 Constraints

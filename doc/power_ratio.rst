@@ -234,6 +234,16 @@ The tile's SPEF of that build names antenna diodes (``ANTENNA_*``) that its
 netlist leaves out. OpenSTA warns about each and leaves their pin
 capacitance out.
 
+``clock_tree_synthesis -no_insertion_delay`` does turn the balancing off
+(no CTS-0033 line, no delay buffer), and the project's step buffers
+(``flow/scripts/clock_balance.tcl``) then bring the early registers up
+with ``sg13g2_buf_2`` cells: 107 in the tile (run B5) in place of 47
+``sg13g2_buf_16``, and 259 at the top in place of 71 to 93. On the routed
+top of run T18 with the flow's final SPEF and the routed tile B5 the check
+passes::
+
+    POWER RATIO PASS: stalled 10.103 mW / full load 71.696 mW = 0.1409 (limit 0.18)
+
 Failing on bad inputs
 ---------------------
 
