@@ -45,11 +45,23 @@ top-handoff: $(TOP_VIEWS)/grain_analyzer.lef
 # SIGN-OFF
 # Both levels are built from the committed files, the tile first, and every
 # check runs even when an earlier one fails; the target fails if any did.
+# Flat timing and the clock tree through the hierarchy read sign-off's own
+# netlists and its parasitics of the corner they time.
+SIGNOFF_VIEWS := TOP_NETLIST=build/signoff/grain_analyzer/layout/final.v \
+  TILE_NETLIST=build/signoff/moment_tile/layout/final.v
 signoff: handoff
 	status=0; \
 	signoff run signoff/moment_tile.toml --out build/signoff/moment_tile || status=1; \
 	signoff run signoff/grain_analyzer.toml --out build/signoff/grain_analyzer || status=1; \
-	$(MAKE) -C tests/flow all || status=1; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(MAKE) -C tests/flow flat-timing-func-$${corner%%_*} flat-timing-shift-$${corner%%_*} $(SIGNOFF_VIEWS) \
+	    TOP_SPEF=build/signoff/grain_analyzer/parasitics/$$corner.spef \
+	    TILE_SPEF=build/signoff/moment_tile/parasitics/$$corner.spef || status=1; \
+	done; \
+	$(MAKE) -C tests/flow clock-tree $(SIGNOFF_VIEWS) \
+	  TOP_SPEF=build/signoff/grain_analyzer/parasitics/slow_1p08V_125C.spef \
+	  TILE_SPEF=build/signoff/moment_tile/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) -C tests/flow tile-row tm2-spacing || status=1; \
 	$(MAKE) -C tests/gatesim scan-tile scan-top reset-top || status=1; \
 	$(MAKE) -C tests/power ratio || status=1; \
 	exit $$status
