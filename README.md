@@ -12,35 +12,38 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run T15](runs/grain_analyzer_route.png)
+![Top level after routing, run T18](runs/grain_analyzer_route.png)
 
 The tile `moment_tile` is signed off: `signoff run signoff/moment_tile.toml`
-ends in SIGNOFF PASS on run B4. The top `grain_analyzer` is **not signed
-off**. Run T15 takes it to a routed, clean GDS, and its first sign-off run
-fails on setup (-0.51 ns), slew and capacitance on long wires, clock-pin
-slew at 20 registers, two antenna ratios, and LVS and DRC faults where six
-rows cross the SRAM edges. The stalled-to-full power ratio misses its limit
-too. The table says what has been measured and by which run; the open
-items and their figures are in `signoff/pending`.
+ends in SIGNOFF PASS on run B5. The top `grain_analyzer` is **not signed
+off**. Run T18 takes it to a routed GDS that passes 23 of sign-off's checks,
+DRC, LVS, setup and hold among them; its sign-off run fails the macros
+check (the layout was made with an older tile LEF, fixed in the flow since)
+and leaves one antenna net, the configuration clock's port skew and
+clock-pin slew, and six slew and one capacitance pin open. The table says
+what has been measured and by which run; the open items and their figures
+are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass on their figures; slack, electrical, clocks, antenna, drc and lvs fail | top T15 |
-| Core clock, tile, slow corner | 8.333 ns | setup +0.248 ns, hold +0.041 ns (sign-off, extracted) | tile B4 |
-| Core clock, top, slow corner | 8.333 ns | setup -0.510 ns at 53 of 13,483 endpoints, hold +0.039 ns (sign-off, extracted) | top T15 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; macros fails, antenna, clocks and electrical open | top T18 |
+| Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | tile B5 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.055 ns, hold +0.042 ns (sign-off, extracted) | top T18 |
+| Flat timing across the hierarchy | met | func slow setup -0.182 ns at 1 endpoint: **miss**; func fast, shift slow and fast met (own check) | top T18, tile B5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass, also from random initial values | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches (top); 100% and 100% (tile) | coverage |
-| Tile clock insertion | about 1.5 ns | 1.44 ns, skew 0.20 ns (sign-off) | tile B4 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 3.70 ns with 1.64 ns of skew over 19,084 sinks (own check, sign-off parasitics): **miss** | top T15, tile B4 |
-| Tile cells as placed | about 16,000 | 17,537 routed, 67.7% of the core | tile B4 |
-| Top cells of its own | about 18,000 | 38,315 synthesized, 49,398 routed (the tiles are macros) | top T15 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T15 |
-| Stalled to full-load power | 18% | see `signoff/pending`, row power_ratio: **miss** | top T15, tile B4 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.05% (sign-off) | tile B4, top T15 |
+| Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | tile B5 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.60 ns with 1.13 ns of skew over 19,084 sinks (own check, sign-off parasitics): **miss** | top T18, tile B5 |
+| Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | tile B5 |
+| Top cells of its own | about 18,000 | 38,315 synthesized, 50,053 routed (the tiles are macros) | top T18 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T18 |
+| Stalled to full-load power | 18% | 14.1% (stalled 10.10 mW, full load 71.70 mW) | top T18, tile B5 |
+| Static IR drop | 1.5% a level | tile 0.08%, top 0.06% (sign-off) | tile B5, top T18 |
+| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T18, tile B5 |
 
 ## RTL freeze
 
