@@ -417,11 +417,6 @@ step buffers of ``clock_balance.tcl``):
   squares of 150 um, each behind a ``sg13g2_buf_4`` (36 leaves, 103
   buffers in run T20); one leaf of ``u_cfg.u_slave.data_clk`` in T18 served
   registers 550 um apart with 464 ps of clock-pin slew.
-- A clock gate of ``clk`` whose registers come more than 0.2 ns after the
-  median register takes its clock from one level higher in the tree,
-  through buffers only and at most three levels (51 moves in T20). The
-  large gated branches of the feeder and the ellipse unit came 0.4 to
-  0.5 ns late in T18.
 - The trunk has a ``sg13g2_buf_16`` every 600 um and a tap in front of each
   tile's clock pin. The earlier tiles get ``sg13g2_buf_2`` steps in front of
   their taps until all four pins agree within 0.04 ns.
@@ -435,19 +430,24 @@ step buffers of ``clock_balance.tcl``):
   of the registers that launch its inputs, and then gets ``sg13g2_buf_2``
   steps while it stays that early, since a level is a coarse step. With a
   lead of 0.3 ns and no steps (T18) the SRAM clock pins stood up to 0.8 ns
-  before the top's registers at sign-off.
-- ``clk_cfg``'s registers that no clock gate serves get step buffers as
-  those of ``clk`` do (``u_cfg.u_slave.cfg_rvalid`` came 0.52 ns early in
-  T18).
+  before the top's registers at sign-off. Every SRAM's clock is the
+  ungated ``clk`` in the RTL, so its source first climbs past every clock
+  gate on the way to the root: in run T20 three row buffer banks stopped
+  inside a gated branch, and sign-off's gate-level runs, equivalence and
+  RTL checks failed.
 - ``clk_cfg`` gets steps at its root until its registers reach the mean
   arrival of ``clk`` at the configuration block's registers.
 
-In run T20 (placement parasitics, slow corner) the tiles' clock pins came
-to 1.41 ns and the top's registers to 2.49 ns after two root steps, the
-SRAM clocks to 2.14 to 2.51 ns; ``clk_cfg`` needed no root steps (2.73 ns
-against 2.34 ns for ``clk`` in the configuration block). The sign-off
-parasitics give lower latencies than these placement estimates (T18: the
-top's registers at 1.89 to 2.60 ns).
+In run T18 (placement parasitics, slow corner) the tiles' clock pins came
+to 1.41 ns and the top's registers to 2.50 ns after two root steps;
+``clk_cfg`` needed no root steps (2.57 ns against 2.33 ns for ``clk`` in
+the configuration block). The sign-off parasitics give lower latencies
+than these placement estimates (T18: the top's registers at 1.89 to
+2.60 ns). Run T20 also moved late clock gates up the tree and gave
+``clk_cfg`` step buffers of its own; at sign-off its top registers spread
+over 0.83 ns (T18: 0.71), setup missed by 0.66 ns where a moved gate
+clocked a capture register early, and ``clk_cfg``'s port skew rose to
+0.94 ns, so both were taken out again.
 
 Constraints
 -----------

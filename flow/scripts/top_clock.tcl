@@ -229,87 +229,26 @@ foreach point $trunk_points {
 lassign [iterm_location [$first_trunk findITerm A]] root_x root_y
 set tree_root [add_step_behind $root $first_trunk $root_x $root_y]
 
-# GATED BRANCHES
-# The large gated branches (the feeder's pixel registers, the ellipse
-# unit's stages) sit a clock gate and a tree of their own below the leaves
-# and came 0.4 to 0.5 ns after the median register (run T18). A clock gate
-# of clk whose registers come more than 0.2 ns after the median takes its
-# clock one level further up the tree, through buffers only and never onto
-# a port's net, up to three levels, while that holds.
-proc gate_registers {net} {
-  set pins {}
-  if {$net eq "NULL"} {
-    return $pins
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock]} {
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-      set pins [concat $pins [gate_registers [[$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]]]
-    }
-  }
-  return $pins
-}
-
-# Input net of the buffer that drives a net, or NULL where the driver is
-# anything but a non-inverting buffer (a gate, an inverter, a port)
-proc net_above_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        return NULL
+# Whether a clock gate lies between a net and the clock's root
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
-      return [[$driver findITerm A] getNet]
     }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [net_above $net]
   }
-  return NULL
+  return 0
 }
 
-refresh_timing
-set sorted [lsort -real [clock_arrivals $clk_pins]]
-set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-if {[catch {
-set hoisted 0
-set clk_pin_set [dict create]
-foreach pin $clk_pins {
-  dict set clk_pin_set [string map {\\ {}} $pin] 1
-}
-foreach inst [$block getInsts] {
-  if {![string match *lgcp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate_pins [gate_registers [[$inst findITerm GCLK] getNet]]
-  set clock_iterm [$inst findITerm CLK]
-  if {[llength $gate_pins] == 0 || [$clock_iterm getNet] eq "NULL" || ![dict exists $clk_pin_set [string map {\\ {}} [lindex $gate_pins 0]]]} {
-    continue
-  }
-  for {set level 0} {$level < 3} {incr level} {
-    if {[mean [clock_arrivals $gate_pins]] <= $median + 0.2} {
-      break
-    }
-    set above [net_above_buffer [$clock_iterm getNet]]
-    if {$above eq "NULL" || [llength [$above getBTerms]] > 0} {
-      break
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $above
-    refresh_timing
-    incr hoisted
-  }
-}
-} hoist_error]} {
-  puts "top_clock: the gated branches stopped: $::errorInfo"
-  error $hoist_error
-}
-set sorted [lsort -real [clock_arrivals $clk_pins]]
-puts [format "top_clock: %d clock gate moves up the tree; registers %.3f to %.3f ns, median %.3f ns before %.3f ns" \
-  $hoisted [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]] $median]
 
 foreach point $tap_points {
   lassign $point tile pin_x
@@ -435,6 +374,17 @@ foreach entry $::top_macro_clock_pins {
   lassign [iterm_location [lindex $clock_iterms 0]] x y
   set leaf [[[$block findInst [file dirname [lindex $capture_pins 0]]] findITerm CLK] getNet]
   set source [net_above $leaf]
+  # Every SRAM's clock is the ungated clk in the RTL, while its capture
+  # registers may sit behind a clock gate. The SRAM's source climbs past
+  # every gate on its way to the root first: in run T20 three row buffer
+  # banks stopped inside a gated branch, and sign-off's gate-level runs and
+  # equivalence check failed.
+  while {$source ne "NULL" && [behind_gate $source]} {
+    set source [net_above $source]
+  }
+  if {$source eq "NULL"} {
+    utl::error FLW 834 "top_clock: no ungated clock net above the capture registers of $inst_name"
+  }
   set buffer [add_clock_buffer $::buffer_master $source $x $y]
   foreach iterm $clock_iterms {
     $iterm connect [[$buffer findITerm X] getNet]
@@ -480,11 +430,6 @@ foreach entry $::top_macro_clock_pins {
 # clk_cfg meets clk only in the configuration block, so its root gets the
 # delay that brings its registers to the mean arrival of clk at the
 # configuration block's clk registers.
-# Its registers that no clock gate serves are early, as those of clk were:
-# u_cfg.u_slave.cfg_rvalid came 0.52 ns before the mean of the port
-# registers of clk_cfg in run T18 (sign-off, limit 0.5 ns). They get step
-# buffers as clk's did (clock_balance.tcl, sourced before this script).
-balance_clock clk_cfg 0.15
 set cfg_core_pins [lsearch -all -inline -glob $clk_pins u_cfg.*]
 set cfg_core_mean [mean [clock_arrivals $cfg_core_pins]]
 set cfg_pins [register_clock_pins clk_cfg]

@@ -86,12 +86,12 @@ puts "top_eco: test_mode buffered at its port and at [llength $tile_pins] tile p
 
 # SPREAD CLOCK NETS
 # A clock net whose registers lie far apart gives them a slow edge. The
-# clock structure splits leaves of that kind before routing, but the step
-# buffers that bring early registers of clk_cfg up to the median were
-# placed at the centre of registers up to 1.9 mm apart (run T20). Here the
-# registers of every clock net that span more than 300 um are grouped in
-# squares of 150 um, and each group gets a sg13g2_buf_4 at its centre,
-# driven by the net.
+# clock structure splits leaves of that kind before routing, but only
+# leaves that drive registers alone; in run T20 a clock net also drove
+# registers up to 1.9 mm apart. Here the registers of every clock net that
+# span more than 300 um are grouped in squares of 150 um, and each group
+# gets a sg13g2_buf_4 at its centre, driven by the net (8 nets and 22
+# buffers in T20).
 set spread_nets 0
 set spread_buffers 0
 foreach net [$block getNets] {
