@@ -383,9 +383,8 @@ The specification leaves these open, and we settled them as follows:
 Status
 ------
 
-Synthesis, floorplan and placement have been run on the tile's RTL on four
-threads, and ``tile-check`` passes on the result. Clock tree, routing, the
-tile's abstract and its timing views are not built yet. The clock tree and
-timing repair after it need ``SKIP_CTS_REPAIR_TIMING`` and a ``POST_CTS_TCL``
-that reads the SDC again once the tree is built, so that the port budgets
-follow the mean clock arrival.
+The tile is built to GDS and signs off (run B5). The top is built to GDS
+with the engineering change and signed off once a run; run T18 is the last
+whose netlist matches its RTL, and run T20 is the latest (see
+``runs/top_route.rst`` and ``signoff/pending``). The flow has changed since
+T20 in the clock structure only, and that change has not been run.

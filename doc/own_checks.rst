@@ -231,6 +231,14 @@ routing (section T15): scan shift, four-state reset and TopMetal2 spacing
 pass; the tile channels, the clock skew through the hierarchy (1.636 ns),
 flat timing and the power ratio (21.8%) fail.
 
+On run T18 with tile B5 (same record, section T18) the power ratio
+(14.1%), the tile channels and TopMetal2 spacing pass, flat timing misses
+by 0.182 ns at one endpoint and the skew through the hierarchy is
+1.132 ns. On run T20 scan shift and four-state reset pass, flat timing
+misses by 0.861 ns at 8 endpoints, the skew is 0.918 ns, and the power
+check stops because its gate-level workload run fails (section T20); the
+tile's scan shift passes on B5 (4 chains, longest 820 flops).
+
 Results on the placed trial databases
 -------------------------------------
 

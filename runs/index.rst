@@ -384,6 +384,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 840,321
      - top_route
+   * - T20
+     - top, T18 with the tile's LEF in synthesis, clock-gate moves, SRAM and clk_cfg steps
+     - 6471645, tile B5
+     - GDS and sign-off run (gate-level and equivalence fail)
+     - -0.661 (sign-off)
+     - -1.793
+     -
+     - none
+     - 0 (router)
+     -
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T15).

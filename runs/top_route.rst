@@ -726,3 +726,59 @@ branches of the feeder and the ellipse unit, and the SRAM clocks stand up
 to 0.8 ns before them. The next run moves late clock gates up the tree,
 narrows the SRAMs' lead, splits the spread leaf, balances ``clk_cfg``,
 removes rebuffer chains and repairs slew and capacitance in the change.
+
+T20: clock-gate moves, SRAM steps, clk_cfg steps and the tile's LEF
+--------------------------------------------------------------------
+
+T20 rebuilt the top from the synthesized database, now written again with
+tile B5's LEF, through the clock tree with late clock gates moved up the
+tree (51 moves), spread leaves split (36 leaves, 103 buffers), the SRAM
+clocks stepped to a lead of 0.1 ns and ``clk_cfg``'s early registers given
+step buffers; global routing removed 53 chained rebuffer cells and ended at
++0.09 ns setup and +0.07 ns hold. Detailed routing took 43 minutes
+(22,585 violations in the first iteration, clean at the end, one antenna
+net left). The change split 8 clock nets (22 buffers), repaired 3 slew,
+5 capacitance and 9 fanout violations (20 buffers) and 30 hold endpoints,
+and its antenna rounds left none::
+
+    top_eco: before slow max slack 0.129
+    top_eco: after slow max slack 0.119
+    top_eco: after fast min slack 0.051
+
+Sign-off (``--record``; its figures are in this record only, and
+``runs/signoff.csv`` keeps those of T18) passed macros, lvs, routing,
+placement, structure, crossings, bench, coverage and mutants; antenna found
+no net over the ratio and failed only on its pending row. It failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Finding
+   * - gatesim, equiv, rtl
+     - the clocks of row buffer banks 1 to 3 came from inside a gated
+       branch: the SRAM clock's source climbed two levels from its capture
+       registers' leaf and stopped below their clock gate. Every bench case
+       failed on the final netlist, six SRAM clock pins differed from the
+       synthesized netlist and 668 registers' next states from the RTL
+   * - slack
+     - setup -0.661 ns at the slow corner at 6 endpoints, window queue to
+       ellipse input, where a moved clock gate clocked the capture register
+       0.44 ns before its launch register
+   * - clocks
+     - ``clk_cfg`` port skew 0.941 ns (a step buffer of ``clk_cfg``'s
+       balance drove registers up to 1.9 mm apart) and clock-pin slew of
+       312 ps at 13 registers (T18: 464 ps at 20)
+
+The own checks on T20: scan shift (24 chains) and four-state reset pass;
+flat timing misses setup by 0.861 ns at 8 endpoints at the slow corner; the
+clock through the hierarchy reaches 2.805 ns with 0.918 ns of skew (SRAM
+clock pins from 1.887 ns, the top's registers 1.974 to 2.805 ns); the
+power check stopped because the gate-level workload run failed.
+
+The SRAM clock now climbs past every clock gate before it looks at
+arrival (a check on T20's final database finds exactly the three banks
+behind a gate, and none in T19's tree), and the clock-gate moves and
+``clk_cfg``'s step buffers were taken out. The next run starts from the
+clock tree.

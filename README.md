@@ -20,9 +20,14 @@ off**. Run T18 takes it to a routed GDS that passes 23 of sign-off's checks,
 DRC, LVS, setup and hold among them; its sign-off run fails the macros
 check (the layout was made with an older tile LEF, fixed in the flow since)
 and leaves one antenna net, the configuration clock's port skew and
-clock-pin slew, and six slew and one capacitance pin open. The table says
-what has been measured and by which run; the open items and their figures
-are in `signoff/pending`.
+clock-pin slew, and six slew and one capacitance pin open. The next run,
+T20, fixed the macros check but clocked three SRAMs from inside a gated
+branch, so its gate-level runs and equivalence failed; the flow has been
+corrected since and not yet rerun, so the build folder's top is not a
+hand-off candidate. The table gives the figures of T18, the last top whose
+netlist matches its RTL, and says which run made each; the open items and
+their figures, those of T20 where it measured them, are in
+`signoff/pending`.
 
 ## Targets and results
 
