@@ -747,8 +747,10 @@ and its antenna rounds left none::
 
 Sign-off (``--record``; its figures are in this record only, and
 ``runs/signoff.csv`` keeps those of T18) passed macros, lvs, routing,
-placement, structure, crossings, bench, coverage and mutants; antenna found
-no net over the ratio and failed only on its pending row. It failed:
+placement, structure, crossings, bench, coverage, mutants and drc (no
+violation); antenna found no net over the ratio and failed only on its
+pending row. It ended ``SIGNOFF FAIL grain_analyzer (not signed off): 21
+passed`` and failed:
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +772,13 @@ no net over the ratio and failed only on its pending row. It failed:
      - ``clk_cfg`` port skew 0.941 ns (a step buffer of ``clk_cfg``'s
        balance drove registers up to 1.9 mm apart) and clock-pin slew of
        312 ps at 13 registers (T18: 464 ps at 20)
+   * - power, ir
+     - no figure: the workload run that gives the activity fails on the
+       final netlist, for the cause of gatesim
+   * - electrical
+     - three capacitance pins at the slow corner (worst ``wire24204/X``
+       351.3 fF against 300), buffers of the change's own repair; no slew
+       pin over
 
 The own checks on T20: scan shift (24 chains) and four-state reset pass;
 flat timing misses setup by 0.861 ns at 8 endpoints at the slow corner; the
