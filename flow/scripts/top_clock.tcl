@@ -124,6 +124,12 @@ if {![string is double -strict $::env(TILE_CLOCK_INSERTION)]} {
 # registers are grouped in squares of 150 um, and each group gets a
 # sg13g2_buf_4 at its centre, driven by the leaf. On T19's tree a bound of
 # 150 um took in 174 leaves (515 buffers), 300 um took in 36 (107).
+# A leaf whose registers lie close together but far from its driver is
+# split as well: in run T20 four registers of u_cfg.u_slave.data_clk lay
+# 35 um apart and 520 um from their leaf buffer, and saw 312 ps of
+# clock-pin slew at the typical corner. On T20's final database 44 clock
+# nets reached a register more than 250 um (Manhattan) from their driver,
+# which is the bound here.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set split_leaves 0
 set leaf_buffers 0
@@ -150,7 +156,9 @@ foreach net [$block getNets] {
   set xs [lmap iterm $loads {lindex [iterm_location $iterm] 0}]
   set ys [lmap iterm $loads {lindex [iterm_location $iterm] 1}]
   set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$span <= 300.0} {
+  lassign [iterm_location $driver] driver_x driver_y
+  set reach [tcl::mathfunc::max {*}[lmap x $xs y $ys {expr {abs($x - $driver_x) + abs($y - $driver_y)}}]]
+  if {$span <= 300.0 && $reach <= 250.0} {
     continue
   }
   set groups [dict create]
@@ -171,7 +179,7 @@ foreach net [$block getNets] {
   }
   incr split_leaves
 }
-puts "top_clock: $split_leaves clock leaves spread over more than 300 um split with $leaf_buffers buffers"
+puts "top_clock: $split_leaves clock leaves spread over more than 300 um or reaching more than 250 um split with $leaf_buffers buffers"
 
 set_propagated_clock [all_clocks]
 refresh_timing
@@ -445,3 +453,63 @@ while {[mean [clock_arrivals $cfg_pins]] < $cfg_core_mean - 0.04 && $steps < 32}
 }
 puts [format "top_clock: clk at %d configuration registers %.3f ns, clk_cfg at %d registers %.3f ns after %d root steps" \
   [llength $cfg_core_pins] $cfg_core_mean [llength $cfg_pins] [mean [clock_arrivals $cfg_pins]] $steps]
+
+# CONFIGURATION CLOCK BALANCE
+# The registers of clk_cfg that no clock gate serves come earlier than the
+# gated ones (u_cfg.u_slave.cfg_rvalid 0.522 ns before the mean of the port
+# registers in run T18, limit 0.5). They get step buffers as clk's early
+# registers do (flow/scripts/clock_balance.tcl), but grouped by clock net
+# and by square of 150 um, so that each step buffer stays beside its
+# registers: one group a net, as for clk, put a sg13g2_buf_2 in the middle
+# of registers 1.8 mm apart in run T20, and u_cfg.u_cfg_reset.stage[0]
+# came 0.94 ns late.
+proc balance_clock_local {clock tolerance} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sinks [balance_sinks $clock]
+  if {[llength $sinks] == 0} {
+    utl::error FLW 837 "top_clock: no register clock pins on $clock"
+  }
+  set arrivals [lmap sink $sinks {get_property [lindex $sink 0] arrival_max_rise}]
+  set target [balance_median $arrivals]
+  set groups [dict create]
+  foreach sink $sinks arrival $arrivals {
+    if {$arrival < $target - $tolerance} {
+      set iterm [lindex $sink 1]
+      lassign [iterm_location $iterm] x y
+      dict lappend groups [list [[$iterm getNet] getName] [expr {int(floor($x / 150.0))}] [expr {int(floor($y / 150.0))}]] $sink
+    }
+  }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set open [dict keys $groups]
+  foreach key $open {
+    dict set nets $key [$block findNet [lindex $key 0]]
+  }
+  set steps 0
+  for {set round 0} {$round < 16 && [llength $open] > 0} {incr round} {
+    foreach key $open {
+      set iterms [lmap sink [dict get $groups $key] {lindex $sink 1}]
+      dict set nets $key [balance_step [dict get $nets $key] $iterms]
+      incr steps
+    }
+    estimate_parasitics -placement
+    set still {}
+    foreach key $open {
+      set members [dict get $groups $key]
+      set mean [mean [lmap sink $members {get_property [lindex $sink 0] arrival_max_rise}]]
+      if {$mean < $target - 0.05} {
+        lappend still $key
+      }
+    }
+    set open $still
+  }
+  set arrivals [lmap sink $sinks {get_property [lindex $sink 0] arrival_max_rise}]
+  set sorted [lsort -real $arrivals]
+  puts [format "top_clock: %s median %.3f ns, %d groups early, %d step buffers, now %.3f to %.3f ns" \
+    $clock $target [dict size $groups] $steps [lindex $sorted 0] [lindex $sorted end]]
+  if {[llength $open] > 0} {
+    utl::warn FLW 838 "top_clock: [llength $open] groups of $clock still early after 16 steps"
+  }
+}
+balance_clock_local clk_cfg 0.15

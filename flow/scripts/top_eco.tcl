@@ -91,7 +91,10 @@ puts "top_eco: test_mode buffered at its port and at [llength $tile_pins] tile p
 # registers up to 1.9 mm apart. Here the registers of every clock net that
 # span more than 300 um are grouped in squares of 150 um, and each group
 # gets a sg13g2_buf_4 at its centre, driven by the net (8 nets and 22
-# buffers in T20).
+# buffers in T20). A net whose registers lie more than 250 um from its
+# driver is split in the same way, since its wire alone gave four
+# registers of u_cfg.u_slave.data_clk 312 ps of clock-pin slew at the
+# typical corner in T20 (limit 150 ps).
 set spread_nets 0
 set spread_buffers 0
 foreach net [$block getNets] {
@@ -99,19 +102,24 @@ foreach net [$block getNets] {
     continue
   }
   set registers {}
+  set driver ""
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
       lassign [iterm_center $iterm] x y
       lappend registers [list $iterm $x $y]
     }
   }
-  if {[llength $registers] < 2} {
+  if {[llength $registers] == 0 || $driver eq ""} {
     continue
   }
   set xs [lmap register $registers {lindex $register 1}]
   set ys [lmap register $registers {lindex $register 2}]
-  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 300.0} {
+  lassign [iterm_center $driver] driver_x driver_y
+  set reach [tcl::mathfunc::max {*}[lmap x $xs y $ys {expr {abs($x - $driver_x) + abs($y - $driver_y)}}]]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 300.0 && $reach <= 250.0} {
     continue
   }
   set squares [dict create]
@@ -133,7 +141,7 @@ foreach net [$block getNets] {
   }
   incr spread_nets
 }
-puts "top_eco: $spread_nets clock nets with registers over more than 300 um split with $spread_buffers buffers"
+puts "top_eco: $spread_nets clock nets with registers over more than 300 um or more than 250 um from their driver split with $spread_buffers buffers"
 
 # The stages before routing repair slew and capacitance on wire estimates
 # fitted to the extraction, and T18's sign-off run found six pins over the
@@ -141,6 +149,18 @@ puts "top_eco: $spread_nets clock nets with registers over more than 300 um spli
 # block's nets. The change repairs those on the extraction itself with 10%
 # of margin. On T15, whose estimates were far lower, the same repair
 # inserted 191 buffers and made the top worse (run T16).
+# With the extraction alone, the resizer has no parasitics for the nets that
+# it creates (EST-0027, wire load models): in run T20 it put sg13g2_buf_1
+# cells in front of nets 1.3 mm long, and sign-off found three of them over
+# the 300 fF capacitance limit. The placement estimate (the fitted layer
+# values) is made first, so that every new net is estimated, and the
+# extraction is read again over it for the nets that it holds; on T20's
+# database the repair then found the same 17 violations and chose
+# sg13g2_buf_8 for the long nets.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
 
