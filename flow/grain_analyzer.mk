@@ -110,11 +110,12 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_WORK)/settings/cts.mk: TOP_SECTIONS := CLOCK TREE
 $(TOP_WORK)/settings/route.mk: TOP_SECTIONS := ROUTING
 $(TOP_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/top_clock_detach.tcl flow/scripts/top_clock.tcl \
-  flow/scripts/post_cts_repair.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/top_post_cts.tcl flow/scripts/top_rebuffer_chains.tcl flow/scripts/post_cts_repair.tcl \
+  flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
   $(TILE_VIEWS)/clock_insertion.txt $(TOP_WORK)/settings/cts.mk
 $(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk $(TILE_VIEWS)/clock_insertion.txt
 $(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_tile_antennas.tcl \
-  flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl flow/scripts/top_rebuffer_chains.tcl \
+  flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl \
   $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/route.sha: STAMP_INPUTS = flow/scripts/top_clock_ports.tcl $(TOP_WORK)/settings/route.mk
@@ -153,8 +154,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # flow's run target does not pass on the tool's exit status, so each step's
 # result must exist afterwards.
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
-$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
-  flow/scripts/top_rebuffer_chains.tcl
+$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef)

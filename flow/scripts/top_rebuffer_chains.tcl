@@ -5,6 +5,13 @@
 # 0.18 ns in the flat timing. Every rebuffer cell that drives nothing but
 # one other rebuffer cell is removed; the last of each chain stays, and
 # setup is repaired again afterwards by the caller.
+#
+# The removal runs after the tree's timing repair, on placement parasitics,
+# where 62 of the 75 chained cells of run T22 already stood. After global
+# routing it failed twice: in run T21 remove_buffers crashed inside the
+# global router's incremental session (signal 11 in removeNet), and in T22
+# a removal in the database itself left nets that the incremental
+# parasitics could not estimate (EST-0104) and stopped the repair after it.
 proc remove_rebuffer_chains {} {
   set block [ord::get_db_block]
   set names {}
