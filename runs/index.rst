@@ -395,6 +395,28 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router)
      -
      - top_route
+   * - T21
+     - top, T20 with the SRAM clocks past every gate, without the gate moves
+     - 6471645, tile B5
+     - global routing (crashed in the rebuffer chain removal)
+     - +0.10 (tree stage)
+     -
+     - +0.08 (tree stage)
+     -
+     -
+     -
+     - top_route
+   * - T22
+     - top, T21 with clock nets split by reach and clk_cfg's local steps
+     - 6471645, tile B5
+     - global routing (stopped on EST-0104 after the chain removal)
+     - +0.10 (tree stage)
+     -
+     - +0.08 (tree stage)
+     -
+     -
+     -
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T15).

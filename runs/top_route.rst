@@ -791,3 +791,33 @@ arrival (a check on T20's final database finds exactly the three banks
 behind a gate, and none in T19's tree), and the clock-gate moves and
 ``clk_cfg``'s step buffers were taken out. The next run starts from the
 clock tree.
+
+T21, T22: rebuffer chains after global routing
+----------------------------------------------
+
+T21 rebuilt the top from the clock tree with the SRAM clocks climbing past
+every clock gate and without T20's gate moves. Its tree stage ended at
++0.10 ns setup and +0.08 ns hold; the six SRAM clocks stood 0.13 to 0.34 ns
+ahead of their earliest capture register in the flow's estimate. Global
+routing stopped in the project's hook after it: ``remove_buffers`` on 73
+chained rebuffer cells crashed inside the global router's incremental
+session::
+
+    top_rebuffer_chains: 73 chained rebuffer cells removed
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+T22 took in the tree changes of commit 47cd5c5 (clock nets split where
+their registers lie more than 250 um from the driver: 66 leaves, 171
+buffers; ``clk_cfg``'s early registers stepped by net and 150 um square:
+10 groups, 43 step buffers) and removed the chained cells in the database
+itself, moving each cell's load to its input net. The removal passed, but
+the setup repair after it stopped with ``[ERROR EST-0104] inconsistent
+parasitics state``: the emptied nets could not be estimated.
+
+62 of T22's 75 chained cells were already in the tree stage's database, so
+the removal moved there (``flow/scripts/top_post_cts.tcl``), on placement
+parasitics, followed by another setup repair. Neither run reached detailed
+routing, and neither has figures beyond these.
