@@ -413,10 +413,13 @@ step buffers of ``clock_balance.tcl``):
   tree's root, the trunk started on a slow edge and the tiles' clock pins
   read 2.72 ns during the script against 1.36 ns in the saved database
   (run T17), and 1,905 hold buffers followed.
-- Clock leaves whose registers span more than 300 um are split into
-  squares of 150 um, each behind a ``sg13g2_buf_4`` (36 leaves, 103
-  buffers in run T20); one leaf of ``u_cfg.u_slave.data_clk`` in T18 served
-  registers 550 um apart with 464 ps of clock-pin slew.
+- Clock leaves whose registers span more than 300 um, or reach more than
+  250 um (Manhattan) from the leaf's driver, are split into squares of
+  150 um, each behind a ``sg13g2_buf_4`` (66 leaves, 171 buffers in run
+  T23; T20 split 36 leaves by span alone). One leaf of
+  ``u_cfg.u_slave.data_clk`` in T18 served registers 550 um apart with
+  464 ps of clock-pin slew; in T20 one served four registers 35 um apart
+  but 520 um from its buffer, with 312 ps.
 - The trunk has a ``sg13g2_buf_16`` every 600 um and a tap in front of each
   tile's clock pin. The earlier tiles get ``sg13g2_buf_2`` steps in front of
   their taps until all four pins agree within 0.04 ns.
@@ -436,7 +439,11 @@ step buffers of ``clock_balance.tcl``):
   inside a gated branch, and sign-off's gate-level runs, equivalence and
   RTL checks failed.
 - ``clk_cfg`` gets steps at its root until its registers reach the mean
-  arrival of ``clk`` at the configuration block's registers.
+  arrival of ``clk`` at the configuration block's registers. Its registers
+  that arrive more than 0.15 ns before its median then get
+  ``sg13g2_buf_2`` steps, grouped by clock net and by square of 150 um so
+  that each step stays beside its registers (run T23: 10 groups, 43
+  steps).
 
 In run T18 (placement parasitics, slow corner) the tiles' clock pins came
 to 1.41 ns and the top's registers to 2.50 ns after two root steps;
@@ -447,7 +454,9 @@ than these placement estimates (T18: the top's registers at 1.89 to
 ``clk_cfg`` step buffers of its own; at sign-off its top registers spread
 over 0.83 ns (T18: 0.71), setup missed by 0.66 ns where a moved gate
 clocked a capture register early, and ``clk_cfg``'s port skew rose to
-0.94 ns, so both were taken out again.
+0.94 ns, so both were taken out again. ``clk_cfg``'s steps came back in
+the local form above: T20's steps were grouped by net alone, and one of
+them drove registers 1.8 mm apart.
 
 Constraints
 -----------

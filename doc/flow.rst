@@ -77,10 +77,14 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   database is written again from the netlist (``do-1_synth``) whenever the
   tile's LEF changes; run T18 was laid out with an older tile's
   obstructions and failed sign-off's macros check.
-- Rebuffer chains. Setup repair at global routing strung up to 24
-  single-load ``rebuffer`` cells on a path (T18); after global routing
-  every rebuffer cell that drives only another one is removed and setup is
-  repaired again (53 removed in T20, worst setup +0.09 ns after).
+- Rebuffer chains. Setup repair strung up to 24 single-load ``rebuffer``
+  cells on a path (T18). Every rebuffer cell that drives only another one
+  is removed after the tree stage's timing repair
+  (``top_post_cts.tcl``, on placement parasitics), and setup is repaired
+  again (62 removed in run T23, worst setup +0.11 ns after with the flow's
+  0.1 ns margin). After global routing, where T20 removed 53, the removal
+  crashed the global router's incremental session in run T21 and stopped
+  the next repair on EST-0104 in T22, so it no longer runs there.
 - Channel slots. Legalization ignores soft blockages, so after placement,
   after global routing and in the engineering change, any logic cell in a
   tile channel goes back to the band (``top_channel_cells.tcl``).
@@ -96,15 +100,20 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   writes one copy a corner with sign-off's capacitance scale (1.12 at the
   slow corner, 0.88 at the fast one). ``top_eco.tcl`` buffers
   ``test_mode`` (held by case analysis, so no repair touches it), splits
-  clock nets whose registers lie more than 300 um apart, repairs slew and
-  capacitance with 10% of margin, and setup and hold on those copies with
+  clock nets whose registers lie more than 300 um apart or more than
+  250 um from their driver, repairs slew and capacitance with 10% of
+  margin, and setup and hold on those copies with
   0.05 ns of margin each, puts a delay cell in
   front of any hold endpoint that the repair gives up on, legalizes only
   new, resized and moved cells, routes only their nets again, and repairs
   antennas on them in at most two rounds. Repairing slew and capacitance in
   the change made T15 worse (run T16), when the stages before routing had
   left 238 slew misses; since the wire estimates were fitted, a handful
-  are left for it (six in T18).
+  are left for it (six in T18). The placement estimate is made before the
+  extraction is read again, so that the nets the repair creates have
+  parasitics: with the extraction alone the resizer used wire load models
+  for them, and in T20 it put ``sg13g2_buf_1`` cells in front of nets
+  1.3 mm long, three of which sign-off found over the 300 fF limit.
 - The GDS takes the tile's routed layout and the kit's SRAM layouts.
 
 Constraints
