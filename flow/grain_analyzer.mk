@@ -154,7 +154,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # flow's run target does not pass on the tool's exit status, so each step's
 # result must exist afterwards.
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
-$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl
+$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
+  flow/scripts/top_port_balance.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef)

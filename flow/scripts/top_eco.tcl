@@ -143,6 +143,17 @@ foreach net [$block getNets] {
 }
 puts "top_eco: $spread_nets clock nets with registers over more than 300 um or more than 250 um from their driver split with $spread_buffers buffers"
 
+# clk_cfg's port registers are brought within 0.4 ns of its mean arrival
+# (sign-off's limit 0.5 ns) by step buffers on its early registers
+# (flow/scripts/top_port_balance.tcl); clk's are reported only, since
+# moving the mean of its 5,966 registers would take thousands of steps.
+# The steps come before the placement estimate below, which gives their
+# nets parasitics; made after it, they left the estimate inconsistent and
+# the repair stopped (EST-0104).
+source [file join [file dirname [info script]] top_port_balance.tcl]
+balance_port_registers clk_cfg slow 0.4
+balance_port_registers clk slow 0.5 0
+
 # The stages before routing repair slew and capacitance on wire estimates
 # fitted to the extraction, and T18's sign-off run found six pins over the
 # slew limit and one over the capacitance limit, all on the configuration
@@ -228,11 +239,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $:
 detailed_route {*}$route_args
 
 # Nets routed again can break the antenna rule (two nets in run T15), so
-# the change repairs antennas as the flow's routing stage does, two rounds
-# at most.
+# the change repairs antennas as the flow's routing stage does. In run T23
+# two rounds left net20983 at a Metal2 ratio of 494.65 (limit 200), a net
+# of 690 um from its buffer down to eight gates: the diodes of a round
+# serve the pins that break the rule then, and the route that follows can
+# put the long wire on another pin. The repair now takes a 20% margin, so
+# that pins near the limit get diodes too, and runs three rounds at most.
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
-  repair_antennas
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
   incr rounds
 }
