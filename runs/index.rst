@@ -417,6 +417,17 @@ global and detailed routing. Area is standard-cell area without fill.
      -
      -
      - top_route
+   * - T23
+     - top, T22 with the rebuffer chains removed after the tree
+     - 6471645, tile B5
+     - GDS and sign-off run (antenna and clocks fail)
+     - +0.128 (sign-off)
+     - 0.0
+     - +0.032 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 847,849
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T15).

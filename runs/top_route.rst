@@ -821,3 +821,63 @@ parasitics state``: the emptied nets could not be estimated.
 the removal moved there (``flow/scripts/top_post_cts.tcl``), on placement
 parasitics, followed by another setup repair. Neither run reached detailed
 routing, and neither has figures beyond these.
+
+T23: rebuffer chains after the tree, leaves split by reach, local clk_cfg steps
+------------------------------------------------------------------------------
+
+T23 is T22 with the chained rebuffer cells removed after the tree's timing
+repair (commit 09896a6). Its tree stage split 66 clock leaves (171
+``sg13g2_buf_4``), gave ``clk_cfg``'s early registers 43 local steps in 10
+groups, removed 62 chained rebuffer cells and ended at +0.11 ns setup and
++0.07 ns hold (placement parasitics, flow margins 0.1 and 0.08 ns). Global
+routing ended at +0.01 ns setup after inserting 125 buffers for slew and
+capacitance and 231 hold buffers, and 154 diodes. Detailed routing took
+34 minutes on 8 threads and ended without violation. The change split 19
+clock nets (38 buffers), repaired 1 slew, 3 capacitance and 9 fanout
+violations (14 buffers, now with estimated parasitics on the new nets) and
+50 hold endpoints (29 buffers), and left one antenna net after its two
+rounds::
+
+    top_eco: before slow max slack 0.227
+    top_eco: before fast min slack -0.127
+    top_eco: after slow max slack 0.056
+    top_eco: after fast min slack 0.051
+
+Sign-off (``--record``; its figures are in ``runs/signoff.csv`` as of
+commit c2f4fe7) ended ``SIGNOFF FAIL grain_analyzer (not signed
+off): 28 passed; failed: antenna, clocks``. It passed drc (no violation),
+lvs, gatesim, equiv, rtl, slack (setup +0.128 ns at the slow corner, hold
++0.032 ns at the fast one), electrical (no slew, capacitance or fanout
+pin over), power (65.19 mW) and ir (0.064%). The two failures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Finding
+   * - antenna
+     - ``net20983`` on Metal2 at ``_60355_/B1``, ratio 494.65 against 200:
+       a net of 690 um from ``place20985`` down to eight gates, which the
+       change's two antenna rounds left as OpenROAD's own check also shows
+   * - clocks
+     - ``clk_cfg`` port skew 0.519 ns at the slow corner
+       (``u_cfg.u_slave.hold_wdata[0]`` at 2.435 ns against a mean of
+       1.916 ns, limit 0.5); clock-pin slew now passes (144 ps at most,
+       limit 150; T20: 312 ps)
+
+Own checks on T23 (sign-off's netlists and parasitics): tile row and
+TopMetal2 spacing pass; flat timing misses func slow setup by 0.058 ns at
+4 endpoints (window queue to the ellipse unit's input) and func and shift
+fast hold by 0.004 ns at 2 endpoints; shift slow passes. The clock through
+the hierarchy reaches 2.722 ns with 0.820 ns of skew (SRAM clock pins
+1.902 to 2.157 ns, the top's registers 1.976 to 2.722 ns, the tiles'
+2.229 to 2.584 ns; T20: 0.918 ns); ``clk_cfg`` 0.684 ns.
+
+The flat check reads the kit's standard-cell Liberty (revision 0.1.4),
+while the flow and sign-off read the platform's copy (revision 0.1.3). On
+the worst flat path the data took 7.400 ns in the flat check and 7.241 ns
+in a top-level session with the platform's Liberty; the flat misses come
+from that difference, not from the hierarchy. The top's next change
+(T24) balances ``clk_cfg``'s port registers and repairs antennas with
+margin; T25 also repairs with wider timing margins.
