@@ -79,6 +79,12 @@ Flat timing
 
 Each session reads the standard-cell Liberty and the two SRAMs' Liberty of
 one corner, then the tile's netlist and the top's netlist, and links the top.
+The Liberty files are the kit's own (``libs.ref``). The flow and sign-off
+read the platform's copy of the standard cells, an older revision (0.1.3
+against the kit's 0.1.4 at the slow corner) whose delays are some 2%
+shorter: on one path of run T23 the data took 7.400 ns here and 7.241 ns
+with the platform's copy. The flat check is therefore the stricter of the
+two, and its misses on T23 came from that difference.
 Every ``moment_tile`` instance is then a copy of the tile's netlist, never its
 abstract. The top's SPEF is read, followed by the tile's SPEF once for every
 tile instance (``read_spef -path u_tile0`` and so on, with the instances
