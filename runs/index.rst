@@ -428,6 +428,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 847,849
      - top_route
+   * - T24
+     - top, T23's routed database with clk_cfg's port balance and the antenna margin in the change
+     - 6471645, tile B5
+     - GDS and sign-off run: SIGNOFF PASS
+     - +0.125 (sign-off)
+     - 0.0
+     - +0.032 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 848,448
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T15).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T24).

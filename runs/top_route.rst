@@ -881,3 +881,53 @@ in a top-level session with the platform's Liberty; the flat misses come
 from that difference, not from the hierarchy. The top's next change
 (T24) balances ``clk_cfg``'s port registers and repairs antennas with
 margin; T25 also repairs with wider timing margins.
+
+T24: the change again on T23, with clk_cfg's port registers balanced
+--------------------------------------------------------------------
+
+T24 ran the change (commit c2f4fe7) again on T23's routed database. Before
+its repair, clk_cfg's port registers got local step buffers in three
+rounds (``flow/scripts/top_port_balance.tcl``, on the change's
+extraction)::
+
+    top_port_balance: clk_cfg round 0: mean 1.901 ns over 100 registers, 95 port registers 0.150 ns before and 0.531 ns after it
+    top_port_balance: clk_cfg round 3: mean 2.092 ns over 100 registers, 95 port registers 0.076 ns before and 0.340 ns after it
+    top_port_balance: clk round 0: mean 2.232 ns over 5966 registers, 202 port registers 0.120 ns before and 0.481 ns after it
+
+The repair added 14 buffers for slew, capacitance and fanout and 22 hold
+buffers and ended at +0.056 ns setup (slow) and +0.051 ns hold (fast);
+185 new or resized cells, 276 nets routed again. The antenna repair, now
+with a 20% margin, put 16 diodes on 4 nets and left none.
+
+Sign-off (``--record``; figures in ``runs/signoff.csv``) ended
+``SIGNOFF PASS grain_analyzer: 30 passed``: setup +0.125 ns at the slow
+corner, hold +0.032 ns at the fast corner, port skew 0.480 ns (limit 0.5),
+clock-pin slew 144 ps (limit 150), 65.24 mW, static drop 0.064%, 50,601
+cells in 848,448 um2, 3.96 m of wire, no DRC violation, LVS matched.
+
+Own checks on T24 (sign-off's netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - power ratio
+     - pass: stalled 10.289 mW, full load 72.216 mW, 14.25% (limit 18%)
+   * - scan shift, four-state reset
+     - pass: 24 chains, longest 853 flops, every bit delivered; 8 control
+       outputs known in all 364 cycles after reset
+   * - tile row, TopMetal2 spacing
+     - pass: tile footprint and utilization, channels 29.59 um with only
+       repeaters in them; no TopMetal2 place under 5 um
+   * - flat timing
+     - func slow setup -0.059 ns at 4 endpoints, func and shift fast hold
+       -0.004 ns at 2 endpoints: **miss** (the kit's newer Liberty, see
+       T23); shift slow passes
+   * - clock through the hierarchy
+     - clk 2.722 ns with 0.820 ns of skew (limit 0.6): **miss**; SRAM pins
+       1.902 to 2.157 ns, the top's registers 1.976 to 2.722 ns, the tiles'
+       2.229 to 2.586 ns; clk_cfg 0.396 ns, now within its limit
+
+The layout picture ``runs/grain_analyzer_route.png`` is T24's.
