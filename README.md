@@ -12,43 +12,41 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run T18](runs/grain_analyzer_route.png)
+![Top level after routing, run T24](runs/grain_analyzer_route.png)
 
-The tile `moment_tile` is signed off: `signoff run signoff/moment_tile.toml`
-ends in SIGNOFF PASS on run B5. The top `grain_analyzer` is **not signed
-off**. Run T18 takes it to a routed GDS that passes 23 of sign-off's checks,
-DRC, LVS, setup and hold among them; its sign-off run fails the macros
-check (the layout was made with an older tile LEF, fixed in the flow since)
-and leaves one antenna net, the configuration clock's port skew and
-clock-pin slew, and six slew and one capacitance pin open. The next run,
-T20, fixed the macros check but clocked three SRAMs from inside a gated
-branch, so its gate-level runs and equivalence failed; the flow has been
-corrected since and not yet rerun, so the build folder's top is not a
-hand-off candidate. The table gives the figures of T18, the last top whose
-netlist matches its RTL, and says which run made each; the open items and
-their figures, those of T20 where it measured them, are in
-`signoff/pending`.
+Both levels are signed off. The tile `moment_tile` ends in SIGNOFF PASS on
+run B5 (`signoff run signoff/moment_tile.toml`, 27 checks), and the top
+`grain_analyzer` in SIGNOFF PASS on run T24 (`signoff run
+signoff/grain_analyzer.toml`, 30 checks: DRC, LVS, antennas, setup and
+hold in both modes at every corner, clocks, power and drop among them).
+Two of the project's own checks still miss on T24: flat timing across the
+hierarchy (setup -0.059 ns at 4 endpoints and hold -0.004 ns at 2, read
+with the kit's standard-cell Liberty, which is some 2% slower than the
+platform's copy that the flow and sign-off use), and the clock skew
+through the hierarchy (0.820 ns against 0.6 ns). Both stand in
+`signoff/pending` with their figures. The table says which run made each
+figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; macros fails, antenna, clocks and electrical open | top T18 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top T24 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | tile B5 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.055 ns, hold +0.042 ns (sign-off, extracted) | top T18 |
-| Flat timing across the hierarchy | met | func slow setup -0.182 ns at 1 endpoint: **miss**; func fast, shift slow and fast met (own check) | top T18, tile B5 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.125 ns (slow), hold +0.032 ns (fast) (sign-off, extracted) | top T24 |
+| Flat timing across the hierarchy | met | func slow setup -0.059 ns at 4 endpoints, func and shift fast hold -0.004 ns at 2: **miss**; shift slow met (own check, the kit's Liberty) | top T24, tile B5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass, also from random initial values | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches (top); 100% and 100% (tile) | coverage |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | tile B5 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.60 ns with 1.13 ns of skew over 19,084 sinks (own check, sign-off parasitics): **miss** | top T18, tile B5 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.72 ns with 0.82 ns of skew over 19,084 sinks: **miss**; clk_cfg 2.43 ns with 0.40 ns (own check, sign-off parasitics) | top T24, tile B5 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | tile B5 |
-| Top cells of its own | about 18,000 | 38,315 synthesized, 50,053 routed (the tiles are macros) | top T18 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T18 |
-| Stalled to full-load power | 18% | 14.1% (stalled 10.10 mW, full load 71.70 mW) | top T18, tile B5 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.06% (sign-off) | tile B5, top T18 |
-| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T18, tile B5 |
+| Top cells of its own | about 18,000 | 38,315 synthesized, 50,601 routed (the tiles are macros) | top T24 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T24 |
+| Stalled to full-load power | 18% | 14.25% (stalled 10.29 mW, full load 72.22 mW) | top T24, tile B5 |
+| Static IR drop | 1.5% a level | tile 0.08%, top 0.064% (sign-off) | tile B5, top T24 |
+| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T24, tile B5 |
 
 ## RTL freeze
 
