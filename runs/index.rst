@@ -439,6 +439,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 848,448
      - top_route
+   * - T25
+     - top, T24 with setup repaired to 0.25 ns and hold to 0.1 ns of margin in the change
+     - 6471645, tile B5
+     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate)
+     - +0.301 (sign-off)
+     - 0.0
+     - +0.030 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 851,376
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T24).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T25).

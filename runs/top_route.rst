@@ -930,4 +930,59 @@ Own checks on T24 (sign-off's netlists and parasitics):
        1.902 to 2.157 ns, the top's registers 1.976 to 2.722 ns, the tiles'
        2.229 to 2.586 ns; clk_cfg 0.396 ns, now within its limit
 
-The layout picture ``runs/grain_analyzer_route.png`` is T24's.
+
+T25: the change with wider timing margins, the hand-off candidate
+----------------------------------------------------------------
+
+T25 ran the change again on T23's routed database, as T24 did, with setup
+repaired to 0.25 ns and hold to 0.1 ns of margin (T24: 0.05 and 0.05), to
+cover the flat check's newer Liberty (see T23). The port balance took
+``clk_cfg``'s port registers from 0.531 to 0.340 ns after their mean in
+three rounds, as in T24. The repair added 14 buffers for slew, capacitance
+and fanout, resized 8 cells for setup and added 53 hold buffers::
+
+    top_eco: after slow max slack 0.257
+    top_eco: after slow min slack 0.175
+    top_eco: after fast min slack 0.1
+    top_eco: 366 new or resized cells, 636 nets routed again
+
+The antenna repair put 12 diodes on 7 nets and left none. A hold margin of
+0.2 ns, tried as well, took in 4,901 endpoints (most of them scan inputs)
+and left 4,267 new or resized cells and 1.7% more area, so that run was
+stopped before routing and has no further figures.
+
+Sign-off (``--record``; figures in ``runs/signoff.csv``) ended
+``SIGNOFF PASS grain_analyzer: 30 passed``: setup +0.301 ns at the slow
+corner, hold +0.030 ns at the fast corner, port skew 0.484 ns (limit 0.5),
+clock-pin slew 145 ps (limit 150), 65.27 mW, static drop 0.064%, 50,777
+cells in 851,376 um2, 3.96 m of wire, no DRC violation, LVS matched.
+
+Own checks on T25 (sign-off's netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - power ratio
+     - pass: stalled 10.290 mW, full load 72.258 mW, 14.24% (limit 18%)
+   * - scan shift, four-state reset
+     - pass: 24 chains, longest 853 flops, every bit delivered; 8 control
+       outputs known in all 364 cycles after reset
+   * - tile row, TopMetal2 spacing
+     - pass: tile footprint and utilization, channels 29.59 um with only
+       repeaters in them; no TopMetal2 place under 5 um
+   * - flat timing
+     - func slow setup +0.040 ns and shift slow pass; func and shift fast
+       hold -0.005 ns at 2 endpoints (``u_row_buffer.rd_data[32]`` to
+       ``u_feeder.bc_data[32]``, and ``u_pixel_input.wr_data[95]``):
+       **miss**, with the kit's newer Liberty
+   * - clock through the hierarchy
+     - clk 2.724 ns with 0.822 ns of skew (limit 0.6): **miss**; SRAM pins
+       1.902 to 2.157 ns, the top's registers 1.976 to 2.724 ns, the tiles'
+       2.229 to 2.586 ns; clk_cfg 0.406 ns, within its limit
+
+T25 is the hand-off candidate: it signs off as T24 does and meets flat
+setup, which T24 missed by 0.059 ns. The layout picture
+``runs/grain_analyzer_route.png`` is T25's.

@@ -21,8 +21,8 @@ proc report_slack {label} {
 report_slack before
 
 # REPAIR
-# The repair works on the extracted parasitics, with 0.05 ns of hold margin
-# for the difference to sign-off's extraction.
+# The repair works on the extracted parasitics, with the margins given at
+# repair_timing below.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -173,7 +173,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -verbose
+# The flow and sign-off time the standard cells with the platform's copy of
+# the kit's Liberty (revision 0.1.3), the flat check with the kit's own
+# (revision 0.1.4), whose delays are some 2% longer (one path of run T23:
+# 7.400 ns against 7.241 ns from clock pin to data pin). The flat check
+# missed setup by 0.058 ns at 4 endpoints whose top-level slack was
+# 0.13 ns or more at sign-off, and hold by 0.004 ns where sign-off read
+# 0.032 ns. The change therefore repairs setup to 0.25 ns and hold to
+# 0.1 ns of margin. A hold margin of 0.2 ns (tried on T23's database) took
+# in 4,901 endpoints, most of them scan inputs, left 4,267 new or resized
+# cells and 1.7% more area, so it was not kept.
+repair_timing -setup_margin 0.25 -hold_margin 0.1 -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
 # front of its endpoint alone.

@@ -12,18 +12,18 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run T24](runs/grain_analyzer_route.png)
+![Top level after routing, run T25](runs/grain_analyzer_route.png)
 
 Both levels are signed off. The tile `moment_tile` ends in SIGNOFF PASS on
 run B5 (`signoff run signoff/moment_tile.toml`, 27 checks), and the top
-`grain_analyzer` in SIGNOFF PASS on run T24 (`signoff run
+`grain_analyzer` in SIGNOFF PASS on run T25 (`signoff run
 signoff/grain_analyzer.toml`, 30 checks: DRC, LVS, antennas, setup and
 hold in both modes at every corner, clocks, power and drop among them).
-Two of the project's own checks still miss on T24: flat timing across the
-hierarchy (setup -0.059 ns at 4 endpoints and hold -0.004 ns at 2, read
-with the kit's standard-cell Liberty, which is some 2% slower than the
-platform's copy that the flow and sign-off use), and the clock skew
-through the hierarchy (0.820 ns against 0.6 ns). Both stand in
+Two of the project's own checks still miss on T25: flat timing across the
+hierarchy (hold -0.005 ns at 2 endpoints at the fast corner, read with the
+kit's standard-cell Liberty, which is some 2% slower than the platform's
+copy that the flow and sign-off use; setup is met), and the clock skew
+through the hierarchy (0.822 ns against 0.6 ns). Both stand in
 `signoff/pending` with their figures. The table says which run made each
 figure.
 
@@ -32,21 +32,21 @@ figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top T24 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top T25 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | tile B5 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.125 ns (slow), hold +0.032 ns (fast) (sign-off, extracted) | top T24 |
-| Flat timing across the hierarchy | met | func slow setup -0.059 ns at 4 endpoints, func and shift fast hold -0.004 ns at 2: **miss**; shift slow met (own check, the kit's Liberty) | top T24, tile B5 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.301 ns (slow), hold +0.030 ns (fast) (sign-off, extracted) | top T25 |
+| Flat timing across the hierarchy | met | func and shift fast hold -0.005 ns at 2 endpoints: **miss**; func slow setup +0.040 ns, shift slow met (own check, the kit's Liberty) | top T25, tile B5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass, also from random initial values | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches (top); 100% and 100% (tile) | coverage |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | tile B5 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.72 ns with 0.82 ns of skew over 19,084 sinks: **miss**; clk_cfg 2.43 ns with 0.40 ns (own check, sign-off parasitics) | top T24, tile B5 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.72 ns with 0.82 ns of skew over 19,084 sinks: **miss**; clk_cfg 2.43 ns with 0.41 ns (own check, sign-off parasitics) | top T25, tile B5 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | tile B5 |
-| Top cells of its own | about 18,000 | 38,315 synthesized, 50,601 routed (the tiles are macros) | top T24 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T24 |
-| Stalled to full-load power | 18% | 14.25% (stalled 10.29 mW, full load 72.22 mW) | top T24, tile B5 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.064% (sign-off) | tile B5, top T24 |
-| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T24, tile B5 |
+| Top cells of its own | about 18,000 | 38,315 synthesized, 50,777 routed (the tiles are macros) | top T25 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1) | top T25 |
+| Stalled to full-load power | 18% | 14.24% (stalled 10.29 mW, full load 72.26 mW) | top T25, tile B5 |
+| Static IR drop | 1.5% a level | tile 0.08%, top 0.064% (sign-off) | tile B5, top T25 |
+| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T25, tile B5 |
 
 ## RTL freeze
 
