@@ -458,6 +458,17 @@ clocked a capture register early, and ``clk_cfg``'s port skew rose to
 the local form above: T20's steps were grouped by net alone, and one of
 them drove registers 1.8 mm apart.
 
+On run T25 at sign-off (slow corner, extracted) the SRAM clock pins come
+at 1.902 to 2.157 ns, the top's registers at 1.976 to 2.724 ns and the
+tiles' registers at 2.229 to 2.586 ns: 0.822 ns of skew through the
+hierarchy against the 0.6 ns of the requirements. The late end is the
+large gated branches (the feeder's pixel registers, the pixel input's and
+the window queue's), which sit one clock gate and two or three tree levels
+below the leaves of the ungated registers; the early end is the SRAM
+clocks and the ungated registers. ``clk_cfg``'s port registers are
+balanced in the engineering change, on the extraction
+(``top_port_balance.tcl``), and its skew is 0.406 ns.
+
 Constraints
 -----------
 

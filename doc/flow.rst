@@ -101,12 +101,16 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   slow corner, 0.88 at the fast one). ``top_eco.tcl`` buffers
   ``test_mode`` (held by case analysis, so no repair touches it), splits
   clock nets whose registers lie more than 300 um apart or more than
-  250 um from their driver, repairs slew and capacitance with 10% of
-  margin, and setup and hold on those copies with
-  0.05 ns of margin each, puts a delay cell in
-  front of any hold endpoint that the repair gives up on, legalizes only
-  new, resized and moved cells, routes only their nets again, and repairs
-  antennas on them in at most two rounds. Repairing slew and capacitance in
+  250 um from their driver, gives ``clk_cfg``'s early registers local
+  step buffers until its port registers stand within 0.4 ns of its mean
+  arrival (``top_port_balance.tcl``; sign-off's limit is 0.5 ns, and run
+  T23 missed it by 0.019 ns), repairs slew and capacitance with 10% of
+  margin, and setup to 0.25 ns and hold to 0.1 ns of margin on those
+  copies (the flat check's Liberty is some 2% slower than the flow's),
+  puts a delay cell in front of any hold endpoint that the repair gives up
+  on, legalizes only new, resized and moved cells, routes only their nets
+  again, and repairs antennas on them with a 20% ratio margin in at most
+  three rounds (two rounds left one net in T23). Repairing slew and capacitance in
   the change made T15 worse (run T16), when the stages before routing had
   left 238 slew misses; since the wire estimates were fitted, a handful
   are left for it (six in T18). The placement estimate is made before the
@@ -393,7 +397,8 @@ Status
 ------
 
 The tile is built to GDS and signs off (run B5). The top is built to GDS
-with the engineering change and signed off once a run; run T18 is the last
-whose netlist matches its RTL, and run T20 is the latest (see
-``runs/top_route.rst`` and ``signoff/pending``). The flow has changed since
-T20 in the clock structure only, and that change has not been run.
+with the engineering change and signs off on run T25, which the committed
+flow rebuilds (T23's tree and routing, T25's change; see
+``runs/top_route.rst``). The project's own flat timing check misses hold
+by 0.005 ns at 2 endpoints and the skew through the hierarchy misses its
+limit (``signoff/pending``).
