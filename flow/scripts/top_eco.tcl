@@ -180,9 +180,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # missed setup by 0.058 ns at 4 endpoints whose top-level slack was
 # 0.13 ns or more at sign-off, and hold by 0.004 ns where sign-off read
 # 0.032 ns. The change therefore repairs setup to 0.25 ns and hold to
-# 0.1 ns of margin. A hold margin of 0.2 ns (tried on T23's database) took
-# in 4,901 endpoints, most of them scan inputs, left 4,267 new or resized
-# cells and 1.7% more area, so it was not kept.
+# 0.1 ns of margin.
 repair_timing -setup_margin 0.25 -hold_margin 0.1 -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
