@@ -10,11 +10,37 @@ the pixel pins, and the LUT and the result buffer sit at the southeast next
 to the result pins. The configuration pins come in from the north through
 the channels between the tiles.
 
-The outline, every macro place and every blockage are computed by the flow
+Both outlines are fixed coordinates in the flow configuration
+(``DIE_AREA`` and ``CORE_AREA``), so that the footprint handed to
+integration does not move with the netlist. They were derived as below at
+RTL freeze. Every macro place and every blockage are computed by the flow
 scripts from the macros' LEF sizes and a handful of settings in the flow
-configuration (section Floorplan). The tile's abstract comes from its routed
-database and is 596.325 x 946.06 um. Figures that depend on it move when the
-tile does, and the scripts follow.
+configuration (section Floorplan). The outline script derives the top's
+outline again from the tile's abstract and those settings and stops the
+flow if it differs from the fixed one.
+
+Tile outline
+------------
+
+The tile's core was sized for 58% of the scan netlist's cell area at a
+height of 1.6 widths, with a margin of 6.72 um on each side, a multiple of
+both track pitches (0.48 and 0.42 um) so that the rows start on the tracks.
+The floorplan rounds the core to whole sites and rows. Fixed as:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Box
+     - Coordinates (um)
+   * - Die
+     - (0, 0) to (596.325, 946.06), 564,159 um2
+   * - Core
+     - (6.72, 7.56) to (589.44, 937.44), 582.72 x 929.88
+
+The floorplan check (tests/flow/check_floorplan.tcl) compares both settings
+and the placed database's die with these figures. The tile's cells fill
+56.6% of the core at the floorplan and 60.1% after placement (run B5).
 
 Outline
 -------
@@ -49,8 +75,10 @@ The outline is 1.44:1, near the 3:2 aimed at. The band height is a setting
 of the flow and should come down again if the top's area does.
 
 The core margin is 10 um, rounded up to whole sites in x and whole rows in
-y, because rows and tracks count from the die's origin. With the current
-tile this gives:
+y, because rows and tracks count from the die's origin. With the tile's
+fixed outline this gives the top's fixed outline, die (0, 0) to
+(2,774.40, 1,931.58) or 5,358,975 um2, core (10.08, 11.34) to
+(2,764.32, 1,920.24):
 
 .. list-table::
    :header-rows: 1

@@ -354,9 +354,9 @@ the settings as ORFS resolves them to the floorplan and scan targets:
 
    * - Target
      - Held to
-   * - utilization
-     - ``CORE_UTILIZATION`` is 58, and the floorplan starts within 2 points
-       of 58%
+   * - outline
+     - ``DIE_AREA`` and ``CORE_AREA`` are the fixed outline, so is the placed
+       die, and the floorplan starts within 2 points of 58%
    * - pins
      - every signal pin on the south edge, none above Metal4
    * - routing layers

@@ -54,3 +54,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8704
+
+[[goal]]
+figure = "die_area_um2"
+max = 5360000

@@ -37,8 +37,13 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# The outline, macro places and blockages follow from the macro sizes and the
-# settings below (Floorplan and clocking, section Outline).
+# The outline is fixed (Floorplan and clocking, section Outline): four tile
+# steps, the band and the margins below give it from the tile's fixed
+# outline, and the outline script stops the flow if they no longer do. The
+# macro places and blockages follow from the macro sizes and the settings
+# below.
+export DIE_AREA = 0 0 2774.4 1931.58
+export CORE_AREA = 10.08 11.34 2764.32 1920.24
 export TOP_CORE_MARGIN = 10
 export TOP_TILE_CHANNEL = 30
 # The band's height and its reach east of the tile row. With a band of

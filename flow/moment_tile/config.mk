@@ -26,17 +26,19 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-export CORE_UTILIZATION = 58
-# Height over width of the tiles' row at the top
-export CORE_ASPECT_RATIO = 1.6
-# A multiple of both track pitches, 0.48 and 0.42 um, so that the rows start
-# on the tracks
-export CORE_MARGIN = 6.72
+# The outline is fixed (Floorplan and clocking, section Tile outline): 58%
+# of the scan netlist's cell area at a height of 1.6 widths, with a margin of
+# 6.72 um (a multiple of both track pitches, 0.48 and 0.42 um, so that the
+# rows start on the tracks), gave this outline at RTL freeze. The top's
+# outline and the footprint for integration follow from it.
+export DIE_AREA = 0 0 596.325 946.06
+export CORE_AREA = 6.72 7.56 589.44 937.44
 export MAKE_TRACKS = $(PROJECT_SCRIPTS)/tile_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_SCRIPTS)/tile_fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
-# Scan flops go in before the core is sized, so that 58% holds for the scan netlist.
+# Scan flops go in before the floorplan, so that the utilization check reads
+# the scan netlist.
 export PRE_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(PROJECT_SCRIPTS)/tile_pins.tcl
 export IO_PLACER_V = Metal2 Metal4

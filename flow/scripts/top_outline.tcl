@@ -1,3 +1,7 @@
+# OUTLINE CHECK
+# Derives the outline from the tile's size and the floorplan settings and
+# stops the flow unless it is the fixed outline of the configuration.
+
 # MACRO SIZES
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -40,7 +44,21 @@ set margin_x [expr {ceil($::env(TOP_CORE_MARGIN) / $site_width - 1e-6) * $site_w
 set margin_y [expr {ceil($::env(TOP_CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# FIXED OUTLINE
+# DIE_AREA and CORE_AREA are fixed in the flow configuration; they must be
+# the outline that the tile and the settings give, to the database unit.
+set derived_die [list 0 0 $die_width $die_height]
+set derived_core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+foreach name {DIE_AREA CORE_AREA} derived [list $derived_die $derived_core] {
+  if {![info exists ::env($name)] || [llength $::env($name)] != 4} {
+    error "top_outline: $name is not set as four coordinates"
+  }
+  foreach fixed $::env($name) value $derived {
+    if {![string is double -strict $fixed] || abs($fixed - $value) > 0.5 / $dbu} {
+      error [format "top_outline: %s is {%s}, the tile and the settings give {%s}" $name $::env($name) \
+        [join [lmap v $derived {format %.3f $v}]]]
+    }
+  }
+}
 puts "top_outline: tile $tile_width x $tile_height um, die $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -1,5 +1,8 @@
 # TARGETS
 set target_utilization 58.0
+# The fixed outline (Floorplan and clocking, section Tile outline), in um
+set target_die {0 0 596.325 946.06}
+set target_core {6.72 7.56 589.44 937.44}
 set utilization_tolerance 2.0
 set target_top_layer Metal4
 set target_supply_layer TopMetal1
@@ -115,8 +118,21 @@ proc source_port { iterm } {
 
 # FLOW SETTINGS
 set results [setting RESULTS_DIR]
-check [expr { [setting CORE_UTILIZATION] == $target_utilization }] \
-  "CORE_UTILIZATION is [setting CORE_UTILIZATION], target $target_utilization"
+proc same_box { setting target } {
+  if { [llength $setting] != 4 } {
+    return 0
+  }
+  foreach a $setting b $target {
+    if { ![string is double -strict $a] || abs($a - $b) > 1e-6 } {
+      return 0
+    }
+  }
+  return 1
+}
+check [same_box [setting DIE_AREA] $target_die] \
+  "DIE_AREA is {[setting DIE_AREA]}, target {$target_die}"
+check [same_box [setting CORE_AREA] $target_core] \
+  "CORE_AREA is {[setting CORE_AREA]}, target {$target_core}"
 check [expr { [setting MAX_ROUTING_LAYER] eq $target_top_layer }] \
   "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], target $target_top_layer"
 set chain_setting [setting SCAN_CHAINS]
@@ -142,6 +158,9 @@ set die [$block getDieArea]
 set placed_utilization [expr { 100.0 * [cell_area $block] / [box_area [$block getCoreArea]] }]
 puts [format "INFO placed utilization %.1f%%, die %.2f x %.2f um" $placed_utilization \
   [$block dbuToMicrons [$die dx]] [$block dbuToMicrons [$die dy]]]
+set placed_die [list [$block dbuToMicrons [$die xMin]] [$block dbuToMicrons [$die yMin]] \
+  [$block dbuToMicrons [$die xMax]] [$block dbuToMicrons [$die yMax]]]
+check [same_box $placed_die $target_die] "placed die {$placed_die}, target {$target_die}"
 
 set unplaced 0
 foreach inst [$block getInsts] {

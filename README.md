@@ -56,7 +56,7 @@ stream's `res_tlast` is reset (the four-state reset simulation found it
 unknown), and every clock gate in front of reset registers opens in reset
 (the sign-off gate-level run from random initial values failed without it).
 Later RTL changes need a reason from a report, a review or a failing test.
-At 58% starting utilization the tile's outline is 596.3 x 946.1 um.
+The outlines are fixed: the tile 596.325 x 946.06 um (58% of the scan netlist at RTL freeze), the top 2,774.4 x 1,931.58 um (Floorplan and clocking, sections Outline and Tile outline).
 
 ## Layout of the repository
 
