@@ -49,10 +49,12 @@ top-handoff: $(TOP_VIEWS)/grain_analyzer.lef
 # netlists and its parasitics of the corner they time.
 SIGNOFF_VIEWS := TOP_NETLIST=build/signoff/grain_analyzer/layout/final.v \
   TILE_NETLIST=build/signoff/moment_tile/layout/final.v
+# SIGNOFF_FLAGS passes cores (and --record) to both sign-off runs.
+SIGNOFF_FLAGS ?= -j 8
 signoff: handoff
 	status=0; \
-	signoff run signoff/moment_tile.toml --out build/signoff/moment_tile || status=1; \
-	signoff run signoff/grain_analyzer.toml --out build/signoff/grain_analyzer || status=1; \
+	signoff run signoff/moment_tile.toml --out build/signoff/moment_tile $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/grain_analyzer.toml --out build/signoff/grain_analyzer $(SIGNOFF_FLAGS) || status=1; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  $(MAKE) -C tests/flow flat-timing-func-$${corner%%_*} flat-timing-shift-$${corner%%_*} $(SIGNOFF_VIEWS) \
 	    TOP_SPEF=build/signoff/grain_analyzer/parasitics/$$corner.spef \
