@@ -12,6 +12,7 @@ Grain analyzer
    config_and_reset
    floorplan
    flow
+   integration
    model
    testbench
    gate_level

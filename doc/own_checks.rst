@@ -4,13 +4,14 @@ Hierarchy and layout checks
 The grain analyzer is signed off one level at a time. The sign-off tool times
 the top against the tile's Liberty abstract, so its slack leaves out the
 paths inside the tiles, and it measures each level's clock tree on that
-level's own registers. We therefore check four things ourselves, with short
+level's own registers. We therefore check these things ourselves, with short
 OpenSTA, OpenROAD and KLayout scripts in ``tests/flow``:
 
 - setup and hold on the flat design, both levels as netlists
 - clock insertion delay and skew through the hierarchy
 - the tile row of the floorplan (tile footprint, utilization, channels)
 - the TopMetal2 spacing rule TM2.bR, in the power grid as well
+- the classes of the top's own cells at each stage of the flow
 
 Each check is a make target. It prints its figure on a line that starts
 with ``PASS`` or ``FAIL`` and exits with a non-zero status on a failure. A
@@ -37,12 +38,14 @@ With ``-k`` every check runs even after one has failed.
      - ``flat-timing-MODE-CORNER`` for the modes ``func`` and ``shift`` and
        the corners ``slow`` and ``fast``, one OpenSTA session each
    * - ``clock-tree``
-     - insertion delay and skew of ``clk`` and ``clk_cfg``, func mode, slow
-       corner
+     - ``clock-tree-MODE-CORNER`` for the same modes and corners, insertion
+       delay and skew of every clock of the mode
    * - ``tile-row``
      - tile footprint, tile utilization and channels
    * - ``tm2-spacing``
      - TM2.bR on the top's GDS, or on its database before the GDS exists
+   * - ``cell-classes``
+     - the top's cells by class at each stage, counts and area
    * - ``views``
      - netlists and placement parasitics of two placed databases, for trial
        runs before routing
@@ -61,8 +64,14 @@ With ``-k`` every check runs even after one has failed.
    * - ``TILE_NETLIST``, ``TILE_SPEF``, ``TILE_ODB``
      - ``6_final.v``, ``.spef`` and ``.odb`` in
        ``build/moment_tile/results/ihp-sg13g2/moment_tile/base``
+   * - ``TOP_SPEF_SLOW``, ``TOP_SPEF_FAST``, ``TILE_SPEF_SLOW``,
+       ``TILE_SPEF_FAST``
+     - ``TOP_SPEF`` and ``TILE_SPEF``
    * - ``TILE_FLOORPLAN_ODB``
      - ``2_floorplan.odb`` of the tile, in the same folder
+   * - ``TOP_STAGE_DIR``, ``TOP_STAGES``
+     - the top's results folder above, and ``1_synth 3_place 4_cts
+       5_3_fillcell 6_final``
    * - ``SDC_DIR``
      - ``flow/sdc``, which holds ``grain_analyzer_func.sdc`` and
        ``grain_analyzer_shift.sdc``
@@ -72,7 +81,24 @@ With ``-k`` every check runs even after one has failed.
      - 2 and 600 s
 
 Relative paths count from the repository root. Logs are written to
-``build/checks/NAME.log``.
+``build/checks/NAME.log``, for example ``clock_tree_shift_fast.log``.
+
+A flat-timing or clock-tree run at a corner reads that corner's SPEF of both
+levels. Sign-off extracts each corner, and its files are given by corner
+like this:
+
+.. code-block:: sh
+
+   make -k -C tests/flow clock-tree \
+     TOP_NETLIST=build/signoff/grain_analyzer/layout/final.v \
+     TILE_NETLIST=build/signoff/moment_tile/layout/final.v \
+     TOP_SPEF_SLOW=build/signoff/grain_analyzer/parasitics/slow_1p08V_125C.spef \
+     TOP_SPEF_FAST=build/signoff/grain_analyzer/parasitics/fast_1p32V_m40C.spef \
+     TILE_SPEF_SLOW=build/signoff/moment_tile/parasitics/slow_1p08V_125C.spef \
+     TILE_SPEF_FAST=build/signoff/moment_tile/parasitics/fast_1p32V_m40C.spef
+
+``TOP_SPEF`` and ``TILE_SPEF`` still set both corners at once, which suits
+a single target or the flow's own ``6_final.spef``.
 
 Flat timing
 -----------
@@ -130,9 +156,9 @@ Details of the session:
 - With ``TOP_SPEF=`` and ``TILE_SPEF=`` the netlists are timed with pin
   loads and the SDC's ``set_load`` only, and the result line says so. Giving
   the parasitics of one level alone is an error.
-- One SPEF per level serves both corners. Sign-off extracts each corner
-  afresh, so our figures can differ from its figures by the corners' RC
-  spread.
+- With the defaults the flow's one SPEF per level serves both corners, and
+  the figures can then differ from sign-off's by the corners' RC spread.
+  The per-corner variables remove that difference.
 - ``CLOCKS=ideal`` leaves the clocks ideal. The check then always fails,
   since an ideal clock gives no sign-off figure, but the log still shows the
   data paths, which helps before the tree exists.
@@ -140,8 +166,8 @@ Details of the session:
 Clock tree through the hierarchy
 --------------------------------
 
-``clock-tree`` sets up the same flat session in func mode at the slow corner.
-The requirements limit the clock insertion delay to 4.6 ns and the skew to
+``clock-tree-MODE-CORNER`` sets up the same flat session in one mode at one
+corner, and ``clock-tree`` runs all four. The requirements limit the clock insertion delay to 4.6 ns and the skew to
 0.6 ns through the hierarchy (Clocks and modes, and exit criterion 4). The
 budget behind these limits is in the floorplan and clocking document,
 section Clock plan.
@@ -165,9 +191,76 @@ section Clock plan.
 - Each level (the top and each tile instance) must have at least one buffer
   or inverter on its clock nets. A level without a tree fails here, and
   ideal clocks fail at once.
+- Both limits apply to every clock that the mode's SDC defines, and an SDC
+  without a clock fails. Both SDC files define ``clk`` on port ``clk`` and
+  ``clk_cfg`` as a clock generated from it on port ``clk_cfg`` (8.333 and
+  16.666 ns in func mode, 40 ns each in shift mode).
 
-The log gives the latency range of the top's registers, of each tile and of
-the SRAMs, and names the earliest and the latest sink.
+The log lists the clocks of the SDC, gives the latency range of the top's
+registers, of each tile and of the SRAMs, and names the earliest and the
+latest sink at the run's mode and corner.
+
+We ran all four on run T25 with sign-off's netlists and its SPEF of each
+corner. ``clk`` misses the skew limit at the slow corner in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Mode, corner
+     - Clock
+     - Insertion (ns)
+     - Skew (ns)
+     - Result, earliest and latest sink
+   * - func, slow
+     - ``clk``
+     - 2.724
+     - 0.822
+     - FAIL, SRAM ``u_row_buffer.g_bank[1]`` ``A_CLK`` at 1.902 ns,
+       ``u_feeder.bc_data[107]`` at 2.724 ns
+   * - func, slow
+     - ``clk_cfg``
+     - 2.432
+     - 0.406
+     - PASS
+   * - func, fast
+     - ``clk``
+     - 1.348
+     - 0.444
+     - PASS, the same SRAM at 0.904 ns, ``u_pixel_input.wr_data[127]`` at
+       1.348 ns
+   * - func, fast
+     - ``clk_cfg``
+     - 1.096
+     - 0.286
+     - PASS
+   * - shift, slow
+     - ``clk``
+     - 2.724
+     - 0.822
+     - FAIL, as func at the slow corner
+   * - shift, slow
+     - ``clk_cfg``
+     - 2.432
+     - 0.406
+     - PASS
+   * - shift, fast
+     - ``clk``
+     - 1.348
+     - 0.444
+     - PASS
+   * - shift, fast
+     - ``clk_cfg``
+     - 1.096
+     - 0.286
+     - PASS
+
+The two modes give the same latencies at each corner. Their SDC files
+define the clocks on the same ports and differ in the periods and in the
+case analysis of ``scan_en`` and ``test_mode``. At the slow corner the top's
+registers spread from 1.976 to 2.724 ns, the tiles' from 2.229 to 2.586 ns
+and the SRAMs' clock pins from 1.902 to 2.157 ns. Both ends of the skew are
+therefore in the top level.
 
 Tile row
 --------
@@ -218,6 +311,274 @@ these wide parts. It counts each pair closer than 5 um whose parallel run
 (Euclidean projection) exceeds 50 um, once. Shielding is off, because a wide
 part lies on its own line and would hide it. The line also gives the closest
 such pair within 20 um.
+
+Cell classes
+------------
+
+``cell-classes`` reads the top's database of each stage in ``TOP_STAGES``
+with OpenROAD, without writing to it, and puts every instance of the top in
+one class. The tiles count as macros, and their own cells are not read.
+Cell functions come from the kit's standard-cell Liberty at the slow corner,
+and areas are the LEF sizes held in each database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Class
+     - Cells
+   * - logic
+     - combinational standard cells with a name from the netlist, either the
+       synthesis tool's numbered name (``_30687_``) or an RTL instance path
+       (``u_...``)
+   * - flops
+     - standard cells whose Liberty has a register clock pin
+   * - clock gates
+     - ``sg13g2_lgcp*`` and ``sg13g2_slgcp*``
+   * - clock buffers and inverters
+     - buffers and inverters with an input on a clock net
+   * - hold buffers
+     - buffers named ``hold*`` (``repair_timing`` for hold) or
+       ``eco_hold_*`` (the change's delay cells)
+   * - repair buffers
+     - buffers and inverters with one of the repair names below
+   * - diodes
+     - LEF class ``CORE ANTENNACELL``
+   * - ties
+     - ``sg13g2_tiehi`` and ``sg13g2_tielo``
+   * - macros
+     - LEF class ``BLOCK``, the six SRAMs and the four tiles
+   * - taps and fill
+     - LEF classes ``CORE SPACER`` (fill and decap), ``CORE WELLTAP`` and
+       ``ENDCAP``. The kit has no tap cells.
+
+The clock nets are found in the database itself. From the clock pins of the
+registers and clock gates the script walks back through buffers, inverters
+and clock gates to the ports, and from those ports forward through the same
+cells. Every T25 database gives ``clk`` and ``clk_cfg`` as the ports. The
+forward walk also reaches the dummy loads, whose outputs are open.
+
+Every rule is tried on every cell. A cell that fits no class or two classes
+fails the check, and the log names up to ten of them. A buffer from a new
+step of the flow, or a repair buffer on a clock net, therefore stops the
+check until the class list is extended. The total row is the placed cells
+without fill. Taps and fill follow it in their own row, and the last row,
+which counts every instance, must match the database.
+
+The log also splits four classes by the names that each step gives its
+cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Class
+     - Names
+     - Made by
+   * - clock
+     - ``clkbuf_*``, ``clkload*``
+     - the tree builder, buffers and dummy loads
+   * - clock
+     - ``clock_structure_*``, ``clock_split_*``, ``clock_balance_*``
+     - ``top_clock.tcl``, ``clock_fanout.tcl``, ``clock_balance.tcl``
+   * - clock
+     - ``port_balance_*``, ``eco_clock_*``
+     - the change (``top_port_balance.tcl``, ``top_eco.tcl``)
+   * - hold
+     - ``hold*``, ``eco_hold_*``
+     - ``repair_timing``, ``top_eco.tcl``
+   * - repair
+     - ``place*``
+     - timing-driven global placement
+   * - repair
+     - ``input*``, ``output*``, ``scan_in_buffer_*``, ``scan_out_buffer_*``
+     - port buffering, ``scan_stitch.tcl``
+   * - repair
+     - ``wire*``, ``max_length*``, ``max_cap*``, ``fanout*``,
+       ``load_slew*``
+     - ``repair_design``
+   * - repair
+     - ``rebuffer*``, ``split*``
+     - ``repair_timing`` for setup
+   * - repair
+     - ``test_mode_root``, ``test_mode_u_tile*``
+     - the change's ``test_mode`` tree (``top_eco.tcl``)
+   * - diodes
+     - ``ANTENNA_*``, ``tile_edge_diode_*``
+     - the router's antenna repair, ``top_tile_antennas.tcl``
+
+A clock buffer whose name is in none of these rows is listed as ``other``.
+
+Last, each hold buffer of the last database is followed through buffers and
+inverters off the clock tree to the cells that it leads to. A register or a
+macro is named by the first part of its instance name (``u_window_queue``),
+an output port as ``output ports`` and any other cell as ``logic``. A
+buffer that leads to more than one of these is listed as ``several``.
+
+The change writes ``5_route.odb`` in this flow, so the routed database
+before the change is ``5_3_fillcell.odb``, and the default stage list takes
+that one. On run T25 ``5_route.odb`` and ``6_final.odb`` give the same
+figures in every row.
+
+Results on run T25
+~~~~~~~~~~~~~~~~~~
+
+Counts by stage, and the area at the final stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 11 11 11 13 11 18
+
+   * - Class
+     - 1_synth
+     - 3_place
+     - 4_cts
+     - 5_3_fillcell
+     - 6_final
+     - Area (um2)
+   * - logic
+     - 32,091
+     - 25,173
+     - 25,173
+     - 25,173
+     - 25,173
+     - 232,220
+   * - flops
+     - 6,066
+     - 6,066
+     - 6,066
+     - 6,066
+     - 6,066
+     - 385,702
+   * - clock gates
+     - 156
+     - 156
+     - 156
+     - 156
+     - 156
+     - 4,812
+   * - clock buffers and inverters
+     - 0
+     - 0
+     - 2,543
+     - 2,543
+     - 2,671
+     - 86,255
+   * - hold buffers
+     - 0
+     - 0
+     - 1,091
+     - 1,322
+     - 1,537
+     - 25,099
+   * - repair buffers
+     - 0
+     - 5,329
+     - 5,337
+     - 5,506
+     - 5,525
+     - 51,803
+   * - diodes
+     - 0
+     - 0
+     - 0
+     - 2,491
+     - 2,503
+     - 13,624
+   * - ties
+     - 2
+     - 7,146
+     - 7,146
+     - 7,146
+     - 7,146
+     - 51,863
+   * - macros
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+     - 3,159,442
+   * - total without fill
+     - 38,325
+     - 43,880
+     - 47,522
+     - 50,413
+     - 50,787
+     - 4,010,819
+   * - taps and fill
+     - 0
+     - 0
+     - 0
+     - 90,901
+     - 90,634
+     - 924,128
+   * - all instances
+     - 38,325
+     - 43,880
+     - 47,522
+     - 141,314
+     - 141,421
+     - 4,934,947
+
+What the stages add, from the names:
+
+- The floorplan step removes the synthesis tool's 6,912 buffers and 6 delay
+  cells, which count as logic in ``1_synth``, and gives every tied pin its
+  own tie cell (2 ties in ``1_synth``, 7,146 in ``3_place``, of which 5,972
+  are ``sg13g2_tiehi``).
+- Timing-driven placement adds 4,684 buffers, the largest group of repair
+  buffers. Port buffering adds 335, ``scan_stitch.tcl`` 16 and
+  ``repair_design`` 294.
+- The tree adds 1,649 buffers of the tree builder, 352 dummy loads and 542
+  buffers of our own clock scripts (212 structure, 28 split, 302 balance).
+  The change adds 90 port balance buffers and 38 leaf buffers.
+- Hold repair adds 1,091 buffers after the tree, 231 at routing and 215 in
+  the change.
+- Diodes are 2,286 at the tile edges and 217 from the router.
+
+The 1,537 hold buffers of ``6_final.odb`` lead to these instances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Leads to
+     - Hold buffers
+     - Share
+   * - ``u_window_queue``
+     - 533
+     - 34.7%
+   * - ``u_pixel_input``
+     - 179
+     - 11.6%
+   * - ``u_dot_lut``
+     - 176
+     - 11.5%
+   * - ``u_row_buffer`` (registers and SRAM inputs)
+     - 174
+     - 11.3%
+   * - ``u_ellipse``
+     - 130
+     - 8.5%
+   * - ``u_result_buffer``
+     - 129
+     - 8.4%
+   * - logic
+     - 73
+     - 4.7%
+   * - ``u_feeder``
+     - 64
+     - 4.2%
+   * - several, each with logic
+     - 45
+     - 2.9%
+   * - output ports
+     - 21
+     - 1.4%
+   * - ``u_param_loader`` and ``u_cfg``
+     - 13
+     - 0.8%
 
 Clock-path slew
 ---------------
@@ -383,7 +744,14 @@ Every check was also seen to fail on a bad input:
        without a Liberty cell. A missing netlist: cannot read.
        ``TIMEOUT=5``: stopped after 5 s.
    * - clock tree
-     - ``CLOCKS=ideal``: no latency to measure
+     - ``CLOCKS=ideal``: no latency to measure. A missing SPEF of one
+       corner (``TOP_SPEF_FAST``): cannot read. An SDC without a clock: the
+       SDC defines no clock, and no buffer is on a clock net.
+   * - cell classes
+     - T25's ``3_place.odb`` with a ``sg13g2_nand2_1`` named ``clone_1`` and
+       a ``sg13g2_buf_1`` named ``place_on_clock`` on ``clk``, written to a
+       scratch folder: one cell in no class, one in two classes (clock,
+       repair). A missing stage database: cannot read.
    * - tile row
      - a missing floorplan database: cannot read
    * - TopMetal2 spacing
@@ -405,13 +773,18 @@ them as follows:
 - A plain channel holds only buffers, inverters, fill, decap and antenna
   cells.
 - Drivers without a load need no parasitics.
-- The same SPEF of a level serves both corners.
+- Without per-corner files the same SPEF of a level serves both corners.
+- The clock limits hold for every clock of the mode's SDC.
+- A clock buffer is known by its place on a clock net, the other buffer
+  classes by their names. Fill is counted apart from the total.
+- The routing column of the cell classes is ``5_3_fillcell.odb``, because
+  ``5_route.odb`` already holds the change.
 
 Not covered
 -----------
 
-- Corner-specific extraction and coupling capacitance. Sign-off extracts
-  each corner.
+- Corner-specific extraction when only ``TOP_SPEF`` and ``TILE_SPEF`` are
+  given. Sign-off extracts each corner.
 - The alignment of ``clk_cfg`` with ``clk`` at the registers where the two
   meet. Each clock is held to its own limits only.
 - Latency of falling-edge sinks, which the design does not have.
@@ -420,3 +793,4 @@ Not covered
 - TopMetal2 signal wires in the database, and the inductor marker layer that
   the kit's deck takes out of TM2.bR. The GDS check sees every drawn shape.
 - Clock-path slew, which no SDC limits.
+- The tiles' own cells in the cell classes. The tile is a macro there.

@@ -5,15 +5,23 @@ TOP_RESULTS := $(ROOT)/build/grain_analyzer/results/ihp-sg13g2/grain_analyzer/ba
 
 # INPUTS
 # Relative paths count from the repository root. TOP_SPEF= TILE_SPEF= times
-# the netlists without parasitics.
+# the netlists without parasitics. Each corner reads its own SPEF of both
+# levels, and TOP_SPEF and TILE_SPEF serve both corners unless a corner's
+# file is given.
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+TOP_SPEF_SLOW ?= $(TOP_SPEF)
+TOP_SPEF_FAST ?= $(TOP_SPEF)
+TILE_SPEF_SLOW ?= $(TILE_SPEF)
+TILE_SPEF_FAST ?= $(TILE_SPEF)
 TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
 TILE_FLOORPLAN_ODB ?= $(TILE_RESULTS)/2_floorplan.odb
 TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+TOP_STAGE_DIR ?= $(TOP_RESULTS)
+TOP_STAGES ?= 1_synth 3_place 4_cts 5_3_fillcell 6_final
 SDC_DIR ?= $(ROOT)/flow/sdc
 CLOCKS ?= propagated
 
@@ -23,10 +31,12 @@ TIMEOUT ?= 600
 
 from_root = $(if $(1),$(if $(filter /%,$(1)),$(1),$(ROOT)/$(1)))
 
-SESSION = TOP_NETLIST=$(call from_root,$(TOP_NETLIST)) \
+# $(call session,CORNER): the netlists and the corner's parasitics
+corner_name = $(subst slow,SLOW,$(subst fast,FAST,$(1)))
+session = TOP_NETLIST=$(call from_root,$(TOP_NETLIST)) \
   TILE_NETLIST=$(call from_root,$(TILE_NETLIST)) \
-  TOP_SPEF=$(call from_root,$(TOP_SPEF)) \
-  TILE_SPEF=$(call from_root,$(TILE_SPEF)) \
+  TOP_SPEF=$(call from_root,$(TOP_SPEF_$(call corner_name,$(1)))) \
+  TILE_SPEF=$(call from_root,$(TILE_SPEF_$(call corner_name,$(1)))) \
   CLOCKS=$(CLOCKS)
 STA = sta -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -34,8 +44,13 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 MODES := func shift
 CORNERS := slow fast
 TIMING_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),flat-timing-$(mode)-$(corner)))
+CLOCK_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),clock-tree-$(mode)-$(corner)))
 
-.PHONY: all flat-timing $(TIMING_RUNS) clock-tree tile-row tm2-spacing views
+# $(call mode_of,MODE-CORNER) and $(call corner_of,MODE-CORNER)
+mode_of = $(word 1,$(subst -, ,$(1)))
+corner_of = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: all flat-timing $(TIMING_RUNS) clock-tree $(CLOCK_RUNS) tile-row tm2-spacing cell-classes views handoff-agree
 
 # $(call run,NAME,COMMAND): the command's log goes to build/checks/NAME.log,
 # and a time-out, a crash or a log without a verdict fails.
@@ -53,13 +68,15 @@ all: flat-timing clock-tree tile-row tm2-spacing
 flat-timing: $(TIMING_RUNS)
 
 $(TIMING_RUNS): flat-timing-%:
-	$(call run,flat_timing_$(subst -,_,$*),env CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	  SDC=$(SDC_DIR)/grain_analyzer_$(word 1,$(subst -, ,$*)).sdc $(SESSION) $(STA) flat_timing.tcl)
+	$(call run,flat_timing_$(subst -,_,$*),env CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) \
+	  SDC=$(SDC_DIR)/grain_analyzer_$(call mode_of,$*).sdc $(call session,$(call corner_of,$*)) $(STA) flat_timing.tcl)
 
 # CLOCK TREE
-clock-tree:
-	$(call run,clock_tree,env CHECK_MODE=func CHECK_CORNER=slow SDC=$(SDC_DIR)/grain_analyzer_func.sdc \
-	  $(SESSION) $(STA) clock_tree.tcl)
+clock-tree: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): clock-tree-%:
+	$(call run,clock_tree_$(subst -,_,$*),env CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) \
+	  SDC=$(SDC_DIR)/grain_analyzer_$(call mode_of,$*).sdc $(call session,$(call corner_of,$*)) $(STA) clock_tree.tcl)
 
 # TILE ROW
 tile-row:
@@ -83,6 +100,11 @@ tm2-spacing:
 	$(call run,tm2_spacing,$(PYTHON_EXE) tm2_spacing.py --shapes $(BUILD)/tm2_shapes.txt)
 endif
 
+# CELL CLASSES
+cell-classes:
+	$(call run,cell_classes,env STAGE_DIR=$(call from_root,$(TOP_STAGE_DIR)) STAGES="$(TOP_STAGES)" \
+	  $(OPENROAD) cell_classes.tcl)
+
 # VIEWS OF PLACED DATABASES
 # Netlists and placement parasitics of both levels for trial runs before
 # routing, for example TOP_ODB=.../3_place.odb TILE_ODB=.../3_place.odb.
@@ -92,3 +114,18 @@ views:
 	  $(OPENROAD) write_views.tcl)
 	$(call run,views_tile,env VIEW_ODB=$(call from_root,$(TILE_ODB)) VIEW_OUT=$(BUILD)/views/moment_tile \
 	  $(OPENROAD) write_views.tcl)
+
+# HAND-OFF AGREEMENT
+# The handed views against the run: the tile's LEF and Liberty as the top's
+# flow and sign-off read them, sign-off's netlists, parasitics and GDS, and
+# the worst slacks of the hand-off reports against runs/signoff.csv.
+HANDOFF ?= $(ROOT)/build/handoff
+SIGNOFF_OUT ?= $(ROOT)/build/signoff
+TILE_VIEWS ?= $(ROOT)/build/grain_analyzer/tile_abstract/results/ihp-sg13g2/moment_tile/base
+SIGNOFF_CSV ?= $(ROOT)/runs/signoff.csv
+SLACK_TOLERANCE ?= 0.005
+
+handoff-agree:
+	$(call run,handoff_agree,python3 handoff_agree.py --handoff $(call from_root,$(HANDOFF)) \
+	  --signoff $(call from_root,$(SIGNOFF_OUT)) --tile-views $(call from_root,$(TILE_VIEWS)) \
+	  --csv $(call from_root,$(SIGNOFF_CSV)) --tolerance $(SLACK_TOLERANCE))

@@ -20,6 +20,9 @@ if { $ideal_clocks } {
   puts "FAIL clock tree: clocks are ideal, so there is no latency to measure"
   exit 1
 }
+if { $with_parasitics } {
+  puts "INFO $parasitics_note"
+}
 
 # OpenSTA crashes on a pin's arrival property before the first timing
 # update, so the update is forced here.
@@ -60,11 +63,26 @@ dict for {level count} $tree_cells {
 }
 verdict [expr { $bare == 0 }] "clock tree: buffers and inverters on the clock nets [join $counts {, }]"
 
+# CLOCKS OF THE MODE
+# The limits hold for every clock that the mode's SDC defines, so an SDC
+# without a clock fails here.
+set clocks [all_clocks]
+if { [llength $clocks] == 0 } {
+  puts "FAIL clock tree $mode $corner: [file tail [setting SDC]] defines no clock"
+  exit 1
+}
+set defined {}
+foreach clock $clocks {
+  lappend defined [format "%s (%.3f ns at %s)" [get_name $clock] [get_property $clock period] \
+    [join [lmap source [get_property $clock sources] {get_full_name $source}] {, }]]
+}
+puts "INFO clocks of [file tail [setting SDC]]: [join $defined {; }]"
+
 # LATENCY AT EVERY SINK
 # A sink's latency is the rising edge's arrival midway between its early and
 # late arrival, so that the SDC's 5% derates cancel and the figure is the
 # tree's own delay at this corner.
-foreach clock [all_clocks] {
+foreach clock $clocks {
   set name [get_name $clock]
   set edge [[sta::find_clock $name] time rise]
   set sinks [all_registers -clock_pins -clock $clock]
@@ -113,14 +131,14 @@ foreach clock [all_clocks] {
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
   }
-  puts [format "INFO %s earliest %.3f ns at %s" $name {*}$earliest]
-  puts [format "INFO %s latest %.3f ns at %s" $name {*}$latest]
+  puts [format "INFO %s %s %s earliest %.3f ns at %s" $name $mode $corner {*}$earliest]
+  puts [format "INFO %s %s %s latest %.3f ns at %s" $name $mode $corner {*}$latest]
 
   set insertion [lindex $latest 0]
   set skew [expr { [lindex $latest 0] - [lindex $earliest 0] }]
   verdict [expr { $insertion <= $insertion_limit && $skew <= $skew_limit }] \
-    [format "clock %s at %s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over %d sinks" \
-      $name $corner $insertion $insertion_limit $skew $skew_limit [llength $sinks]]
+    [format "clock %s at %s %s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over %d sinks" \
+      $name $mode $corner $insertion $insertion_limit $skew $skew_limit [llength $sinks]]
 }
 
 if { $failures > 0 } {

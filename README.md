@@ -88,8 +88,8 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 | `make test-units` | the tile's and the configuration block's own benches |
 | `make tile-place`, `make tile-check` | the tile through placement, and its floorplan and scan check |
 | `make tile-final`, `make top-grt`, `make top-final` | the tile to GDS; the top through global routing or to GDS |
-| `make handoff` | each level's GDS, netlist, SPEF, SDC, LEF and Liberty at three corners, in `build/handoff/` |
-| `make signoff` | both levels from the committed files, `signoff` on each, and the project's own checks |
+| `make handoff` | after sign-off: each level's GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, standalone SDC and timing reports for each mode and corner, in `build/handoff/` (Integration notes) |
+| `make signoff` | both levels from the committed files, `signoff` on each, the project's own checks, the hand-off views and their agreement with sign-off |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
