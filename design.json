@@ -75,6 +75,7 @@
       "tests/cases/lut_rules",
       "tests/cases/lut_update",
       "tests/cases/resets",
+      "tests/cases/backlog_cuts",
       "tests/cases/random"
     ],
     "seconds": 40,

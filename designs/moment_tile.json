@@ -63,6 +63,7 @@
       "tests/cases/lut_rules",
       "tests/cases/lut_update",
       "tests/cases/resets",
+      "tests/cases/backlog_cuts",
       "tests/cases/random"
     ],
     "seconds": 40,

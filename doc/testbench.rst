@@ -88,8 +88,9 @@ Checks in every run
        1,000 ``clk_cfg`` cycles.
    * - AXI4-Lite in reset
      - ``cfg_awready`` and ``cfg_arready`` are 0 while either reset is
-       asserted. A write whose address or data was taken while ``rst_n`` was
-       asserted ends with SLVERR.
+       asserted, and ``cfg_wready``, ``cfg_bvalid`` and ``cfg_rvalid`` while
+       ``rst_cfg_n`` is asserted. A write whose address or data was taken
+       while ``rst_n`` was asserted ends with SLVERR.
    * - End of the case
      - ``FRAME_COUNT``, ``REJECT_COUNT`` and ``STATUS`` bits 0 to 2 as
        ``meta.hex`` gives them, and ``CTRL``, ``LAST_ROW``,
@@ -185,9 +186,11 @@ Runs
      - Power-up with both resets at the 4-cycle minimum, then at every
        ``clk`` offset across a LUT access: ``rst_cfg_n`` alone with a write
        and with a read, ``rst_n`` alone with a write and with a read, and
-       both with a write, each at its minimum length. Then the case runs with
-       exact records.
-     - cases 4 and 10
+       both with a write, each at its minimum length. Then the
+       ``backlog_cuts`` case runs with exact records. Its frames 1 and 2
+       end with the next ``pix_tuser`` inside row 60, which is
+       ``LAST_ROW``, while the row buffer is full.
+     - cases 4 and 10, row buffer tags
    * - ``+test=random +seed=2``
      - Random gaps, random changes of ``res_tready`` including holds, and
        host reads of ``STATUS``, the configuration and LUT entries that
@@ -199,8 +202,12 @@ Runs
        read-only registers, ``ID``, unused offsets reading 0 with OKAY, the
        whole LUT written and read back, the strobe rule with SLVERR, the
        holding register shared by all entries, ``LO`` reads from the SRAM,
-       and a write and a read presented together.
-     - interface document, section Registers
+       and a write and a read presented together. Then a read and a write
+       whose responses wait for their ready when ``rst_cfg_n`` falls, and a
+       write whose data come only after a core reset between its address
+       and its data, which must end with SLVERR.
+     - interface document, section Registers, and the configuration and
+       reset document, section Resets
 
 The cut access of the reset runs goes to LUT entry 40 x SLOTS, which the
 loader never reads, so the records do not depend on its outcome. The
@@ -284,58 +291,204 @@ Status
 ------
 
 On the RTL of this revision, built with the kit's SRAM models and a
-behavioural model of ``sg13g2_slgcp_1``, all twelve runs pass in about 8 s
-together, and ``frame_cycles`` is 8,533 with the ellipse latency of 28
-edges. To show that the checks can fail, we
+behavioural model of ``sg13g2_slgcp_1``, all twelve runs pass with 19.5 s
+of simulation together in the sign-off bench check of the mutant run after
+the tests of Mutant survivors, and ``frame_cycles`` is 8,533 with the
+ellipse latency of 28 edges. To show that the checks can fail, we
 ran the bench on ten copies of the RTL, each with one fault (the result or
 queue stall ignored, ``res_tlast`` held at 0, the ``FRAME_CUT`` clear on the
 wrong bit, partial LUT strobes accepted, short rows not cut, zero ``m00`` not
 flagged, the loader's frame parity stuck, the count of a long row off by one,
 and ``cfg_awready`` not held by the core reset), with assertions switched
 off. Every fault failed at least one run. A truncated ``expect.hex`` and a
-wrong expected record failed too. The gate-level runs have not been tried
-with this bench.
+wrong expected record failed too. The checks added for the mutant
+survivors failed on the mutants that they kill.
+
+The sign-off tool's gatesim check passes with this bench at both levels,
+every run from three random starts and from all ones on the synthesized and
+the final netlist of the built databases (top 24 of 24 items, tile 4 of 4).
 
 Mutant survivors
 ----------------
 
 The sign-off tool's mutant check draws 30 mutants over all modules and 20
-more in control logic, and passed at both levels on this bench (top: 388 s at
-6 cores, tile: 96 s at 4 cores). These mutants survived and still need a
-better test:
+more in control logic. The tile's draw is simulated in ``u_tile0`` under
+this bench, with the runs ``workload`` and ``stall_sweep``. We ran the check
+of the default draw at both levels (``--only bench,mutants``, 3 cores)
+before and after the tests of this section. Both runs draw the same
+mutants. The tool replaces a mutant that it proves equivalent or sets aside
+with another draw, and the table counts those apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 10 12 26 26 26
 
    * - Level
-     - Mutant
-     - Why the bench misses it
+     - Draw
+     - Before
+     - After
+     - Left
    * - tile
-     - Slot moment registers never reset (``tile_register`` in
-       ``u_accumulator``), twice
-     - A window's first beat loads the moments, so the reset value is never
-       read. The bench has no run that reads a slot before its first beat.
+     - all
+     - 26 of 30, 1 proved
+     - 26 of 30, 1 proved
+     - 4 survivors
    * - tile
-     - The clock of one accumulator gate inverted at a pending-set gate
-     - Not analysed yet.
-   * - tile
-     - Bit 4 of a column offset stuck at 0 in the column compare of slot 8
-     - Only origin columns above 15 in slot 8 reach it, and no case puts
-       slot 8 there with a beat that tells the difference.
-   * - tile
-     - ``prm_valid_q`` never reset
-     - A random start leaves one stray parameter write, which the next load
-       of that slot overwrites before use.
+     - control
+     - 19 of 20, 2 proved
+     - 19 of 20, 2 proved
+     - 1 survivor
    * - top
-     - A slot moment register of tile 2 never reset
-     - As for the tile.
+     - all
+     - 28 of 30, 2 set aside
+     - 28 of 30, 2 set aside
+     - 2 survivors
    * - top
-     - A constant bit of the centroid quotient's saturation value
-     - Saturation needs moments that no legal window gives.
-   * - top
-     - The W-phase cut in the AXI4-Lite slave stuck at 0, the LUT read
-       capture flag, a tag load of the row buffer, ``cfg_rvalid`` and the
-       feeder's hold flag never reset
-     - Not analysed yet. Each needs a run that starts a W phase, a LUT read
-       or a frame from a state that a reset leaves.
+     - control
+     - 15 of 20, 2 proved, 1 set aside
+     - 18 of 20, 2 proved, 1 set aside
+     - 2 survivors
+
+The mutant check took 128 s before and 174 s after at the tile, and 729 s
+and 717 s at the top, on a machine shared with layout runs. The top's twelve
+runs took 17.1 s and then 19.5 s of simulation in all (the bench check's
+``rtl_simulation_s``).
+
+Killed by the new tests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Mutant (top)
+     - Run
+     - How it fails
+   * - ``state == DATA`` stuck at 0 as the condition of the cut update in
+       ``axil_slave``
+     - ``registers``
+     - A core reset falls between the address and the data of a write, and
+       the data come after ``link_block`` has fallen. The mutant forgets the
+       block and launches the write with the cleared holding registers, and
+       the write ends with OKAY instead of SLVERR.
+   * - ``cfg_rvalid`` never reset
+     - ``registers``
+     - ``rst_cfg_n`` falls just after a ``clk_cfg`` edge while a read
+       response waits for ``cfg_rready``. The mutant holds ``cfg_rvalid``
+       until the next ``clk_cfg`` edge, and the monitor samples it in
+       between.
+   * - ``wr_ptr[3:0] == i`` stuck at 1 in ``load_cut`` of tag 7 in
+       ``row_buffer``
+     - ``reset_lengths``
+     - Every mid-row cut tag is also written into ring row 7. Each frame
+       of ``backlog_cuts`` pushes 61 tags, and the input stops at 13
+       waiting rows, so rows 47 to 59 of frame 1 are in the buffer when its
+       cut is pushed into ring row 9, and row 58 sits in ring row 7. Its
+       tag then carries the end-of-frame bit, the feeder cuts the rest of
+       the frame, and the records of dot row 6 come back flagged.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+The seven other survivors cannot change an output under any input sequence
+that the specification allows. The arguments below come from reading the
+RTL, and no tool has proved them. Several rest on the rule of the
+configuration and reset document, section Minimum reset length: both clocks
+run while a reset is asserted, for at least 4 ``clk`` cycles. Every ``clk``
+unit of the core therefore sees ``clk`` edges while ``core_rst_n`` is low.
+
+- **Slot moment banks never reset** (group 0 of slot 3 and group 1 of slot
+  2 in the tile, group 1 of slot 5 in the top's ``u_tile2``). The bank's gate
+  is open while the reset is low, and the bank's input ``total`` is 0 then,
+  because the read copies, the increments and the cut flag that feed the
+  add are held at 0 by the same reset. The bank therefore loads 0 on the
+  first ``clk`` edge of every reset and holds the design's reset value from
+  then on. Before that edge it may keep an old value, but it is read only
+  through ``inc_read``, which the reset holds at 0, so no slot, close
+  register or output sees it.
+- **prm_valid_q never reset** (tile). Its input is the loader's
+  ``prm_valid``, which ``core_rst_n`` clears at the same time, so the flop
+  loads 0 on the first ``clk`` edge of every reset. Until that edge a stale
+  1 raises ``pending_write`` of one slot, but the pending sets and pending
+  bits are held by their asynchronous reset and take nothing.
+- **Bit 5 of slot 8's column offset stuck at 0 in the column compare**
+  (tile). ``col_offset`` is the 6-bit difference of ``in_col`` and the
+  origin column. With bit 5 ignored, the compare also matches differences
+  of -32 and -31. The first cannot occur with 5-bit columns, and the second
+  needs origin column 31 with ``in_col`` 0. Rule 1 of the loader rejects
+  origin columns above 30, and an active set holds either an accepted entry
+  or the reset value, so slot 8 never has origin column 31.
+- **Bit 2 of the centroid quotient's saturation value** (top, ``9'h1FF`` in
+  ``ellipse_centroid``). The value is used only when ``saturate`` is 1 for
+  a window that enters the divider, which needs m10 or m01 of at least 32
+  times m00 with m00 above 0. Windows that are cut or have m00 at 0 are
+  flagged and skip the arithmetic. Every pixel of a window lies at most 31
+  columns and 23 rows from its origin, and the tile sums exactly, so m10 is
+  at most 31 m00 and m01 at most 23 m00. The same branch is the one that
+  coverage reports as not taken.
+- **~lut_start stuck at 1 in read_captured** (top, ``cfg_regs``). For a LUT
+  read the mutant also loads the response register at EXEC, with the
+  register decode's 0 and no error. The LUT word overwrites it in the
+  cycle of ``lut_rvalid``, before ``ack_toggle`` flips. The slave copies
+  the response only once the toggles match after that flip, or answers
+  SLVERR with data 0 when ``link_block`` cuts the access, and ``link_clear``
+  clears the register after a reset of either domain. The extra load is
+  never copied.
+- **The feeder's hold flag never reset** (top). Its input is the global
+  stall, which ``stall_ctrl`` clears with the same ``core_rst_n``, so the
+  flop loads 0 on the first ``clk`` edge of every reset. Until then a stale
+  1 only lowers ``go``. Every feeder output that ``go`` gates is also held
+  at 0 by a reset register of the feeder or the loader in that interval,
+  and the ``go`` output drives only assertions.
+- **Clock inverted at the gate of pending set 5** (tile, the clock pin of
+  ``u_match.pending[5].u_set``'s gate, named after an accumulator gate on
+  the same net). This one is analysed in full below.
+
+With its clock pin inverted, the latch of ``sg13g2_slgcp_1`` is transparent
+while ``clk`` is high and closes on the falling edge, and ``GCLK`` is the
+inverted clock ANDed with the latch. In RTL simulation the gate passes one
+pulse in each cycle in which ``pending_write[5]`` is high. The pulse rises
+on the falling edge of ``clk`` and ends on the next rising edge. The enable
+changes only on rising edges, while the inverted clock holds ``GCLK`` low,
+so the gate gives no glitch. The 51 flops of the pending set thus load
+``prm_data_q`` half a cycle before the design would load it at the end of
+the same cycle. They load the same value, because ``prm_data_q`` changes
+only on rising edges. In reset the gate is open, and the asynchronous reset
+holds the flops.
+
+The early value is seen only by slot 5's active set, which loads the
+pending set on a rising edge with ``advance`` and ``update[5]``. At the edge
+that ends the write cycle it takes the new set in place of the old one.
+This matters only if slot 5's pending bit is already set at that edge,
+that is, for a second write to slot 5 while its first set still waits, in
+the cycle in which that set moves. With the pending bit clear, the active
+set loads with its valid bit clear, and its fields are never used.
+
+The loader never makes such a write. It begins a tile's dot row only on a
+``prm_ready`` sampled after its previous write to that tile has reached the
+pending bits (the tile document, section Parameter sets). ``prm_ready`` is
+high only while no pending bit of the tile is set, and a dot row writes each
+slot once. The tile's previous writes come from the dot row four rows
+earlier, with three whole dot rows of reads in between. No input sequence
+at the top's ports can therefore show the mutant. At the tile's own ports a
+second write to one slot that ignores ``prm_ready`` would show it. The
+tile's unit test follows the loader's rule, and we ran it with this mutant
+on in the sign-off tool's mutated netlist of the tile, where it passes as
+well. In a netlist the inverted clock would be a half-cycle timing path,
+which zero-delay simulation cannot show.
+
+Weaknesses
+~~~~~~~~~~
+
+- The tile's mutants are driven only through the top. All five tile
+  survivors need inputs that the top never gives the tile (a second write
+  to a waiting slot, origin column 31, ``prm_valid`` high as the reset
+  ends, or a reset without a clock edge), so they stay survivors at the
+  tile level.
+- ``backlog_cuts`` relies on the row buffer filling during the padding of
+  frame 0 and staying full at the full input rate. A change of the buffer's
+  room threshold, of the frame lengths or of the run's input gaps moves the
+  rows that wait at each cut.
+- The equivalence arguments hold only while resets keep to the minimum
+  length with both clocks running, which the bench does, and while the
+  loader keeps to its ``prm_ready`` rule.

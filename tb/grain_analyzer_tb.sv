@@ -209,6 +209,8 @@ module grain_analyzer_tb;
   int read_addresses = 0;
   int read_responses = 0;
   bit axi_jitter = 1'b0;
+  int response_wait = -1;                     // cycles before bready or rready, when not negative
+  int data_delay = -1;                        // cycles before wvalid, when not negative
   int write_requests = 0;
   int write_served = 0;
   logic [12:0] write_request_address = '0;
@@ -571,6 +573,7 @@ module grain_analyzer_tb;
 
   initial begin : axi_monitor
     bit ready_reported;
+    bit channel_reported;
     bit write_held;
     bit read_held;
     bit write_cut;
@@ -578,6 +581,7 @@ module grain_analyzer_tb;
     logic [1:0] held_bresp;
     logic [33:0] held_read;
     ready_reported = 1'b0;
+    channel_reported = 1'b0;
     write_held = 1'b0;
     read_held = 1'b0;
     write_cut = 1'b0;
@@ -595,6 +599,16 @@ module grain_analyzer_tb;
         ready_reported = 1'b1;
       end else begin
         ready_reported = 1'b0;
+      end
+
+      // Every other ready and valid falls with rst_cfg_n
+      if (armed && !rst_cfg_n && (cfg_wready || cfg_bvalid || cfg_rvalid)) begin
+        if (!channel_reported)
+          fail($sformatf("cfg_wready %b cfg_bvalid %b cfg_rvalid %b while rst_cfg_n is asserted", cfg_wready, cfg_bvalid,
+                         cfg_rvalid));
+        channel_reported = 1'b1;
+      end else begin
+        channel_reported = 1'b0;
       end
 
       if (!armed || !rst_cfg_n) begin
@@ -675,6 +689,10 @@ module grain_analyzer_tb;
     address_wait = axi_jitter ? random_below(RANDOM_CFG, 3) : 0;
     data_wait = axi_jitter ? random_below(RANDOM_CFG, 3) : 0;
     ready_wait = axi_jitter ? random_below(RANDOM_CFG, 4) : 0;
+    if (data_delay >= 0)
+      data_wait = data_delay;
+    if (response_wait >= 0)
+      ready_wait = response_wait;
     address_taken = 1'b0;
     data_taken = 1'b0;
     response = NO_RESPONSE;
@@ -757,6 +775,8 @@ module grain_analyzer_tb;
     bit address_taken;
     address_wait = axi_jitter ? random_below(RANDOM_CFG, 3) : 0;
     ready_wait = axi_jitter ? random_below(RANDOM_CFG, 4) : 0;
+    if (response_wait >= 0)
+      ready_wait = response_wait;
     address_taken = 1'b0;
     response = NO_RESPONSE;
     data = '0;
@@ -1164,6 +1184,73 @@ module grain_analyzer_tb;
     check_configuration();
     reg_check(ADDR_STATUS, 32'h3, 32'h0, "STATUS after both resets");
     reg_check(ADDR_FRAME_COUNT, 32'hFFFF, 32'h0, "FRAME_COUNT after both resets");
+  endtask
+
+  // rst_cfg_n falls while a response waits for its ready. The valid must fall with it, and the access
+  // stays performed, because it had been answered.
+  task automatic cfg_reset_during_response(bit write_access);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    int samples;
+    value = write_access ? 32'h0000_0456 : knot_threshold_value;
+    response_wait = 64;
+    fork
+      begin
+        if (write_access)
+          axi_write(ADDR_KNOT_THRESHOLD, value, 4'b1111, response);
+        else
+          axi_read(ADDR_KNOT_THRESHOLD, data, response);
+      end
+      begin
+        samples = 0;
+        cfg_sample();
+        while (!(write_access ? cfg_bvalid : cfg_rvalid) && samples < 48) begin
+          cfg_sample();
+          samples++;
+        end
+        if (samples >= 48)
+          fail($sformatf("no %s to cut with rst_cfg_n", write_access ? "cfg_bvalid" : "cfg_rvalid"));
+        cfg_drive();
+        rst_cfg_n = 1'b0;
+        hold_resets(1'b0, 1'b1, RESET_MINIMUM);
+      end
+    join
+    response_wait = -1;
+    if (response !== NO_RESPONSE)
+      fail($sformatf("%s of KNOT_THRESHOLD ends with %s across rst_cfg_n, expected no response",
+                     write_access ? "write" : "read", response_name(response)));
+    knot_threshold_value = value;
+    holding_value = '0;
+    holding_known = 1'b1;
+    check_configuration();
+  endtask
+
+  // rst_n falls between the address and the data of a write, and the data come only after the link has been
+  // cleared and released. The write ends with SLVERR and is not performed.
+  task automatic core_reset_between_address_and_data();
+    int samples;
+    data_delay = 40;
+    fork
+      write_expect(ADDR_KNOT_THRESHOLD, 32'h0000_0789, 4'b1111, SLVERR);
+      begin
+        samples = 0;
+        cfg_sample();
+        while (!(cfg_awvalid && cfg_awready) && samples < 48) begin
+          cfg_sample();
+          samples++;
+        end
+        if (samples >= 48)
+          fail("no address handshake to cut with rst_n");
+        cfg_drive();
+        rst_n = 1'b0;
+        run_state = RUN_OFF;
+        core_register_reset();
+        hold_resets(1'b1, 1'b0, RESET_MINIMUM);
+      end
+    join
+    data_delay = -1;
+    check_configuration();
   endtask
 
   // CASE FLOW
@@ -1680,6 +1767,12 @@ module grain_analyzer_tb;
     if (data !== 32'h8888_0013)
       fail($sformatf("LUT[19].HI read presented with its write returns 0x%08h, expected 0x88880013", data));
     lut_check(19);
+
+    // Responses cut by rst_cfg_n, and a write's data after a core reset
+    cfg_reset_during_response(1'b0);
+    cfg_reset_during_response(1'b1);
+    core_reset_between_address_and_data();
+    lut_check(19);
     check_configuration();
     reg_check(ADDR_STATUS, 32'h7, 32'h0, "STATUS at the end");
   endtask
@@ -1722,7 +1815,7 @@ module grain_analyzer_tb;
   task automatic test_reset_lengths();
     int spare;
     int span;
-    bring_up("resets", RESET_MINIMUM);
+    bring_up("backlog_cuts", RESET_MINIMUM);
     cycle_limit = 400000;
     spare = lut_limit < LUT_WORDS ? lut_limit : LUT_WORDS - 1;
     lut_write(spare, 64'h0246_8ACE_1357_9BDF);

@@ -332,6 +332,19 @@ def make_resets():
                 "give flagged records.", stream, lut, 60)
 
 
+def make_backlog_cuts():
+    # The padding after frame 0 fills the row buffer, and the input then keeps it full, so each cut tag is
+    # pushed while the rows before it wait. A cut in the LAST_ROW row gives a tag with the end-of-frame bit,
+    # so a tag written into a waiting ring row ends that frame early and flags the records after it.
+    rng = random.Random("backlog_cuts")
+    lut, _ = grid_lut(rng, range(10), lambda dot_row: WORKLOAD_COLUMNS, lambda dot_row: 6 * dot_row)
+    frames = [dot_frame(rng, lut, rows=61) for _ in range(4)]
+    stream = [frames[0], cut_mid_row(frames[1], 9), cut_mid_row(frames[2], 9), frames[3]]
+    return case("backlog_cuts", "Four short frames. Frames 1 and 2 end with the next tuser on beat 9 of "
+                "row 60, which is LAST_ROW, while the padding of the frame before keeps the row buffer "
+                "full. Dot rows 7 to 9 reach past LAST_ROW and give flagged records.", stream, lut, 60)
+
+
 def make_random():
     rng = random.Random("random")
     lut = random_lut(rng, fill=0.8, breaks=4)
@@ -344,7 +357,8 @@ def make_random():
 
 
 BUILDERS = [make_workload, make_backpressure, make_adjacent_windows, make_frames_rows, make_stall_sweep,
-            make_early_tuser, make_lut_rules, make_lut_update, make_resets, make_random]
+            make_early_tuser, make_lut_rules, make_lut_update, make_resets, make_backlog_cuts,
+            make_random]
 
 
 # CHECKS

@@ -88,3 +88,16 @@ def test_lut_update_window_is_stated():
     new_columns = [1, 5, 9, 12, 16, 20, 23, 27, 30]
     late = [record for record in spec["result"].records if record.frame == 1 and record.dot < 36]
     assert [record.origin_col for record in sorted(late, key=lambda record: record.dot)] == (new_columns * 4)[:-1]
+
+
+def test_backlog_cuts_end_in_the_last_row():
+    result = built("backlog_cuts")["result"]
+    assert len(result.frames) == 4
+    assert not result.frame_cut
+    for index, frame in enumerate(result.frames):
+        assert len(frame.rows) == 61
+        assert [len(row) for row in frame.rows[:60]] == [gm.ROW_BEATS] * 60
+        assert len(frame.rows[60]) == (9 if index in (1, 2) else gm.ROW_BEATS)
+    assert result.frame_records == [90] * 4
+    for record in result.records:
+        assert (record.value == FLAG) == (record.dot // gen_cases.SLOTS >= 7)
