@@ -313,28 +313,44 @@ Mutant survivors
 
 The sign-off tool's mutant check draws 30 mutants over all modules and 20
 more in control logic. The tile's draw is simulated in ``u_tile0`` under
-this bench, with the runs ``workload`` and ``stall_sweep``. We ran the check
-of the default draw at both levels (``--only bench,mutants``, 3 cores)
-before and after the tests of this section. Both runs draw the same
-mutants. The tool replaces a mutant that it proves equivalent or sets aside
-with another draw, and the table counts those apart.
+this bench, with the runs ``workload`` and ``stall_sweep``. The tile's
+sign-off configuration also names the tile's unit testbench
+(``tests/tile/tile_tb.sv``) as an extra bench, with three runs: the
+``tile_reload`` case with random stall bursts and with no stall, and the
+``tile_random`` case. The unit testbench drives the tile's ports directly,
+so it can give the tile input sequences that the top never produces. The
+tool uses an extra bench for the mutant and coverage checks only, not for
+the bench and gatesim checks.
+
+We ran the check of the default draw at both levels (``--only
+bench,mutants``, 3 cores) before and after the top-level tests of this
+section, and then at the tile with the unit testbench (runs
+``tile_extra_2`` and ``tile_extra_5``, ``--only
+lock,design,bench,mutants``, 3 cores, the second on the final files with
+the same verdicts). The tool
+replaces a mutant that it proves equivalent or sets aside with another draw,
+and the table counts those apart. Apart from such replacements, all runs
+draw the same mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 26 26 26
+   :widths: 10 10 21 21 20 18
 
    * - Level
      - Draw
      - Before
-     - After
+     - Top-level tests
+     - Unit testbench
      - Left
    * - tile
      - all
      - 26 of 30, 1 proved
      - 26 of 30, 1 proved
-     - 4 survivors
+     - 27 of 30
+     - 3 survivors
    * - tile
      - control
+     - 19 of 20, 2 proved
      - 19 of 20, 2 proved
      - 19 of 20, 2 proved
      - 1 survivor
@@ -342,17 +358,33 @@ with another draw, and the table counts those apart.
      - all
      - 28 of 30, 2 set aside
      - 28 of 30, 2 set aside
+     - not used
      - 2 survivors
    * - top
      - control
      - 15 of 20, 2 proved, 1 set aside
      - 18 of 20, 2 proved, 1 set aside
+     - not used
      - 2 survivors
 
-The mutant check took 128 s before and 174 s after at the tile, and 729 s
-and 717 s at the top, on a machine shared with layout runs. The top's twelve
-runs took 17.1 s and then 19.5 s of simulation in all (the bench check's
-``rtl_simulation_s``).
+The unit testbench kills mutant 18 and also catches mutant 17, which the
+earlier runs had proved equivalent and replaced with mutant 30. Mutant 17
+is therefore counted, and mutant 30 is no longer drawn. The tool counts an
+extra bench toward the bars but not at a release, and for run
+``tile_extra_5`` it reports the tile's all draw as 25 of 30 (83.3%) by the
+top-level bench alone, under the 85% bar.
+
+The mutant check took 128 s before and 174 s after the top-level tests at
+the tile, 174 s and 145 s with the unit testbench (runs ``tile_extra_2``
+and ``tile_extra_5``), and
+729 s and 717 s at the top, on a machine shared with layout runs. The
+top's twelve runs took 17.1 s and then 19.5 s of simulation in all (the
+bench check's ``rtl_simulation_s``). The unit testbench's three runs take
+0.07 s, 0.09 s and 0.20 s in the tool's Verilator build, against about
+2.3 s for each of the two top-level runs of the tile's check. The tile's
+gatesim check still passes 4 of 4 items with the extra bench configured
+(run ``tile_gatesim_1``, 152 s), and coverage stays at 59 of 59 lines and
+24 of 24 branches (run ``tile_extra_4``).
 
 Killed by the new tests
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,15 +419,79 @@ Killed by the new tests
        tag then carries the end-of-frame bit, the feeder cuts the rest of
        the frame, and the records of dot row 6 come back flagged.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Mutant (tile)
+     - Run
+     - How it fails
+   * - Clock inverted at the gate of pending set 5 (mutant 18, the clock
+       pin of ``u_match.pending[5].u_set``'s gate, named after an
+       accumulator gate on the same net)
+     - ``tile_reload``, no stall
+     - Slot 5's second set is written in the cycle in which its first set
+       moves. The mutant's pending set takes the second set half a cycle
+       early, so the active set gets it in place of the first. The window of
+       dot 23 is never pushed, the later pushes come one place early, and
+       the run times out with ``prm_ready`` low.
+   * - ``~rst_n`` stuck at 0 in the enable of the gate of slot 8's active
+       set (mutant 17)
+     - ``tile_reload``, no stall
+     - The unit testbench holds ``rst_n`` low from time 0, with no falling
+       edge, and the tool starts each run from random values. With its gate
+       closed in reset, slot 8's active set keeps its start value, and the
+       first window of slot 8 (dot 26) is lost. This is the case for which
+       the gate is open in reset (the configuration and reset document,
+       section Clock gating).
+
+The ``tile_reload`` case is written by ``tests/tile/gen_tile_case.py
+--reload``. Each frame has two dot rows of the tile. Each slot that has a
+window in both gets its two sets in consecutive loads, and each pair waits
+until the slot's previous window has closed. Unless the loader is frozen
+between the two loads, the first set then moves at the edge that ends the
+second write. Every slot is paired in the first frame.
+The testbench's stall source stays low from the first load of a pair to
+the second, because a freeze between them would hold the first set back
+and let the second one overwrite it. The case has 3 frames (72, 72 and 96
+rows, 7,964 lines) and 37 pushes, 8 of them cut. It runs for 8,028 cycles
+with no stall and 13,431 with random bursts, and every slot sees at least
+one second write in the cycle of its move in the run with no stall (slot
+5 sees two). We counted those writes with a monitor of the tile's internal
+signals in Icarus, which is not part of the testbench.
+
+The three runs pass on the RTL in Icarus and in the tool's Verilator
+build, and ``tile_random`` gives the same figures as before (98 pushes,
+26,415 cycles). A corrupted expected push fails the
+reload case, and so does a stall source that ignores the pair mark, which
+lets slot 4's second set overwrite its first.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
-The seven other survivors cannot change an output under any input sequence
-that the specification allows. The arguments below come from reading the
-RTL, and no tool has proved them. Several rest on the rule of the
-configuration and reset document, section Minimum reset length: both clocks
-run while a reset is asserted, for at least 4 ``clk`` cycles. Every ``clk``
-unit of the core therefore sees ``clk`` edges while ``core_rst_n`` is low.
+The six arguments below cover the eight survivors that remain, four at
+each level. None of them can change an output under any input sequence
+that the specification allows. The arguments come from reading the RTL,
+and no tool has proved them. Several rest on the rule of the configuration
+and reset document, section Minimum reset length: both clocks run while a
+reset is asserted, for at least 4 ``clk`` cycles. Every ``clk`` unit of the
+core therefore sees ``clk`` edges while ``core_rst_n`` is low.
+
+At the tile's own ports the same arguments need rules of the tile's input
+sequences, which the top meets by construction and the unit testbench
+keeps as well:
+
+- ``rst_n`` is low across at least one rising edge of a running ``clk``.
+  The top's reset synchronizer releases ``core_rst_n`` on the second ``clk``
+  edge after the pin rises, and the unit testbench holds ``rst_n`` low for
+  four edges.
+- ``prm_valid`` is low at every ``clk`` edge at which ``rst_n`` is low. At
+  the top the loader is reset by the same ``core_rst_n``.
+- Every set written on ``prm_data`` has an ``origin_col`` of at most 30 and
+  an ``origin_row`` of at most 240, as LUT entries have (the interface
+  document, section LUT entries).
+
+The bullets below name the rule that each survivor needs.
 
 - **Slot moment banks never reset** (group 0 of slot 3 and group 1 of slot
   2 in the tile, group 1 of slot 5 in the top's ``u_tile2``). The bank's gate
@@ -405,19 +501,30 @@ unit of the core therefore sees ``clk`` edges while ``core_rst_n`` is low.
   first ``clk`` edge of every reset and holds the design's reset value from
   then on. Before that edge it may keep an old value, but it is read only
   through ``inc_read``, which the reset holds at 0, so no slot, close
-  register or output sees it.
+  register or output sees it. At the tile's ports this needs the first
+  rule, a clock edge in every reset.
 - **prm_valid_q never reset** (tile). Its input is the loader's
   ``prm_valid``, which ``core_rst_n`` clears at the same time, so the flop
   loads 0 on the first ``clk`` edge of every reset. Until that edge a stale
   1 raises ``pending_write`` of one slot, but the pending sets and pending
-  bits are held by their asynchronous reset and take nothing.
+  bits are held by their asynchronous reset and take nothing. At the tile's
+  ports this needs the first two rules. A ``prm_valid`` that is high at the
+  last edge of a reset would show the mutant as a write of zeros into slot
+  0 after the release.
 - **Bit 5 of slot 8's column offset stuck at 0 in the column compare**
   (tile). ``col_offset`` is the 6-bit difference of ``in_col`` and the
   origin column. With bit 5 ignored, the compare also matches differences
   of -32 and -31. The first cannot occur with 5-bit columns, and the second
   needs origin column 31 with ``in_col`` 0. Rule 1 of the loader rejects
   origin columns above 30, and an active set holds either an accepted entry
-  or the reset value, so slot 8 never has origin column 31.
+  or the reset value, so slot 8 never has origin column 31. Origin column
+  31 is outside the tile's range as well, which is the third rule above. A
+  window's last beat is beat ``origin_col + 1`` (the specification, section
+  Tile operation), ``bc_col`` ends at 31 (the interface document, section
+  Tile ports), and the tile document, section Parameter sets, relies on
+  every window having its last beat within its frame. A window at column
+  31 would never close, with or without the mutant, so the unit testbench
+  has no expected result to check it against.
 - **Bit 2 of the centroid quotient's saturation value** (top, ``9'h1FF`` in
   ``ellipse_centroid``). The value is used only when ``saturate`` is 1 for
   a window that enters the divider, which needs m10 or m01 of at least 32
@@ -440,55 +547,55 @@ unit of the core therefore sees ``clk`` edges while ``core_rst_n`` is low.
   1 only lowers ``go``. Every feeder output that ``go`` gates is also held
   at 0 by a reset register of the feeder or the loader in that interval,
   and the ``go`` output drives only assertions.
-- **Clock inverted at the gate of pending set 5** (tile, the clock pin of
-  ``u_match.pending[5].u_set``'s gate, named after an accumulator gate on
-  the same net). This one is analysed in full below.
+
+Second write to a pending slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 18 was argued equivalent under the top's use, because the loader
+writes each slot once in a dot row and starts a dot row only on
+``prm_ready``. At the tile's own ports the input that shows it is legal.
+The tile document, section Parameter sets, states that ``prm_valid``
+writes ``prm_data`` into the pending set of ``prm_slot`` and sets that
+slot's pending bit, and that if ``prm_valid`` writes a slot in the cycle of
+that slot's move, the new set stays pending and the old one moves. Its only
+rule on the order of writes is that a dot row starts on a ``prm_ready``
+sampled at least three edges after the previous pulse. Nothing forbids a
+second write to a slot whose set is still pending, and the outcome of one
+in the cycle of the move is specified.
 
 With its clock pin inverted, the latch of ``sg13g2_slgcp_1`` is transparent
 while ``clk`` is high and closes on the falling edge, and ``GCLK`` is the
 inverted clock ANDed with the latch. In RTL simulation the gate passes one
-pulse in each cycle in which ``pending_write[5]`` is high. The pulse rises
-on the falling edge of ``clk`` and ends on the next rising edge. The enable
-changes only on rising edges, while the inverted clock holds ``GCLK`` low,
-so the gate gives no glitch. The 51 flops of the pending set thus load
-``prm_data_q`` half a cycle before the design would load it at the end of
-the same cycle. They load the same value, because ``prm_data_q`` changes
-only on rising edges. In reset the gate is open, and the asynchronous reset
-holds the flops.
-
-The early value is seen only by slot 5's active set, which loads the
-pending set on a rising edge with ``advance`` and ``update[5]``. At the edge
-that ends the write cycle it takes the new set in place of the old one.
-This matters only if slot 5's pending bit is already set at that edge,
-that is, for a second write to slot 5 while its first set still waits, in
-the cycle in which that set moves. With the pending bit clear, the active
-set loads with its valid bit clear, and its fields are never used.
-
-The loader never makes such a write. It begins a tile's dot row only on a
-``prm_ready`` sampled after its previous write to that tile has reached the
-pending bits (the tile document, section Parameter sets). ``prm_ready`` is
-high only while no pending bit of the tile is set, and a dot row writes each
-slot once. The tile's previous writes come from the dot row four rows
-earlier, with three whole dot rows of reads in between. No input sequence
-at the top's ports can therefore show the mutant. At the tile's own ports a
-second write to one slot that ignores ``prm_ready`` would show it. The
-tile's unit test follows the loader's rule, and we ran it with this mutant
-on in the sign-off tool's mutated netlist of the tile, where it passes as
-well. In a netlist the inverted clock would be a half-cycle timing path,
-which zero-delay simulation cannot show.
+pulse in each cycle in which ``pending_write[5]`` is high, from the falling
+edge of ``clk`` to the next rising edge. The 51 flops of the pending set
+thus load ``prm_data_q`` half a cycle early. This is seen only by slot 5's
+active set, and only when it loads at the edge that ends the write, that
+is, for a second write to slot 5 in the cycle in which its first set
+moves. In a netlist the inverted clock would also be a half-cycle timing
+path, which zero-delay simulation cannot show.
 
 Weaknesses
 ~~~~~~~~~~
 
-- The tile's mutants are driven only through the top. All five tile
-  survivors need inputs that the top never gives the tile (a second write
-  to a waiting slot, origin column 31, ``prm_valid`` high as the reset
-  ends, or a reset without a clock edge), so they stay survivors at the
-  tile level.
+- The tool does not count the unit testbench at a release. By the
+  top-level bench alone, the tile's all draw of run ``tile_extra_5`` gives
+  25 of 30 (83.3%), under the 85% bar, because mutant 17 is caught and no
+  longer replaced. We have not run a release to see how the tool then draws
+  the tile's mutants.
+- Mutant 17 is caught only through the simulator's start state, with a
+  reset that is low from time 0. A flop with an asynchronous reset takes it
+  without a clock edge in silicon.
+- The reload case gives a second write only to an idle slot, where the
+  first set moves on the next edge. A second write in the cycle of a move
+  at a window's last beat, with a set already pending, and a second write
+  that overwrites a set still waiting behind an active window are not
+  driven.
+- The three tile-level rules of Equivalent mutants are not stated in the
+  tile document. The tile's unit testbench keeps them, and the top meets
+  them by construction.
 - ``backlog_cuts`` relies on the row buffer filling during the padding of
   frame 0 and staying full at the full input rate. A change of the buffer's
   room threshold, of the frame lengths or of the run's input gaps moves the
   rows that wait at each cut.
 - The equivalence arguments hold only while resets keep to the minimum
-  length with both clocks running, which the bench does, and while the
-  loader keeps to its ``prm_ready`` rule.
+  length with both clocks running, which both benches do.

@@ -44,3 +44,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The tile's own bench drives inputs at the tile's ports that the top never
+# produces, such as a second load to a slot whose first set is still pending.
+[[extra_bench]]
+top = "tile_tb"
+files = ["tests/tile/tile_tb.sv"]
+plusargs = [
+  "+case=tests/cases/tile_reload",
+  "+case=tests/cases/tile_reload +stall_percent=0",
+  "+case=tests/cases/tile_random",
+]

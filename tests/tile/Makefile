@@ -1,6 +1,7 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/tile_test
 CASE := $(ROOT)/tests/cases/tile_random
+RELOAD := $(ROOT)/tests/cases/tile_reload
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL := $(ROOT)/rtl/moment_tile.sv $(wildcard $(ROOT)/rtl/tile_*.sv) $(ROOT)/rtl/clock_gate.sv
 SIM := $(BUILD)/tile_tb.vvp
@@ -10,7 +11,9 @@ RUN := vvp -n $(SIM) +case=$(CASE)
 
 test: $(SIM)
 	$(RUN) | tee $(BUILD)/test.log
+	vvp -n $(SIM) +case=$(RELOAD) | tee $(BUILD)/reload.log
 	grep -q "TILE TEST PASS" $(BUILD)/test.log
+	grep -q "TILE TEST PASS" $(BUILD)/reload.log
 
 # Periodic stalls whose periods are prime to the 32-beat row, so that the
 # freeze meets every phase of a window close and a parameter load.
@@ -30,13 +33,16 @@ slots8: $(BUILD)/tile_tb_8.vvp
 	grep -q "TILE TEST PASS" $(BUILD)/slots8.log
 
 # Seed 3 writes a slot's parameters in the cycle of that slot's move, and
-# activates a set of the next frame under beats of the current one.
+# activates a set of the next frame under beats of the current one. The
+# reload case writes a slot's next set right behind its first one, so that
+# the second write meets the move of a set that is still pending.
 case:
 	python3 gen_tile_case.py --seed 3 --out $(CASE)
+	python3 gen_tile_case.py --reload --seed 1 --rows 72,72,96 --cut-frame 2 --cut-from 40 --out $(RELOAD)
 
-$(BUILD)/tile_tb_8.vvp: tile_tb.sv $(RTL)
+$(BUILD)/tile_tb_8.vvp: tile_tb.sv slots8.sv $(RTL)
 	mkdir -p $(BUILD)
-	iverilog -g2012 -P tile_tb.SLOTS=8 -o $@ -s tile_tb tile_tb.sv $(RTL) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v 2> $(BUILD)/compile_8.log || (cat $(BUILD)/compile_8.log; false)
+	iverilog -g2012 -P tile_tb.SLOTS=8 -o $@ -s tile_tb -s slots8 tile_tb.sv slots8.sv $(RTL) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v 2> $(BUILD)/compile_8.log || (cat $(BUILD)/compile_8.log; false)
 
 $(SIM): tile_tb.sv $(RTL)
 	mkdir -p $(BUILD)

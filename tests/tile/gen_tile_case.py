@@ -67,6 +67,55 @@ def make_windows(rng, frame, rows, tile, slots, saturate):
     return groups
 
 
+def make_reload_windows(rng, frame, rows, tile, slots, saturate, last_close):
+    # Two dot rows a frame, loaded as one group. A slot that has a window in
+    # both gets its second set written right after its first, so that the
+    # second write meets the move of the first set. Every slot is paired in
+    # the first frame. A slot's first load waits until its previous window
+    # has closed, so that the slot is idle when the pair arrives.
+    parity = 1 - frame % 2
+    first_row = rng.randrange(0, 4)
+    second_row = first_row + WINDOW_ROWS + rng.choice([0, 1, 3])
+    assert second_row + WINDOW_ROWS <= rows
+    if frame == 0:
+        paired = set(range(slots))
+        single = set()
+    else:
+        paired = set(rng.sample(range(slots), rng.randrange(1, slots + 1)))
+        single = set(rng.sample(sorted(set(range(slots)) - paired), rng.randrange(0, slots - len(paired) + 1)))
+    rows_used = [(0, first_row, sorted(paired | single)), (1, second_row, sorted(paired))]
+    windows = {}
+    for step, origin_row, used in rows_used:
+        dot_row = tile + 4 * (2 * frame + step)
+        count = len(used)
+        spread = sorted(rng.randrange(0, 30 - 2 * (count - 1) + 1) for _ in range(count))
+        for index, slot in enumerate(used):
+            if saturate:
+                threshold, background = 0, 0
+            else:
+                threshold = rng.randrange(0, 200)
+                background = rng.choice([0, rng.randrange(0, 256), max(0, threshold - rng.randrange(0, 40))])
+            windows[slot, step] = {
+                "slot": slot,
+                "col": spread[index] + 2 * index,
+                "row": origin_row,
+                "threshold": threshold,
+                "background": background,
+                "offset": rng.randrange(0, 4096),
+                "dot": dot_row * slots + slot,
+                "parity": parity,
+                "first_row": True,
+                "pair": step == 0 and slot in paired,
+                "wait_for": last_close.get(slot) if step == 0 else None,
+            }
+    group = []
+    for slot in range(slots):
+        for step in (0, 1):
+            if (slot, step) in windows:
+                group.append(windows[slot, step])
+    return [group]
+
+
 def make_frame_beats(rng, rows, saturate, row_lengths, cut_from):
     # Rows from cut_from on stand for a frame that ended early, and are
     # broadcast with every beat cut.
@@ -170,6 +219,8 @@ def main():
     parser.add_argument("--saturate", type=int, default=1, help="frame with full pixels and no threshold")
     parser.add_argument("--cut-frame", type=int, default=2, help="frame that ends early")
     parser.add_argument("--cut-from", type=int, default=100, help="first cut row of that frame")
+    parser.add_argument("--reload", action="store_true",
+                        help="pairs of loads to one slot instead of the loader's dot rows")
     parser.add_argument("--out", default="tests/cases/tile_random")
     args = parser.parse_args()
 
@@ -180,9 +231,13 @@ def main():
     loads = []
     pushes = []
     start_loads = []
+    last_close = {}
     for frame, rows in enumerate(frame_rows):
         saturate = frame == args.saturate
-        groups = make_windows(rng, frame, rows, args.tile, args.slots, saturate)
+        if args.reload:
+            groups = make_reload_windows(rng, frame, rows, args.tile, args.slots, saturate, last_close)
+        else:
+            groups = make_windows(rng, frame, rows, args.tile, args.slots, saturate)
 
         # A short row that ends just before the last beat of one window
         row_lengths = {}
@@ -193,6 +248,10 @@ def main():
         beats = make_frame_beats(rng, rows, saturate, row_lengths, cut_from)
         windows = [window for group in groups for window in group]
         pushes += accumulate(beats, windows)
+        for window in windows:
+            last_close[window["slot"]] = next(beat for beat in beats
+                                              if beat["row"] == window["row"] + WINDOW_ROWS - 1
+                                              and beat["col"] == window["col"] + 1)
 
         needed = len(loads)
         if groups and groups[0][0]["first_row"]:
@@ -200,7 +259,11 @@ def main():
         start_loads.append(needed)
         for group in groups:
             for index, window in enumerate(group):
-                loads.append(parameter_word(window) | window["slot"] << 51 | int(index == 0) << 55)
+                word = (parameter_word(window)
+                        | window["slot"] << 51
+                        | int(index == 0) << 55
+                        | int(window.get("pair", False)) << 56)
+                loads.append((word, window.get("wait_for")))
 
         lines += [idle_line(rng) for _ in range(rng.randrange(5, 40))]
         for beat in beats:
@@ -209,12 +272,19 @@ def main():
             lines.append(beat)
     lines += [idle_line(rng) for _ in range(8)]
 
+    # A load that waits for a window's last beat is written once the feeder
+    # has sent three lines beyond it. The slot is idle by then, even when
+    # the tile is frozen between the feeder and the match stage.
+    position = {id(line): index for index, line in enumerate(lines)}
+    loads = [word | (position[id(beat)] + 4 if beat else 0) << 57 for word, beat in loads]
+    load_digits = max(14, (max(loads).bit_length() + 3) // 4)
+
     os.makedirs(args.out, exist_ok=True)
     header = f"Generated by tests/tile/gen_tile_case.py --seed {args.seed} --slots {args.slots} " \
              f"--tile {args.tile} --rows {args.rows} --saturate {args.saturate} " \
-             f"--cut-frame {args.cut_frame} --cut-from {args.cut_from}"
+             f"--cut-frame {args.cut_frame} --cut-from {args.cut_from}" + (" --reload" if args.reload else "")
     write_hex(os.path.join(args.out, "beats.hex"), header, [beat_word(line) for line in lines], 37)
-    write_hex(os.path.join(args.out, "loads.hex"), header, loads, 14)
+    write_hex(os.path.join(args.out, "loads.hex"), header, loads, load_digits)
     write_hex(os.path.join(args.out, "expect.hex"), header, [push_word(*push) for push in pushes], 44)
     meta = [len(lines), len(loads), len(pushes), len(frame_rows), args.slots] + start_loads
     meta += [0] * (16 - len(meta))

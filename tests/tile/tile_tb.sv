@@ -16,7 +16,7 @@ module tile_tb #(
 
   // CASE FILES
   logic [147:0] beat_line [MAX_LINES];
-  logic [55:0]  load_line [MAX_LOADS];
+  logic [72:0]  load_line [MAX_LOADS];        // lines to wait for, pair mark, dot row start, slot, set
   logic [175:0] push_line [MAX_PUSHES];
   logic [31:0]  meta [16];
   string        case_dir;
@@ -47,7 +47,7 @@ module tile_tb #(
   logic [139:0] win_data;
   logic [3:0]   scan_out;
 
-  moment_tile #(.SLOTS(SLOTS)) u_dut (
+  moment_tile dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .bc_valid   (bc_valid),
@@ -84,6 +84,7 @@ module tile_tb #(
   int          stall_length = 1;
   int          phase = 0;
   logic        stall_copy = 1'b0;
+  logic        quiet = 1'b0;
 
   function automatic logic [31:0] next_random(logic [31:0] state);
     state = state ^ (state << 13);
@@ -96,7 +97,7 @@ module tile_tb #(
     random_state <= next_random(random_state);
     stall_copy <= stall;
     phase <= (phase + 1 < stall_period) ? phase + 1 : 0;
-    if (!rst_n) begin
+    if (!rst_n || quiet) begin
       stall <= 1'b0;
     end else if (stall_period > 0) begin
       stall <= (phase < stall_length);
@@ -118,25 +119,32 @@ module tile_tb #(
   int load_index = 0;
   int load_gap = 3;
   int since_write = 0;
+  int line_index = 0;
 
+  // The stall source stays low from the first load of a pair until the
+  // second is written. A freeze in between would keep the first set pending,
+  // and the second write would overwrite it instead of meeting its move.
   always @(posedge clk) begin
+    logic [72:0] load;
+
+    load = load_line[load_index];
     prm_valid <= 1'b0;
     if (since_write < load_gap) begin
       since_write <= since_write + 1;
     end
-    if (rst_n && !stall_copy && load_index < load_count) begin
-      if (!load_line[load_index][55] || (prm_ready && since_write >= load_gap)) begin
+    if (rst_n && !stall_copy && load_index < load_count && line_index >= int'(load[72:57])) begin
+      if (!load[55] || (prm_ready && since_write >= load_gap)) begin
         prm_valid <= 1'b1;
-        prm_slot <= load_line[load_index][54:51];
-        prm_data <= load_line[load_index][50:0];
+        prm_slot <= load[54:51];
+        prm_data <= load[50:0];
         load_index <= load_index + 1;
         since_write <= 0;
+        quiet <= load[56];
       end
     end
   end
 
   // FEEDER
-  int line_index = 0;
   int frame_index = 0;
 
   always @(posedge clk) begin
@@ -233,7 +241,7 @@ module tile_tb #(
   // RUN
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
-      $display("ERROR: no +case=DIR given");
+      $display("BENCH FAIL: no +case=DIR given");
       $finish;
     end
     void'($value$plusargs("stall_percent=%d", stall_percent));
@@ -242,7 +250,7 @@ module tile_tb #(
     void'($value$plusargs("load_gap=%d", load_gap));
     $readmemh({case_dir, "/meta.hex"}, meta);
     if ($isunknown(meta[0])) begin
-      $display("ERROR: cannot read %s/meta.hex", case_dir);
+      $display("BENCH FAIL: cannot read %s/meta.hex", case_dir);
       $finish;
     end
     beat_count = meta[0];
@@ -282,8 +290,10 @@ module tile_tb #(
     $display("FIGURE tile_frozen_cycles %0d", frozen);
     if (errors == 0) begin
       $display("TILE TEST PASS");
+      $display("BENCH PASS");
     end else begin
       $display("TILE TEST FAIL with %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end
