@@ -117,3 +117,76 @@ described in the testbench document.
        with the moments on ``win_*``, so a record uses only the entry that
        its window was loaded with.
      - bench run ``lut_update``
+
+Findings from the layout runs
+-----------------------------
+
+The layout runs showed faults that the plan did not foresee. Each is kept
+here with the run that showed it and what the flow does about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 28
+
+   * - No.
+     - Finding
+     - Action
+     - Run
+   * - L1
+     - The tree builder hangs each clock gate on a leaf of the top's tree,
+       seven or eight buffers below the root, as if it were a register.
+       The gates' inputs then arrive between 1.33 and 1.98 ns at the slow
+       corner, and the gated branches end between 1.98 and 2.72 ns,
+       against 2.23 to 2.59 ns for the tiles' registers.
+     - The change balances every branch into a window that holds the
+       tiles' registers (flow document, section The top's back end).
+     - T25 (branch table), T29
+   * - L2
+     - The placement estimate misjudges the clock branches: at the tree
+       stage it found 14 of 159 branches outside the window, and the
+       extraction of the routed tree found the branches still 0.74 ns
+       apart. On T23's tree the extraction found 85 outside.
+     - Clock branches are balanced on the extraction, in the change.
+     - T28, T29
+   * - L3
+     - A net edited in the change keeps the extraction's network of its
+       old pins, and OpenSTA times a new pin on it as if it sat on the
+       driver: a gate moved up one level read 0.3 ns earlier than the
+       level's own delay, and the placement estimate of the edited nets
+       read them up to 0.15 ns early.
+     - The change carries its clock edits into a copy of the extraction
+       before reading it again.
+     - T29
+   * - L4
+     - The flow and sign-off read the platform's copy of the standard-cell
+       Liberty (revision 0.1.3), the flat check the kit's (0.1.4), whose
+       delays are some 2% longer.
+     - The change repairs on the kit's Liberty, so that both readings
+       meet.
+     - T25, T29
+   * - L5
+     - The top has 7,146 tie cells, one for each tied pin (the stock
+       tie repair after the floorplan), 51,863 um2 or 6% of its cell area.
+     - Open: ties could be shared by nearby pins after placement.
+     - T25 (cell classes)
+   * - L6
+     - A resized capture register in front of an SRAM pin is FIRM, and the
+       change's legalization left it on its neighbour.
+     - Resized FIRM cells may move in the change.
+     - T28
+   * - L7
+     - One net, 690 um of Metal2 from its buffer down to eight gates, kept
+       an antenna ratio of 485 (limit 200) after three rounds of repair,
+       because each route put the long wire on another pin.
+     - A diode beside every gate input of such a net, and the net routed
+       alone (``top_eco_antennas.tcl``).
+     - T23, T29
+   * - L8
+     - The change's detailed route after an antenna round can stall in one
+       worker of the guide-tile pass (run T27: 45 minutes at 40% on one
+       thread, with 83 violations left) where the same pass took seconds
+       in other runs.
+     - Open: T27 was stopped there. T29, the same change with the kit's
+       Liberty and the wider legalization, routed through its antenna
+       rounds in 37 minutes.
+     - T27, T29

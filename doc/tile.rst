@@ -163,6 +163,17 @@ at least three edges after its previous ``prm_valid`` pulse to the same tile,
 because ``prm_ready`` is registered and reflects a write only from then on.
 The loader's reads of the three other tiles' dot rows take far longer.
 
+The tile also relies on these rules at its ports, which the top keeps:
+
+- ``rst_n`` stays low across at least one rising edge of a running ``clk``
+  (the configuration and reset document, section Resets, gives the minimum
+  length), and ``prm_valid`` is low at every edge while ``rst_n`` is low.
+- A window's origin column is 0 to 30, so that its last beat, column
+  ``origin_col + 1``, lies within the row. The loader's range rule rejects
+  column 31.
+- A second ``prm_valid`` to a slot whose first set is still pending is
+  legal and replaces that set.
+
 Slots are not cleared at ``bc_sof``. Every frame is broadcast as 264 full
 rows and origins stop at row 240, so every window has its last beat within
 its frame. A set that is loaded for the next frame can become active during

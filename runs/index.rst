@@ -450,6 +450,39 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 851,376
      - top_route
+   * - T27
+     - top, T25's change with the clock branches balanced by moving gates up, on T23
+     - 6471645, tile B5
+     - change, stopped in its antenna route
+     - +0.295 (change)
+     -
+     - +0.100 (change)
+     - none
+     -
+     -
+     - top_route
+   * - T28
+     - top, the branch balance also at the tree stage, from T23's placement
+     - 6471645, tile B5
+     - change, stopped on a placement overlap
+     - +0.044 (change)
+     -
+     - +0.100 (change)
+     - 0
+     - 0 (router)
+     -
+     - top_route
+   * - T29
+     - top, T27 with the kit's Liberty in the change and a diode step for the last antenna net
+     - 6471645, tile B5
+     - GDS; sign-off stopped before DRC: hold and fanout fail
+     - -0.095 (flat, kit's Liberty)
+     -
+     - -0.153 (sign-off)
+     - none
+     - 0 (router)
+     -
+     - top_route
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T25).

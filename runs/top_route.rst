@@ -986,3 +986,124 @@ Own checks on T25 (sign-off's netlists and parasitics):
 T25 is the hand-off candidate: it signs off as T24 does and meets flat
 setup, which T24 missed by 0.059 ns. The layout picture
 ``runs/grain_analyzer_route.png`` is T25's.
+
+T27 to T29: clock branches balanced by moving gates up the tree
+----------------------------------------------------------------
+
+The skew through the hierarchy on T25 (0.822 ns, limit 0.6) comes from the
+branches of the tree, not from the trunk. A table of every branch
+(``flow/scripts/clock_branches.tcl`` on T25's database with sign-off's
+extraction) shows the tree builder hanging each of the 153 clock gates of
+``clk`` on a leaf of the top's tree, seven or eight buffers below the
+root, as if it were a register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Branches
+     - Count
+     - Sinks, slow corner (ns)
+     - Sinks, fast corner (ns)
+   * - behind a clock gate
+     - 153
+     - 1.978 to 2.726
+     - 0.912 to 1.349
+   * - ungated registers, by unit
+     - 12
+     - 2.106 to 2.389
+     - 0.966 to 1.202
+   * - SRAM clock pins
+     - 6
+     - 1.903 to 2.159
+     - 0.905 to 1.057
+   * - tile clock pins (registers 1.00 to 1.32 ns later)
+     - 4
+     - 1.229 to 1.267
+     - 0.524 to 0.578
+
+The gates' inputs arrive between 1.33 and 1.98 ns, and two to four levels
+follow under each gate. The late end is the feeder's pixel gates (2.545 to
+2.726 ns), the pixel input's upper gate and the window queue's large
+groups, whose leaf stage alone takes 0.24 to 0.30 ns.
+
+``flow/scripts/top_branch_balance.tcl`` brings every branch (a gate that
+no other gate drives, or an SRAM's clock buffer) into a window of 0.5 ns
+that holds the tiles' registers. In these trials a late branch's head took
+its clock from one level further up the tree. The edits are carried into
+the extraction before it is read again, since OpenSTA times a new pin on an
+extracted net as if it sat on the driver.
+
+- T27: the change with the balance on T23's routed database. The change's
+  own reading went from 0.821 ns (85 of 159 branches outside) to 0.499 ns
+  in three rounds, with 14 gates moved up and 88 steps, and the repair
+  ended with setup +0.295 ns and hold +0.100 ns. Its detailed route after
+  the first antenna round stalled in one worker of the guide-tile pass
+  (45 minutes at 40% on one thread, 83 violations left), and the run was
+  stopped there.
+- T28: the same balance also at the tree stage, on the placement
+  estimate, from T23's placement. The tree stage saw only 14 branches
+  outside, but on the extraction of the routed tree the branches still
+  spread over 0.741 ns, and setup before the change was +0.095 ns against
+  T23's +0.227 ns. The change stopped twice: the tree stage's step names
+  were taken again (fixed: the change counts on from the first free name),
+  and a resized capture register in front of an SRAM pin, FIRM, was left
+  on a hold buffer (``u_dot_lut.loader_entry[40]`` over ``hold23749``;
+  fixed: resized FIRM cells may move). With setup +0.044 ns after the
+  change's repair (margin 0.25) the trial was not continued, and the tree
+  stage is back to T23's.
+- T29: T27's change with the kit's standard-cell Liberty (revision 0.1.4)
+  in the change and the flow's displacement bound for its legalization.
+  The change read 0.500 ns after 14 moves and 88 steps, setup +0.253 ns
+  and hold +0.100 ns, with 1,138 new or resized cells (892 hold buffers).
+  Three antenna rounds left ``net19730`` at a ratio of 484.83 (limit 200),
+  the net that T23 had left too; a diode beside each of its eight gate
+  inputs and a route of that net alone
+  (``flow/scripts/top_eco_antennas.tcl``) cleared it.
+
+T29 on sign-off's extraction::
+
+    INFO clk func slow latest 2.869 ns at u_window_queue.g_tile[1].u_fifo.entry_data[460]$_DFF_P_/CLK
+    FAIL clock clk at func slow: insertion 2.869 ns (limit 4.6), skew 0.781 ns (limit 0.6) over 19084 sinks
+    FAIL flat timing func fast: ... hold WNS -0.234 ns TNS -38.781 ns, 377 failing endpoints
+    fail hold/func/fast_1p32V_m40C: -0.15256 ns (at least 0), u_feeder.bc_col[3]$_DFF_P_/Q to u_window_queue.served[2]$_DFFE_PN0P_/SCD; 231 of 13481 endpoints miss
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_4_7__f_clk/X 13 (at most 8)
+
+The moved gates came out later on the routed layout than before (the
+window queue's groups up to 2.869 ns, against 2.682 ns on T25): each now
+hangs as a far load on a larger net, whose new wire the change had read as
+a point at the old buffer's input, and the extra loads slowed the other
+sinks of those nets. The late capture registers then missed hold by up to
+0.23 ns, and one tree buffer drove 13 loads (limit 8). Sign-off was
+stopped before its DRC step. Moving gates up on a routed database is
+therefore left out: the balance now gives early branches steps only, in a
+window that ends at the latest sink (run T30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - T25
+     - T29 (change)
+     - T29 (sign-off's extraction)
+   * - clk skew through the hierarchy, slow
+     - 0.822 ns
+     - 0.500 ns
+     - 0.781 ns
+   * - clk skew through the hierarchy, fast
+     - 0.444 ns
+     -
+     - 0.598 ns
+   * - flat hold, fast (kit's Liberty)
+     - -0.005 ns, 2 endpoints
+     - +0.100 ns
+     - -0.234 ns, 377 endpoints
+   * - flat setup, slow (kit's Liberty)
+     - +0.040 ns
+     - +0.253 ns
+     - -0.095 ns, 3 endpoints
+   * - top cells (hold buffers)
+     - 50,777 (1,537)
+     -
+     - 51,596 (2,214)

@@ -50,7 +50,7 @@ CLOCK_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),clock-tree-$(m
 mode_of = $(word 1,$(subst -, ,$(1)))
 corner_of = $(word 2,$(subst -, ,$(1)))
 
-.PHONY: all flat-timing $(TIMING_RUNS) clock-tree $(CLOCK_RUNS) tile-row tm2-spacing cell-classes views handoff-agree
+.PHONY: all flat-timing $(TIMING_RUNS) clock-tree $(CLOCK_RUNS) tile-row tm2-spacing cell-classes views handoff-agree clock-branches
 
 # $(call run,NAME,COMMAND): the command's log goes to build/checks/NAME.log,
 # and a time-out, a crash or a log without a verdict fails.
@@ -129,3 +129,25 @@ handoff-agree:
 	$(call run,handoff_agree,python3 handoff_agree.py --handoff $(call from_root,$(HANDOFF)) \
 	  --signoff $(call from_root,$(SIGNOFF_OUT)) --tile-views $(call from_root,$(TILE_VIEWS)) \
 	  --csv $(call from_root,$(SIGNOFF_CSV)) --tolerance $(SLACK_TOLERANCE))
+
+# CLOCK BRANCHES
+# A table of every branch of clk (each clock gate, the ungated registers by
+# unit, the SRAMs and the tile pins) at each corner, for the run records:
+# build/checks/clock_branches_CORNER.tsv. The standard cells are read with
+# the platform's Liberty, as sign-off reads them.
+BRANCH_LIBS_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE_VIEWS)/moment_tile_slow.lib \
+  $(foreach memory,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+BRANCH_LIBS_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE_VIEWS)/moment_tile_fast.lib \
+  $(foreach memory,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
+
+clock-branches:
+	@mkdir -p $(BUILD)
+	for corner in slow fast; do \
+	  spef=$$(if [ $$corner = slow ]; then echo $(call from_root,$(TOP_SPEF_SLOW)); else echo $(call from_root,$(TOP_SPEF_FAST)); fi); \
+	  libs="$$(if [ $$corner = slow ]; then echo $(BRANCH_LIBS_slow); else echo $(BRANCH_LIBS_fast); fi)"; \
+	  BRANCH_ODB=$(call from_root,$(TOP_ODB)) BRANCH_SPEF=$$spef BRANCH_LIBS="$$libs" \
+	    BRANCH_SDC=$(SDC_DIR)/grain_analyzer_func.sdc BRANCH_OUT=$(BUILD)/clock_branches_$$corner.tsv \
+	    timeout $(TIMEOUT) $(OPENROAD) $(ROOT)/flow/scripts/clock_branches.tcl > $(BUILD)/clock_branches_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/clock_branches_$$corner.log; exit 1; }; \
+	  test -s $(BUILD)/clock_branches_$$corner.tsv || exit 1; \
+	done

@@ -36,6 +36,7 @@ set name_groups {
     {clock_split_* "clock fanout split"}
     {clock_balance_* "clock balance steps"}
     {port_balance_* "port register balance"}
+    {branch_step_* "clock branch balance"}
     {eco_clock_* "change, spread leaves"}
   }
   hold {
