@@ -140,7 +140,7 @@ here with the run that showed it and what the flow does about it.
        against 2.23 to 2.59 ns for the tiles' registers.
      - The change balances every branch into a window that holds the
        tiles' registers (flow document, section The top's back end).
-     - T25 (branch table), T29
+     - T25 (branch table), T30
    * - L2
      - The placement estimate misjudges the clock branches: at the tree
        stage it found 14 of 159 branches outside the window, and the

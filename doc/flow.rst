@@ -118,6 +118,34 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   parasitics: with the extraction alone the resizer used wire load models
   for them, and in T20 it put ``sg13g2_buf_1`` cells in front of nets
   1.3 mm long, three of which sign-off found over the 300 fF limit.
+- Clock branches in the change. Every clock gate of ``clk`` that no other
+  gate drives, and every SRAM's clock buffer, heads a branch, and the
+  change brings each branch's sinks into a window of 0.5 ns that ends at
+  the latest sink and holds the tiles' registers
+  (``top_branch_balance.tcl``, run T30). Early branches get
+  ``sg13g2_buf_2`` steps in front of their heads, and late ones are left
+  alone. Latencies are read on the extraction at the slow corner, midway
+  between early and late. A net edited in the change keeps the
+  extraction's network of its old pins, which times a new pin as if it sat
+  on the driver, so each step is carried into a copy of the extraction
+  before it is read again: the step takes over the node of the pin that it
+  drives, since it stands at that pin. Moving late gates one level up the
+  tree instead (run T29) read well in the change but came out later once
+  routed, and the same balance at the tree stage, on the placement
+  estimate, left the routed branches spread over 0.74 ns (run T28).
+- Liberty in the change. The change times the standard cells with the
+  kit's own Liberty (revision 0.1.4), which the flat check reads, in place
+  of the platform's copy (0.1.3) that the stages before and sign-off read;
+  its delays are some 2% longer. Repaired on the platform's copy, run T25
+  missed flat hold by 0.005 ns at 2 endpoints.
+- The change's legalization moves resized capture registers in front of
+  the SRAM pins, which are otherwise FIRM: in run T28 one such register
+  grew onto a hold buffer and the placement check failed.
+- A net that still breaks the antenna rule after the change's three rounds
+  gets a diode beside every gate input and is routed alone
+  (``top_eco_antennas.tcl``): ``net19730``, 690 um of Metal2 from its
+  buffer down to eight gates, kept a ratio of 485 (limit 200) in runs T23
+  and T29.
 - The GDS takes the tile's routed layout and the kit's SRAM layouts.
 
 Constraints

@@ -155,6 +155,15 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_clock_ports.tcl
 # placed for it, and each further round reran the router's 64 iterations.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# ENGINEERING CHANGE
+# The change balances every branch of clk into a window 0.1 ns inside the
+# skew limit through the hierarchy (0.6 ns) on the extraction
+# (flow/scripts/top_branch_balance.tcl). The tiles' registers come 1.00 to
+# 1.32 ns after the tile's clock pin at the slow corner (flat check on tile
+# run B5 inside top run T25).
+export TOP_BRANCH_WINDOW = 0.5
+export TOP_TILE_CLOCK_INSIDE = 1.00 1.32
+
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/moment_tile/results/ihp-sg13g2/moment_tile/base/6_final.gds \

@@ -1,3 +1,17 @@
+# KIT LIBERTY
+# The flat check times the standard cells with the kit's own Liberty
+# (revision 0.1.4) and sign-off with the platform's copy (0.1.3), whose
+# delays are some 2% shorter. The change repairs on the kit's, so that both
+# readings meet: repaired on the platform's copy, run T25 missed flat hold
+# by 0.005 ns at 2 endpoints.
+set kit_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+foreach corner {SLOW FAST} {
+  set libs [string map [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_ $kit_lib_dir/sg13g2_stdcell_] $::env(${corner}_LIB_FILES)]
+  if {[llength [lsearch -all $libs $kit_lib_dir/*]] != 1} {
+    error "top_eco: no standard-cell Liberty of the platform in ${corner}_LIB_FILES"
+  }
+  set ::env(${corner}_LIB_FILES) $libs
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -143,6 +157,12 @@ foreach net [$block getNets] {
 }
 puts "top_eco: $spread_nets clock nets with registers over more than 300 um or more than 250 um from their driver split with $spread_buffers buffers"
 
+# Every branch of clk is brought into a window that holds the tiles'
+# registers (flow/scripts/top_branch_balance.tcl). Its steps come before
+# the port balance, which then sees clk's new mean.
+source [file join [file dirname [info script]] top_branch_balance.tcl]
+balance_clock_branches $::env(TOP_BRANCH_WINDOW) $::env(TOP_TILE_CLOCK_INSIDE) 6 eco_reannotate
+
 # clk_cfg's port registers are brought within 0.4 ns of its mean arrival
 # (sign-off's limit 0.5 ns) by step buffers on its early registers
 # (flow/scripts/top_port_balance.tcl); clk's are reported only, since
@@ -167,11 +187,9 @@ balance_port_registers clk slow 0.5 0
 # values) is made first, so that every new net is estimated, and the
 # extraction is read again over it for the nets that it holds; on T20's
 # database the repair then found the same 17 violations and chose
-# sg13g2_buf_8 for the long nets.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
-}
+# sg13g2_buf_8 for the long nets. The extraction read here carries the
+# branch balance's edits.
+eco_reannotate
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # The flow and sign-off time the standard cells with the platform's copy of
 # the kit's Liberty (revision 0.1.3), the flat check with the kit's own
@@ -212,12 +230,19 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    # A resized capture register in front of an SRAM pin is FIRM, so the
+    # legalizer left it on its neighbour (run T28): it may move now.
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
     lappend touched $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+# The flow's own displacement bound: with the default one, a cell of run
+# T28's change found no legal place and stayed on another.
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
