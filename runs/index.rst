@@ -483,6 +483,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router)
      -
      - top_route
+   * - C1
+     - both levels, clean run of commit 3a1520e
+     - 6471645
+     - GDS and sign-off of both levels: SIGNOFF PASS, figures equal to B5 and T25
+     - +0.301 (sign-off)
+     - 0.0
+     - +0.030 (sign-off)
+     - none
+     - 0 (sign-off deck)
+     - 851,376
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T25).
