@@ -606,6 +606,13 @@ misses by 0.861 ns at 8 endpoints, the skew is 0.918 ns, and the power
 check stops because its gate-level workload run fails (section T20); the
 tile's scan shift passes on B5 (4 chains, longest 820 flops).
 
+On run T30 with tile B5 (same record, section T30) every own check passes
+but the clock skew through the hierarchy at the slow corner (0.635 ns in
+both modes; 0.392 ns at the fast corner). Flat timing is met at every mode
+and corner (func slow setup +0.068 ns, func fast hold +0.007 ns), the power
+ratio is 14.96%, and scan shift, four-state reset, the tile row and
+TopMetal2 spacing pass.
+
 Results on the placed trial databases
 -------------------------------------
 

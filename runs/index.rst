@@ -483,6 +483,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router)
      -
      - top_route
+   * - T30
+     - top, the change of 53d07ac without steps on ungated registers, on T23
+     - 6471645, tile B5
+     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate)
+     - +0.518 (sign-off)
+     - 0.0
+     - +0.043 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 861,209
+     - top_route
    * - C1
      - both levels, clean run of commit 3a1520e
      - 6471645
@@ -496,4 +507,4 @@ global and detailed routing. Area is standard-cell area without fill.
      - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T25).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T30).
