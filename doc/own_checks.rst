@@ -611,7 +611,10 @@ but the clock skew through the hierarchy at the slow corner (0.635 ns in
 both modes; 0.392 ns at the fast corner). Flat timing is met at every mode
 and corner (func slow setup +0.068 ns, func fast hold +0.007 ns), the power
 ratio is 14.96%, and scan shift, four-state reset, the tile row and
-TopMetal2 spacing pass.
+TopMetal2 spacing pass. On run T31 the skew through the hierarchy passes
+at every mode and corner (0.507 ns at the slow corner), the power ratio is
+15.58%, and flat hold at the fast corner misses by 0.002 ns at one
+endpoint; every other own check passes.
 
 Results on the placed trial databases
 -------------------------------------

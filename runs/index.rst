@@ -442,7 +442,7 @@ global and detailed routing. Area is standard-cell area without fill.
    * - T25
      - top, T24 with setup repaired to 0.25 ns and hold to 0.1 ns of margin in the change
      - 6471645, tile B5
-     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate)
+     - GDS and sign-off run: SIGNOFF PASS
      - +0.301 (sign-off)
      - 0.0
      - +0.030 (sign-off)
@@ -486,13 +486,24 @@ global and detailed routing. Area is standard-cell area without fill.
    * - T30
      - top, the change of 53d07ac without steps on ungated registers, on T23
      - 6471645, tile B5
-     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate)
+     - GDS and sign-off run: SIGNOFF PASS
      - +0.518 (sign-off)
      - 0.0
      - +0.043 (sign-off)
      - none
      - 0 (router); 0 (sign-off deck)
      - 861,209
+     - top_route
+   * - T31
+     - top, the change of 53d07ac on T23, ungated registers stepped too
+     - 6471645, tile B5
+     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate)
+     - +0.457 (sign-off)
+     - 0.0
+     - +0.033 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 862,301
      - top_route
    * - C1
      - both levels, clean run of commit 3a1520e
@@ -507,4 +518,4 @@ global and detailed routing. Area is standard-cell area without fill.
      - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T30).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T31).

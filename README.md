@@ -12,43 +12,44 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run T30](runs/grain_analyzer_route.png)
+![Top level after routing, run T31](runs/grain_analyzer_route.png)
 
 Both levels are signed off, and the design is not yet signed off as a
-whole, because one of the project's own checks misses. The tile
+whole, because one of the project's own checks misses by 2 ps. The tile
 `moment_tile` ends in SIGNOFF PASS on run B5 (`signoff run
 signoff/moment_tile.toml`, 27 checks), and the top `grain_analyzer` in
-SIGNOFF PASS on run T30 (`signoff run signoff/grain_analyzer.toml`, 30
+SIGNOFF PASS on run T31 (`signoff run signoff/grain_analyzer.toml`, 30
 checks: DRC, LVS, antennas, setup and hold in both modes at every corner,
-clocks, power and drop among them). On T30 flat timing across the
-hierarchy is met at every mode and corner with the kit's standard-cell
-Liberty, and the clock skew through the hierarchy misses at the slow
-corner (0.635 ns against 0.6 ns; 0.392 ns at the fast corner). It stands
-in `signoff/pending` with its figure and cause. A clean run of commit
-3a1520e (run C1) rebuilt both levels from an empty build folder with
-sign-off figures equal to B5's and T25's. The table says which run made
-each figure.
+clocks, power and drop among them). On T31 the clock skew through the
+hierarchy is met at every mode and corner (0.507 ns at the slow corner,
+limit 0.6), and flat timing across the hierarchy, read with the kit's
+standard-cell Liberty, misses hold at the fast corner by 0.002 ns at one
+endpoint. It stands in `signoff/pending` with its figure and cause. A
+clean run of commit 3a1520e (run C1) rebuilt both levels from an empty
+build folder with sign-off figures equal to B5's and T25's; T31 is the
+committed change (commit 53d07ac) on T23's routed database, and a clean
+run of it is still to come. The table says which run made each figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top T30 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top T31 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | tile B5 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.518 ns (slow), hold +0.043 ns (fast) (sign-off, extracted) | top T30 |
-| Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.077 ns; func fast hold +0.007 ns; shift met at both corners (own check, the kit's Liberty) | top T30, tile B5 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.457 ns (slow), hold +0.033 ns (fast) (sign-off, extracted) | top T31 |
+| Flat timing across the hierarchy | met | func and shift fast hold -0.002 ns at 1 endpoint: **miss**; func slow setup +0.068 ns, hold +0.068 ns (own check, the kit's Liberty) | top T31, tile B5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass, also from random initial values | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches (top); 100% and 100% (tile) | coverage |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | tile B5 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.72 ns with 0.635 ns of skew over 19,084 sinks at the slow corner: **miss**; 1.35 ns with 0.392 ns at the fast corner; clk_cfg 0.409 and 0.288 ns (own check, sign-off parasitics) | top T30, tile B5 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.72 ns with 0.507 ns of skew over 19,084 sinks at the slow corner, 1.35 ns with 0.392 ns at the fast corner, in both modes; clk_cfg 0.409 and 0.288 ns (own check, sign-off parasitics) | top T31, tile B5 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | tile B5 |
-| Top cells of its own | about 18,000 | 38,315 synthesized, 51,494 routed (the tiles are macros; 7,146 of them are tie cells) | top T30 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | top T30 |
-| Stalled to full-load power | 18% | 14.96% (stalled 10.92 mW, full load 72.97 mW) | top T30, tile B5 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.064% (sign-off) | tile B5, top T30 |
-| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T30, tile B5 |
+| Top cells of its own | about 18,000 | 38,315 synthesized, 51,628 routed (the tiles are macros; 7,146 of them are tie cells) | top T31 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | top T31 |
+| Stalled to full-load power | 18% | 15.58% (stalled 11.45 mW, full load 73.51 mW) | top T31, tile B5 |
+| Static IR drop | 1.5% a level | tile 0.08%, top 0.065% (sign-off) | tile B5, top T31 |
+| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T31, tile B5 |
 
 ## RTL freeze
 
