@@ -453,6 +453,16 @@ adds runs with no stall, with periodic stalls of 1 in 7, 3 in 11 and 4 in 5
 cycles, and with denser random bursts, so that the freeze falls on every
 phase of a load and a push. ``make case`` writes the case again.
 
+A second case, ``tests/cases/tile_reload`` (``gen_tile_case.py --reload``,
+seed 1, three frames of 72, 72 and 96 rows), writes a slot's next set right
+behind its first one, so that a set is replaced while it is still pending
+and a slot is written in the cycle of its move. Its load lines may wait for
+a given number of feeder lines and mark a pair, and the testbench holds the
+stall low between the two loads of a pair. ``make test`` runs it as well,
+and the tile's sign-off runs both cases as an extra bench (Testbench,
+section Mutant survivors). The testbench ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
 Results of the current RTL, with 98 pushes checked in every run:
 
 .. list-table::
