@@ -163,6 +163,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # run B5 inside top run T25).
 export TOP_BRANCH_WINDOW = 0.5
 export TOP_TILE_CLOCK_INSIDE = 1.00 1.32
+# The hold stage repairs the routed change to 0.03 ns of hold at every
+# corner on its extraction and the kit's Liberty (flow/scripts/top_hold.tcl).
+# Run T31's flat check read 1 endpoint under 0 and 9 more under 0.02 ns.
+export TOP_HOLD_MARGIN = 0.03
 
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.

@@ -1,17 +1,5 @@
-# KIT LIBERTY
-# The flat check times the standard cells with the kit's own Liberty
-# (revision 0.1.4) and sign-off with the platform's copy (0.1.3), whose
-# delays are some 2% shorter. The change repairs on the kit's, so that both
-# readings meet: repaired on the platform's copy, run T25 missed flat hold
-# by 0.005 ns at 2 endpoints.
-set kit_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-foreach corner {SLOW FAST} {
-  set libs [string map [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_ $kit_lib_dir/sg13g2_stdcell_] $::env(${corner}_LIB_FILES)]
-  if {[llength [lsearch -all $libs $kit_lib_dir/*]] != 1} {
-    error "top_eco: no standard-cell Liberty of the platform in ${corner}_LIB_FILES"
-  }
-  set ::env(${corner}_LIB_FILES) $libs
-}
+# The standard cells are timed with the kit's Liberty (flow/scripts/kit_liberty.tcl).
+source [file join [file dirname [info script]] kit_liberty.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]

@@ -1,0 +1,137 @@
+# HOLD STAGE OF THE ENGINEERING CHANGE
+# The change repairs hold to 0.1 ns on the extraction of the routed flow,
+# with its clock steps carried into that extraction by edits
+# (flow/scripts/top_branch_balance.tcl). Once the change is routed, the
+# steps and the nets it routed again have wires of their own, and on run T31
+# sign-off's extraction read up to 0.1 ns less hold on a few short paths
+# behind stepped branches: the flat check missed by 0.002 ns at
+# u_ellipse.origin_slot[3].u_slot.q[0], a shift with no logic between two
+# registers.
+#
+# This stage reads the routed change as sign-off does (OpenRCX on the
+# routed database, its capacitance scaled per corner, extracted in a
+# session of its own by flow/scripts/eco_extract.tcl), with the kit's
+# Liberty that the flat check reads, repairs hold to TOP_HOLD_MARGIN at
+# every corner, and routes only the nets whose pins changed.
+source [file join [file dirname [info script]] kit_liberty.tcl]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set margin $::env(TOP_HOLD_MARGIN)
+
+# New nets get the placement estimate (the fitted layer values), and every
+# routed net its extraction, as in the change itself.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef $::env(OBJECTS_DIR)/5_route_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 870 "top_hold: no extraction $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+# Worst slack and the endpoints under the margin, at each corner; register
+# endpoints only, since the ports' paths are budgets.
+proc hold_report {label} {
+  upvar margin margin
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -corner $corner -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    set under [lmap path $paths {
+      if {[get_property [get_property $path endpoint] is_port]} continue
+      format %.3f [get_property $path slack]
+    }]
+    set worst_min [lmap path [find_timing_paths -corner $corner -path_delay min -group_path_count 1 -endpoint_path_count 1] {get_property $path slack}]
+    set worst_max [lmap path [find_timing_paths -corner $corner -path_delay max -group_path_count 1 -endpoint_path_count 1] {get_property $path slack}]
+    puts [format "top_hold: %s %s setup %.3f hold %.3f, %d register endpoints under %.3f ns of hold" $label $corner \
+      [tcl::mathfunc::min {*}$worst_max] [tcl::mathfunc::min {*}$worst_min] [llength $under] $margin]
+  }
+}
+
+hold_report before
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# Setup keeps 0.1 ns of margin wherever the repair adds delay.
+repair_timing -hold -hold_margin $margin -setup_margin 0.1 -verbose
+
+# A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
+# front of its endpoint alone, at either corner.
+set mended 0
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -corner $corner -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name hold_stage_delay_$mended -net_name hold_stage_delay_net_$mended
+    puts "top_hold: delay cell in front of [get_full_name $pin]"
+    incr mended
+  }
+}
+
+hold_report after
+
+# Only new and resized cells move in legalization.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "top_hold: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
+global_connect
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_hold_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# The nets routed again are short, but antenna rounds follow as in the
+# change; nets that still break the rule then are left to the antenna
+# stage (flow/scripts/top_eco_antennas.tcl).
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas -ratio_margin 20
+  detailed_route {*}$route_args
+  incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "top_hold: written with [llength $touched] new or resized cells"
