@@ -20,16 +20,16 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set margin $::env(TOP_HOLD_MARGIN)
 
-# New nets get the placement estimate (the fitted layer values), and every
-# routed net its extraction, as in the change itself.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  set spef $::env(OBJECTS_DIR)/5_route_$corner.spef
-  if {![file exists $spef]} {
-    utl::error FLW 870 "top_hold: no extraction $spef"
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    set spef $::env(OBJECTS_DIR)/5_route_$corner.spef
+    if {![file exists $spef]} {
+      utl::error FLW 870 "top_hold: no extraction $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+read_extraction
 
 # Worst slack and the endpoints under the margin, at each corner; register
 # endpoints only, since the ports' paths are budgets.
@@ -56,6 +56,14 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# New nets get the placement estimate (the fitted layer values), and every
+# routed net its extraction, as in the change itself. The estimate comes
+# after the fillers are removed and the incremental routing is opened;
+# made before them, it left the parasitics inconsistent and the repair
+# stopped (EST-0104, in the first trial of this stage on run T31).
+estimate_parasitics -placement
+read_extraction
 
 # Setup keeps 0.1 ns of margin wherever the repair adds delay.
 repair_timing -hold -hold_margin $margin -setup_margin 0.1 -verbose
