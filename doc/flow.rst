@@ -138,6 +138,20 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   of the platform's copy (0.1.3) that the stages before and sign-off read;
   its delays are some 2% longer. Repaired on the platform's copy, run T25
   missed flat hold by 0.005 ns at 2 endpoints.
+- Hold stage of the change. The change repairs hold on the extraction of
+  the routed flow, into which its clock steps are carried by edits; the
+  steps and the nets that it routes again get wires of their own only
+  afterwards, and on run T31 the flat check read hold at -0.002 ns on an
+  endpoint that the change had read at +0.1 ns or more. The routed change
+  is therefore extracted again (``eco_extract.tcl`` with
+  ``ECO_EXTRACT_DB=5_route``, sign-off's capacitance scale a corner), and
+  ``top_hold.tcl`` repairs hold to 0.03 ns (``TOP_HOLD_MARGIN``) at every
+  corner on the kit's Liberty (``kit_liberty.tcl``, shared with the
+  change), keeps setup 0.1 ns ahead where it adds delay, legalizes only
+  its new cells and routes only their nets. On T31's database (run T32)
+  its extraction read -0.002 ns and 12 register endpoints under 0.03 ns,
+  as the flat check had, and 9 hold buffers brought the worst to
+  +0.038 ns.
 - The change's legalization moves resized capture registers in front of
   the SRAM pins, which are otherwise FIRM: in run T28 one such register
   grew onto a hold buffer and the placement check failed.

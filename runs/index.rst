@@ -505,6 +505,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 862,301
      - top_route
+   * - T32
+     - top, the hold stage of eedbc8a on T31's routed change
+     - 6471645, tile B5
+     - GDS and sign-off run: SIGNOFF PASS; flat timing met at every mode and corner
+     - +0.454 (sign-off)
+     - 0.0
+     - +0.047 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 862,480
+     - top_route
    * - C1
      - both levels, clean run of commit 3a1520e
      - 6471645
