@@ -190,3 +190,13 @@ here with the run that showed it and what the flow does about it.
        Liberty and the wider legalization, routed through its antenna
        rounds in 37 minutes.
      - T27, T29
+   * - L9
+     - The change repairs hold on the extraction of the routed flow, and
+       the nets that it routes again, its clock steps among them, get
+       wires of their own only afterwards. On run T31 the flat check read
+       -0.002 ns of hold on an endpoint that the change had read at
+       +0.1 ns or more.
+     - A hold stage extracts the routed change again and repairs hold to
+       0.03 ns on that extraction (``top_hold.tcl``): 11 delay cells,
+       flat hold +0.011 ns.
+     - T31, T32, C2

@@ -150,7 +150,7 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   change), keeps setup 0.1 ns ahead where it adds delay, legalizes only
   its new cells and routes only their nets. On T31's database (run T32)
   its extraction read -0.002 ns and 12 register endpoints under 0.03 ns,
-  as the flat check had, and 9 hold buffers brought the worst to
+  as the flat check had, and 11 delay cells (``sg13g2_dlygate4sd3_1``) brought the worst to
   +0.038 ns.
 - The change's legalization moves resized capture registers in front of
   the SRAM pins, which are otherwise FIRM: in run T28 one such register
@@ -438,9 +438,7 @@ The specification leaves these open, and we settled them as follows:
 Status
 ------
 
-The tile is built to GDS and signs off (run B5). The top is built to GDS
-with the engineering change and signs off on run T25, which the committed
-flow rebuilds (T23's tree and routing, T25's change; see
-``runs/top_route.rst``). The project's own flat timing check misses hold
-by 0.005 ns at 2 endpoints and the skew through the hierarchy misses its
-limit (``signoff/pending``).
+Both levels are built to GDS from an empty build folder by ``make
+signoff`` and sign off on clean run C2 (commit eedbc8a), the engineering
+change and its hold stage included; the project's own checks pass on it
+(``runs/clean_run.rst``).

@@ -11,8 +11,8 @@ clock unit divides from ``clk``.
 
 The chip places only ``grain_analyzer``. We hand over the tile's views as
 well, because the top's views contain the tile and its timing rests on
-them. Every figure below names its run: the top is run T25 and the tile run
-B5. The files with their sizes and checksums are in the hand-off record
+them. Every figure below comes from clean run C2 (commit eedbc8a, release
+1.0), which built and signed off both levels and wrote these views. The files with their sizes and checksums are in the hand-off record
 (Hand-off views).
 
 Views
@@ -128,7 +128,7 @@ north and south edges (Metal2, two pins on Metal4) and 0.72 x 0.2 um on
 Metal3 at the west and east edges. The flow allows Metal2 and Metal4 on the
 north and south edges and Metal3 and Metal5 on the west and east edges
 (``IO_PLACER_V`` and ``IO_PLACER_H``). Positions are the pin centres along
-the edge in run T25's LEF.
+the edge in run C2's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ What the block assumes of the clock unit:
   the minimum pulse width.
 
 The slack of the paths between the two clocks bounds their misalignment at
-the pins. From the hand-off reports of run T25 (``clocks.rpt``), the
+the pins. From the hand-off reports of run C2 (``clocks.rpt``), the
 smaller figure of the two corners:
 
 .. list-table::
@@ -227,13 +227,13 @@ smaller figure of the two corners:
      - Hold slack (ns)
      - Limits
    * - ``clk`` to ``clk_cfg``
-     - 1.162 (slow)
-     - 0.188 (fast)
-     - ``clk_cfg`` at most 0.19 ns late
+     - 1.053 (slow)
+     - 0.318 (fast)
+     - ``clk_cfg`` at most 0.31 ns late
    * - ``clk_cfg`` to ``clk``
-     - 1.176 (slow)
-     - 0.104 (fast)
-     - ``clk_cfg`` at most 0.10 ns early
+     - 1.502 (slow)
+     - 0.114 (fast)
+     - ``clk_cfg`` at most 0.11 ns early
 
 These limits are derived from the slacks and were not timed with an
 offset.
@@ -249,22 +249,22 @@ chip's tree to balance against:
      - slow
      - typical
      - fast
-   * - ``clk``, mean over the top's registers (sign-off, T25)
-     - 2.234 ns
-     - 1.495 ns
-     - 1.059 ns
-   * - ``clk_cfg``, mean over its registers (sign-off, T25)
-     - 2.128 ns
-     - 1.332 ns
+   * - ``clk``, mean over the top's registers (sign-off, C2)
+     - 2.366 ns
+     - 1.579 ns
+     - 1.117 ns
+   * - ``clk_cfg``, mean over its registers (sign-off, C2)
+     - 2.133 ns
+     - 1.334 ns
      - 0.877 ns
 
 Through the hierarchy at the slow corner (the project's clock check on
-T25 with tile B5), ``clk`` reaches the SRAM clock pins at 1.902 to
-2.157 ns, the top's registers at 1.976 to 2.724 ns and the tiles'
-registers at 2.229 to 2.586 ns, which is 2.724 ns of insertion and
-0.822 ns of skew against limits of 4.6 ns and 0.6 ns (Floorplan and
-clocking, section Clock plan). The skew is an open item. ``clk_cfg``
-reaches 2.43 ns with 0.406 ns of skew. The Liberty views carry these
+C2), ``clk`` reaches the SRAM clock pins at 2.267 to 2.321 ns, the top's
+registers at 2.217 to 2.723 ns and the tiles' registers at 2.231 to
+2.588 ns, which is 2.723 ns of insertion and 0.506 ns of skew against
+limits of 4.6 ns and 0.6 ns (Floorplan and clocking, section Clock plan).
+At the fast corner the figures are 1.346 ns and 0.391 ns. ``clk_cfg``
+reaches 2.432 ns with 0.409 ns of skew. The Liberty views carry these
 latencies in their arcs.
 
 Resets
@@ -285,7 +285,7 @@ needs no timing from the chip.
   rises.
 - The SDC bounds the path from each reset pin to the synchronizers at
   8.0 ns in func and to every reset pin at 20 ns in shift, and checks no
-  hold on release. The slack of that bound is 6.773 ns (func, slow, T25).
+  hold on release. The slack of that bound is 6.734 ns (func, slow, C2).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ must not change before that edge.
      - max delay 20, no hold
 
 The slack left at the ports after these budgets, worst over each group,
-from the hand-off reports of run T25 (``ports.rpt``, func):
+from the hand-off reports of run C2 (``ports.rpt``, func):
 
 .. list-table::
    :header-rows: 1
@@ -377,44 +377,44 @@ from the hand-off reports of run T25 (``ports.rpt``, func):
      - Hold, slow (ns)
      - Hold, fast (ns)
    * - pixel inputs
-     - 2.352
-     - 0.502
-     - 0.066
+     - 2.252
+     - 0.628
+     - 0.123
    * - ``pix_tready``
-     - 3.993
-     - 0.617
-     - 0.225
+     - 3.950
+     - 0.656
+     - 0.242
    * - result outputs
-     - 3.015
-     - 0.519
-     - 0.164
+     - 3.022
+     - 0.504
+     - 0.150
    * - ``res_tready``
-     - 1.388
-     - 0.808
-     - 0.254
+     - 1.345
+     - 0.827
+     - 0.266
    * - configuration inputs
-     - 1.327
-     - 0.851
-     - 0.313
+     - 1.290
+     - 0.865
+     - 0.322
    * - configuration outputs
-     - 5.024
-     - 0.811
-     - 0.303
+     - 5.028
+     - 0.791
+     - 0.298
    * - ``scan_in``
-     - 3.225
-     - 0.348
-     - 0.093
+     - 3.088
+     - 0.448
+     - 0.129
    * - ``scan_out``
-     - 3.445
-     - 0.688
-     - 0.208
+     - 3.573
+     - 0.764
+     - 0.238
 
-Setup at the fast corner is at least 3.19 ns on every port. In shift mode
-every port has at least 6.12 ns of setup slack, and the hold figures lie
+Setup at the fast corner is at least 3.17 ns on every port. In shift mode
+every port has at least 6.08 ns of setup slack, and the hold figures lie
 within 1 ps of those of func. The tile's budgets are 4.0 ns each way on
 every port in both modes, against which its ports keep at least 0.314 ns
 of setup (``rst_n``) and 0.082 ns of hold (fast), from the hand-off
-reports of run B5.
+reports of run C2.
 
 Power
 -----
@@ -425,7 +425,7 @@ Power
 
    * - Pin
      - Layer
-     - Shapes (run T25's LEF)
+     - Shapes (run C2's LEF)
    * - ``VDD``
      - TopMetal2
      - 20 straps, 10 um wide, across the full die width, lower edges at
@@ -447,13 +447,13 @@ TopMetal2 straps join with TopVia2.
 The block may lose 3% of the supply per rail in static drop. Because the
 drops of the two levels add, the 3% is split into 1.5% for the tile and
 1.5% for the top (Floorplan and clocking, section IR budget). Sign-off
-measured 0.064% (0.77 mV) at the top on run T25, with the workload's
-65.27 mW, and 0.081% (0.97 mV) in the tile on run B5, so the block uses
-0.145% of the 3% where the two worst places meet.
+measured 0.065% (0.78 mV) at the top on run C2, with the workload's
+66.48 mW, and 0.081% (0.97 mV) in the tile, so the block uses 0.146% of
+the 3% where the two worst places meet.
 
 Sign-off's drop analysis feeds the top over the full length of every
-strap. Fed at the two ends only, a strap adds its own drop. For 54.4 mA
-(65.27 mW at 1.2 V) shared by 20 straps and drawn evenly along them, with
+strap. Fed at the two ends only, a strap adds its own drop. For 55.4 mA
+(66.48 mW at 1.2 V) shared by 20 straps and drawn evenly along them, with
 0.0145 ohm per square (the platform's technology LEF) over 277 squares,
 the midpoint lies about 1.4 mV (0.11%) lower. This is an estimate, not a
 run, and it falls to the chip's share of the drop, which the block's
@@ -469,7 +469,7 @@ Scan
    * - Chains
      - Ports
      - Clock
-     - Flops (run T25, tile B5)
+     - Flops (run C2)
    * - tile chains, 4 a tile
      - ``scan_in`` and ``scan_out`` bits 4k+3 to 4k for tile k (15:0)
      - ``clk``
@@ -485,8 +485,7 @@ Scan
 
 The 24 chains hold 19,174 scan flops, and the longest takes 853 shift
 cycles. Every chain starts and ends at the south edge. The project's scan
-shift simulation passes on run T25 with tile B5 (24 chains, every bit
-delivered).
+shift simulation passes on run C2 (24 chains, every bit delivered).
 
 - Shift runs at 25 MHz on both clocks, rising together, with ``scan_en``
   and ``test_mode`` at 1. ``scan_en`` selects the scan input of every flop
@@ -538,8 +537,7 @@ that made it and fails on any difference:
   5 ps (``SLACK_TOLERANCE``) of sign-off's figure, and the worst of all
   within 5 ps of the level's row in ``runs/signoff.csv``.
 
-On the views of runs T25 and B5 it passes, and every slack agrees within
-0.1 ps. It was seen to fail on each of these inputs:
+On the views of run C2 it passes, and every slack agrees within 5 ps. It was seen to fail on each of these inputs:
 
 .. list-table::
    :header-rows: 1
@@ -567,11 +565,9 @@ a corner without views.
 Open items and estimates
 ------------------------
 
-- Clock skew through the hierarchy is 0.822 ns against 0.6 ns (T25 with
-  B5). It stands in the list of open items.
-- Flat timing of both levels as netlists misses hold by 0.005 ns at 2
-  endpoints at the fast corner with the kit's newer standard-cell Liberty
-  (T25 with B5). Sign-off, with the platform's copy, reads +0.030 ns.
+- No item is open. Flat timing of both levels as netlists, with the kit's
+  newer standard-cell Liberty, keeps +0.011 ns of hold at the fast corner
+  (C2), where sign-off with the platform's copy reads +0.047 ns.
 - The kit has no SRAM view at -40 C, so the fast corner times the SRAMs
   with their -55 C view. Fast-corner figures of paths through an SRAM are
   estimates.
@@ -589,9 +585,10 @@ Open items and estimates
   and ``scan_en`` left free. The top holds ``test_mode`` at 0 and the tile
   leaves it free. There is no shift-mode model.
 - The hand-off reports cover the slow and fast corners. Sign-off timed the
-  typical corner as well (T25: setup +2.562 ns, hold +0.132 ns).
-- OpenSTA's fanout report names ``fanout24222/X`` with 10 loads against
-  the Liberty's 8 at every corner (T25). Five of the loads are antenna
-  diodes, which sign-off's fanout check leaves aside.
+  typical corner as well (C2: setup +2.534 ns, hold +0.093 ns).
+- OpenSTA's fanout report names ``clkbuf_4_3__f_clk/X`` with 11 loads and
+  ``load_slew23877/X`` with 9 against the Liberty's 8 at every corner (C2).
+  Four and five of those loads are antenna diodes, which sign-off's fanout
+  check leaves aside.
 - The drop along the TopMetal2 straps when they are fed from their ends is
   the estimate above.

@@ -5,6 +5,242 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
+C2: commit eedbc8a, the closing run
+-----------------------------------
+
+C2 ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` in a clone of the
+repository beside the project folder, with an empty build folder, from
+02:26 to 07:17 (4 h 50 min). The clone was made at commit f1c25b8, whose
+hold stage stopped with EST-0104 in its trial on run T31 (run T32), and
+was moved to eedbc8a at 02:30, while the tile was in synthesis; eedbc8a
+changes only ``flow/scripts/top_hold.tcl``, which the top reads 3 hours
+later, so every file that the run read is eedbc8a's. Other layout and
+sign-off runs shared the machine for most of the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Wall time
+     - Notes
+   * - tile, synthesis to GDS
+     - 64 min
+     - detailed routing 53 min of it
+   * - top, synthesis to placement
+     - 13 min
+     -
+   * - top, tree
+     - 12 min
+     -
+   * - top, global routing
+     - 12 min
+     -
+   * - top, detailed routing
+     - 43 min
+     - 8 threads
+   * - top, the change
+     - 29 min
+     - extraction, branch steps, repair, routing of the changed nets, two antenna rounds
+   * - top, hold stage, antenna stage and GDS
+     - 15 min
+     - the hold stage 10 min of it
+   * - sign-off of both levels, own checks, hand-off views
+     - 103 min
+     - the extra rules of the kit's deck took 42 min of the top's sign-off
+
+Sign-off::
+
+    SIGNOFF PASS moment_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS grain_analyzer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lock check passed at both levels, since the clone stood beside the
+project folder. With ``--record`` both runs wrote their figures to
+``runs/signoff.csv``. The top's layout is T32's, cell for cell: the
+change's and the hold stage's log lines equal those of T31 and T32, and
+every sign-off figure of the top equals T32's. The tile's equal B5's
+except the mutant score, 90.0% against 86.7%, since the tile's own bench
+joined its sign-off after B5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - B5 / T31
+     - C2
+     - Change
+   * - tile setup, slow (ns)
+     - +0.308
+     - +0.308
+     - none
+   * - tile hold, fast (ns)
+     - +0.076
+     - +0.076
+     - none
+   * - tile mutant score
+     - 86.7%
+     - 90.0%
+     - the tile's own bench
+   * - top setup, slow (ns)
+     - +0.457
+     - +0.454
+     - hold stage
+   * - top hold, fast (ns)
+     - +0.033
+     - +0.047
+     - hold stage
+   * - flat hold, fast, kit's Liberty (ns)
+     - -0.002, 1 endpoint
+     - +0.011
+     - hold stage
+   * - flat setup and hold, slow (ns)
+     - +0.068 / +0.068
+     - +0.068 / +0.076
+     -
+   * - clk skew through the hierarchy, slow / fast (ns)
+     - 0.507 / 0.392
+     - 0.506 / 0.391
+     -
+   * - clk_cfg skew, slow / fast (ns)
+     - 0.409 / 0.288
+     - 0.409 / 0.281
+     -
+   * - top power (mW)
+     - 66.48
+     - 66.48
+     -
+   * - top cells placed (sign-off)
+     - 51,618
+     - 51,629
+     - 11 hold delay cells
+   * - top cell area (um2)
+     - 862,301
+     - 862,480
+     -
+
+The project's own checks, on sign-off's netlists and parasitics of C2::
+
+    PASS flat timing func slow: setup WNS 0.068 ns TNS 0.000 ns, 0 failing endpoints; hold WNS 0.076 ns ...
+    PASS flat timing func fast: setup WNS 3.163 ns ... hold WNS 0.011 ns ...
+    PASS flat timing shift slow: setup WNS 6.067 ns ... hold WNS 0.076 ns ...
+    PASS flat timing shift fast: setup WNS 8.487 ns ... hold WNS 0.011 ns ...
+    PASS clock clk at func slow: insertion 2.723 ns (limit 4.6), skew 0.506 ns (limit 0.6) over 19084 sinks
+    PASS clock clk at func fast: insertion 1.346 ns (limit 4.6), skew 0.391 ns (limit 0.6) over 19084 sinks
+    PASS clock clk_cfg at func slow: insertion 2.432 ns (limit 4.6), skew 0.409 ns (limit 0.6) over 100 sinks
+    PASS clock clk_cfg at func fast: insertion 1.092 ns (limit 4.6), skew 0.281 ns (limit 0.6) over 100 sinks
+    PASS tile footprint: 4 instances of 596.33 x 946.06 um in the top, tile database 596.33 x 946.06 um
+    PASS tile channels 29.59 to 29.59 um (limit 30 um), 0 cells other than repeaters in them
+    PASS TopMetal2 spacing: 0 places under 5.0 um beside a line wider than 5 um over more than 50 um, closest 10.00 um
+    PASS scan-tile: 4 chains, longest 820 flops, 1076 shift cycles, every bit delivered
+    PASS scan-top: 24 chains, longest 853 flops, 1109 shift cycles, every bit delivered
+    PASS reset-top: 8 control outputs known in all 364 cycles after reset, ID 0x47524131 with OKAY, no record
+    POWER RATIO PASS: stalled 11.454 mW / full load 73.508 mW = 0.1558 (limit 0.18)
+
+Shift mode gives the same clock figures as func. The top's cells by class
+and stage (``make -C tests/flow cell-classes``), without taps and fill:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Class
+     - synthesis
+     - placement
+     - tree
+     - routing
+     - final
+   * - logic
+     - 32,091
+     - 25,173
+     - 25,173
+     - 25,173
+     - 25,173
+   * - flops
+     - 6,066
+     - 6,066
+     - 6,066
+     - 6,066
+     - 6,066
+   * - clock gates
+     - 156
+     - 156
+     - 156
+     - 156
+     - 156
+   * - clock buffers and inverters
+     - 0
+     - 0
+     - 2,543
+     - 2,543
+     - 3,023
+   * - hold buffers
+     - 0
+     - 0
+     - 1,091
+     - 1,322
+     - 2,011
+   * - repair buffers
+     - 0
+     - 5,329
+     - 5,337
+     - 5,506
+     - 5,526
+   * - diodes
+     - 0
+     - 0
+     - 0
+     - 2,491
+     - 2,528
+   * - ties
+     - 2
+     - 7,146
+     - 7,146
+     - 7,146
+     - 7,146
+   * - macros
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+   * - total
+     - 38,325
+     - 43,880
+     - 47,522
+     - 50,413
+     - 51,639
+
+The change adds 480 clock cells (351 branch steps, 91 port register
+steps, 38 spread leaves) and 689 hold buffers, 668 of the final 2,011 in
+front of the window queue; the hold stage adds 11 of them. Nothing was
+removed: the branch steps delay early capture registers, so the window
+queue's hold buffers rose (533 on T25), and the 7,146 tie cells, one for
+each tied pin, remain (design review, finding L5).
+
+Release bars. ``signoff run signoff/NAME.toml --release`` ran on C2's
+build, each level with its own output folder, while C2's own sign-off of
+the top ran::
+
+    SIGNOFF PASS moment_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS grain_analyzer: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release the tool leaves out the kit's extra deck rules for designs of
+over 10,000 cells, as its note says; C2's own sign-off ran them at both
+levels. Commit eedbc8a is release 1.0.
+
+The make target ended with status 0. Its last steps wrote the hand-off
+views to ``build/handoff`` and held them to the run::
+
+    INFO grain_analyzer ports: LEF, Liberty slow, Liberty typ, Liberty fast, netlist agree on 34 ports, 361 bits
+    INFO moment_tile ports: LEF, Liberty slow, Liberty typ, Liberty fast, netlist agree on 24 ports, 391 bits
+    PASS hand-off agreement: views of grain_analyzer and moment_tile match the sign-off run, slacks within 5 ps of runs/signoff.csv
+
+``make handoff-record TOP_RUN=C2 TILE_RUN=C2`` then wrote
+``runs/handoff.rst`` in the same checkout. The one tracked file that it
+lists as changed is ``runs/signoff.csv``, which sign-off's ``--record``
+wrote during the run and which is committed with this record.
+
 C1: commit 3a1520e, the flow of runs B5 and T25
 -----------------------------------------------
 

@@ -527,6 +527,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (sign-off deck)
      - 851,376
      - clean_run
+   * - C2
+     - both levels, clean run of commit eedbc8a (release 1.0)
+     - 6471645
+     - GDS and sign-off of both levels: SIGNOFF PASS, release bars pass, every own check passes
+     - +0.454 (sign-off)
+     - 0.0
+     - +0.047 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 862,480
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (T31).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C2).

@@ -4,19 +4,19 @@ grain_analyzer,bench_load_end_ns,141169
 grain_analyzer,bench_load_start_ns,81438.4
 grain_analyzer,bench_stall_end_ns,275919
 grain_analyzer,bench_stall_start_ns,250920
-grain_analyzer,cell_area_um2,862301
+grain_analyzer,cell_area_um2,862480
 grain_analyzer,core_area_um2,5.25757e+06
 grain_analyzer,die_area_um2,5.35898e+06
 grain_analyzer,excepted_endpoints,846
 grain_analyzer,exceptions,8
-grain_analyzer,hold_slack_ns,0.033215
+grain_analyzer,hold_slack_ns,0.046663
 grain_analyzer,max_delays_ns,28
 grain_analyzer,period_ns,8.333
-grain_analyzer,power_mw,66.4819
-grain_analyzer,setup_slack_ns,0.457453
+grain_analyzer,power_mw,66.4816
+grain_analyzer,setup_slack_ns,0.453832
 grain_analyzer,synth_cells,38315
 grain_analyzer,timed_endpoints,27961
-grain_analyzer,wire_length_um,3.97773e+06
+grain_analyzer,wire_length_um,3.97784e+06
 moment_tile,bench_frame_cycles,8533
 moment_tile,bench_load_end_ns,141169
 moment_tile,bench_load_start_ns,81438.4

@@ -12,44 +12,46 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run T31](runs/grain_analyzer_route.png)
+![Top level after routing, clean run C2](runs/grain_analyzer_route.png)
 
-Both levels are signed off, and the design is not yet signed off as a
-whole, because one of the project's own checks misses by 2 ps. The tile
-`moment_tile` ends in SIGNOFF PASS on run B5 (`signoff run
-signoff/moment_tile.toml`, 27 checks), and the top `grain_analyzer` in
-SIGNOFF PASS on run T31 (`signoff run signoff/grain_analyzer.toml`, 30
-checks: DRC, LVS, antennas, setup and hold in both modes at every corner,
-clocks, power and drop among them). On T31 the clock skew through the
-hierarchy is met at every mode and corner (0.507 ns at the slow corner,
-limit 0.6), and flat timing across the hierarchy, read with the kit's
-standard-cell Liberty, misses hold at the fast corner by 0.002 ns at one
-endpoint. It stands in `signoff/pending` with its figure and cause. A
-clean run of commit 3a1520e (run C1) rebuilt both levels from an empty
-build folder with sign-off figures equal to B5's and T25's; T31 is the
-committed change (commit 53d07ac) on T23's routed database, and a clean
-run of it is still to come. The table says which run made each figure.
+Both levels are signed off, and every target of the exit criteria in the
+requirements is met, on one clean run. Run C2 ran `make signoff` on commit
+eedbc8a from an empty build folder: both levels from RTL to GDS, the
+engineering change and its hold stage included. The tile `moment_tile`
+ends in SIGNOFF PASS (`signoff run signoff/moment_tile.toml`, 28 checks,
+the lock among them), the top `grain_analyzer` in SIGNOFF PASS (`signoff run
+signoff/grain_analyzer.toml`, 30 checks: the lock, DRC, LVS, antennas,
+setup and hold in both modes at every corner, clocks, power and drop among
+them), and the release bars of both (`--release`) pass on the same build.
+The project's own checks, for what `signoff` does not measure, pass on
+C2's netlists and parasitics: flat timing across the hierarchy in both
+modes at both corners, clock insertion and skew through the hierarchy,
+scan shift through every chain, four-state reset, the power ratio, the
+tile row and channels, and TopMetal2 spacing. `signoff/pending` is empty.
+Every figure below is C2's unless the table names another source.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile B5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top T31 |
-| Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | tile B5 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.457 ns (slow), hold +0.033 ns (fast) (sign-off, extracted) | top T31 |
-| Flat timing across the hierarchy | met | func and shift fast hold -0.002 ns at 1 endpoint: **miss**; func slow setup +0.068 ns, hold +0.068 ns (own check, the kit's Liberty) | top T31, tile B5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C2 |
+| Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C2 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.454 ns (slow), hold +0.047 ns (fast) (sign-off, extracted) | C2 |
+| Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.076 ns; fast hold +0.011 ns in func and shift (own check, the kit's Liberty) | C2 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
 | Records exact under random backpressure | all | all 12 bench runs pass, also from random initial values | bench |
 | Line and branch coverage | 90% | 99.7% lines, 99.2% branches (top); 100% and 100% (tile) | coverage |
-| Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | tile B5 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.72 ns with 0.507 ns of skew over 19,084 sinks at the slow corner, 1.35 ns with 0.392 ns at the fast corner, in both modes; clk_cfg 0.409 and 0.288 ns (own check, sign-off parasitics) | top T31, tile B5 |
-| Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | tile B5 |
-| Top cells of its own | about 18,000 | 38,315 synthesized, 51,628 routed (the tiles are macros; 7,146 of them are tie cells) | top T31 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | top T31 |
-| Stalled to full-load power | 18% | 15.58% (stalled 11.45 mW, full load 73.51 mW) | top T31, tile B5 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.065% (sign-off) | tile B5, top T31 |
-| DRC and LVS | clean | top: no deck violation, LVS match; tile: clean (sign-off) | top T31, tile B5 |
+| Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C2 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.723 ns with 0.506 ns of skew over 19,084 sinks at the slow corner, 1.346 ns with 0.391 ns at the fast corner, in both modes; clk_cfg 0.409 and 0.281 ns (own check, sign-off parasitics) | C2 |
+| Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C2 |
+| Top cells of its own | about 18,000 | 38,315 synthesized, 51,629 routed (the tiles are macros; 7,146 of them are tie cells) | C2 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C2 |
+| Stalled to full-load power | 18% | 15.58% (stalled 11.45 mW, full load 73.51 mW) | C2 |
+| Static IR drop | 1.5% a level | tile 0.08%, top 0.065% (sign-off) | C2 |
+| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C2 |
+
+The figures are those of commit eedbc8a, which is release 1.0.
 
 ## RTL freeze
 
@@ -98,10 +100,19 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-Open work is listed in `signoff/pending`, each item with its figure. The
-project's own checks, for what `signoff` does not measure, are in
-`tests/flow` (flat timing, clock insertion and skew through the hierarchy,
-tile row and channels, TopMetal2 spacing), `tests/gatesim` (scan shift
-through every chain, four-state reset) and `tests/power` (stalled to
-full-load power ratio); each was seen to fail on a bad input. Clock-path
-slew has no script, because no constraint file limits it.
+`signoff/pending` is empty: on clean run C2 both levels end in SIGNOFF
+PASS and every own check passes. The project's own checks, for what
+`signoff` does not measure, are in `tests/flow` (flat timing, clock
+insertion and skew through the hierarchy, tile row and channels, TopMetal2
+spacing), `tests/gatesim` (scan shift through every chain, four-state
+reset) and `tests/power` (stalled to full-load power ratio); each was seen
+to fail on a bad input. Clock-path slew has no script, because no
+constraint file limits it. Known weaknesses that miss no target are
+listed in the design review document (section Findings from the layout runs), among
+them the 7,146 tie cells of the top, one for each tied pin.
+
+## Releases
+
+| Release | Commit | Contents |
+|---|---|---|
+| 1.0 | eedbc8a | RTL frozen at 6471645, benches, flow, constraints and sign-off configuration of both levels, from which clean run C2 built and signed off both levels (`runs/clean_run.rst`). The hand-off views are rebuilt by `make signoff`, which also writes them; `runs/handoff.rst` lists the files of C2 with their sizes and SHA-256 sums, and the integration notes describe them. |
