@@ -497,6 +497,15 @@ clocks and the ungated registers. ``clk_cfg``'s port registers are
 balanced in the engineering change, on the extraction
 (``top_port_balance.tcl``), and its skew is 0.406 ns.
 
+The engineering change now steps every early branch of ``clk`` (each clock
+gate that no other gate drives, each SRAM clock buffer and each ungated
+register) into a window of 0.5 ns that ends at the latest sink
+(``top_branch_balance.tcl``, physical flow document). On clean run C2 the
+SRAM clock pins come at 2.267 to 2.321 ns, the top's registers at 2.217 to
+2.723 ns and the tiles' registers at 2.231 to 2.588 ns: 0.506 ns of skew
+through the hierarchy at the slow corner and 0.391 ns at the fast corner.
+``clk_cfg``'s skew is 0.409 ns.
+
 Constraints
 -----------
 

@@ -119,7 +119,8 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   for them, and in T20 it put ``sg13g2_buf_1`` cells in front of nets
   1.3 mm long, three of which sign-off found over the 300 fF limit.
 - Clock branches in the change. Every clock gate of ``clk`` that no other
-  gate drives, and every SRAM's clock buffer, heads a branch, and the
+  gate drives, every SRAM's clock buffer and every ungated register (166,
+  each stepped at its own clock pin, run T31) heads a branch, and the
   change brings each branch's sinks into a window of 0.5 ns that ends at
   the latest sink and holds the tiles' registers
   (``top_branch_balance.tcl``, run T30). Early branches get

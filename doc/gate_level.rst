@@ -170,7 +170,11 @@ first record is taken. The RTL of the result buffer shows the same, so this is
 not a gate-level artefact. It needs a reset on that flop, or ``res_tlast``
 qualified by ``res_tvalid`` at the port. The result buffer now resets that
 flop, and the check stands failed until it has passed on a netlist that
-holds the fix.
+holds the fix. It passes on the sign-off netlists of clean run C2: all 8
+control outputs are known in all 364 cycles, and ``ID`` reads 0x47524131
+with OKAY. Scan shift passes there too, through the tile's 4 chains
+(longest 820 flops, 1,076 shift cycles) and the top's 24 (19,174 flops,
+longest 853, 1,109 shift cycles).
 
 Simulation models
 -----------------

@@ -545,7 +545,8 @@ On the views of run C2 it passes, and every slack agrees within 5 ps. It was see
 
    * - Bad input
      - Result
-   * - ``runs/signoff.csv`` with the top's setup slack 20 ps higher
+   * - ``runs/signoff.csv`` with the top's setup slack 20 ps higher (on the
+       views of run T25)
      - the top's worst setup slack 0.3013 ns against 0.3213 ns, difference
        -20.0 ps
    * - the tile LEF with its height changed

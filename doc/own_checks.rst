@@ -616,6 +616,15 @@ at every mode and corner (0.507 ns at the slow corner), the power ratio is
 15.58%, and flat hold at the fast corner misses by 0.002 ns at one
 endpoint; every other own check passes.
 
+On clean run C2 (``runs/clean_run.rst``), the final layout of both levels,
+every own check passes: flat timing at every mode and corner (func slow
+setup +0.068 ns, fast hold +0.011 ns), the clock skew through the
+hierarchy (``clk`` 0.506 ns slow and 0.391 ns fast, ``clk_cfg`` 0.409 and
+0.281 ns, in both modes), the power ratio (15.58%), scan shift through the
+tile's 4 and the top's 24 chains, four-state reset, the tile row and
+channels, and TopMetal2 spacing. The results above, run by run, are the
+history that led there.
+
 Results on the placed trial databases
 -------------------------------------
 

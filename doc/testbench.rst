@@ -580,8 +580,9 @@ Weaknesses
 - The tool does not count the unit testbench at a release. By the
   top-level bench alone, the tile's all draw of run ``tile_extra_5`` gives
   25 of 30 (83.3%), under the 85% bar, because mutant 17 is caught and no
-  longer replaced. We have not run a release to see how the tool then draws
-  the tile's mutants.
+  longer replaced. The release run of the tile on clean run C2
+  (``runs/clean_run.rst``) passed its mutant check with the draw that the
+  tool made then, so the bar held on that draw; another draw may not.
 - Mutant 17 is caught only through the simulator's start state, with a
   reset that is low from time 0. A flop with an asynchronous reset takes it
   without a clock edge in silicon.
