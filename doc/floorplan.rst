@@ -377,8 +377,9 @@ tiles' TopMetal1 pins.
 - Estimate, on the placed top at the typical corner with the flow's
   default activity (80 mW for the top's own cells and SRAMs, the tiles not
   counted), from OpenROAD's static analysis fed over all TopMetal2 straps:
-  6.9 mV (0.57%) worst on VDD and 3.4 mV (0.28%) on VSS. The sign-off figure
-  uses the workload's activity and is still to come.
+  6.9 mV (0.57%) worst on VDD and 3.4 mV (0.28%) on VSS. Sign-off, with the
+  workload's activity, measured 0.065% at the top and 0.081% in the tile
+  on clean run C2.
 - With TopMetal1 pairs at twice the pitch (73.6 um) the same estimate on an
   earlier netlist (101 mW) was 1.84% on VDD and 2.45% on VSS, worst in the
   entry column and in the middle of the band, over the top's share. TopMetal2 pairs at 50 um in place of
@@ -585,7 +586,7 @@ These settle points that the specification leaves open:
   func only. The top's sign-off configuration therefore lists the scan ports
   in func, every port in shift and the drivers of the clock, reset and test
   inputs, with the values above.
-- The band is 880 um and not 730 um, for the area measured above.
+- The band is 960 um and not 730 um, for the area measured above.
 - The scan chains are stitched after global placement with the pins placed,
   because each chain starts and ends at its own scan port on the south edge.
   The chains may not end on the first stage of the two reset synchronizers

@@ -244,6 +244,11 @@ passes::
 
     POWER RATIO PASS: stalled 10.103 mW / full load 71.696 mW = 0.1409 (limit 0.18)
 
+On the sign-off netlists of clean run C2, the final layout, it passes
+with less margin, since the change's clock steps run in both windows::
+
+    POWER RATIO PASS: stalled 11.454 mW / full load 73.508 mW = 0.1558 (limit 0.18)
+
 Failing on bad inputs
 ---------------------
 

@@ -497,7 +497,7 @@ global and detailed routing. Area is standard-cell area without fill.
    * - T31
      - top, the change of 53d07ac on T23, ungated registers stepped too
      - 6471645, tile B5
-     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate)
+     - GDS and sign-off run: SIGNOFF PASS (hand-off candidate before C2)
      - +0.457 (sign-off)
      - 0.0
      - +0.033 (sign-off)
