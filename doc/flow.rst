@@ -245,8 +245,9 @@ Floorplan
 The core is sized from the scan netlist at 58%, with the tile row's aspect of
 1.6 (the top reserves about 600 x 950 um a tile). The first synthesis, at 12
 slots, gave 15,872 cells with 3,800 flops, and a die of 632.6 x 1004.1 um.
-With 9 slots and the current RTL (run R4) the tile has 3,277 flops, 16,215
-cells as placed and 60% placed utilization. Each scan flop takes 63.5 um2
+With 9 slots and the RTL of run R4 the tile had 3,277 flops, 16,215
+cells as placed and 60% placed utilization; the frozen RTL, routed on clean
+run C2, has 3,277 flops and 17,627 cells at 67.5% of the core. Each scan flop takes 63.5 um2
 against 49.0 um2 for a plain one. The ABC buffers are removed before the
 floorplan, so it starts a little under 58%.
 
@@ -265,7 +266,8 @@ Pins
 ----
 
 - Every signal pin is on the south edge, on Metal2 or Metal4. The 391 pins
-  take about 610 um of the 633 um edge.
+  took about 610 um of the first outline's 633 um edge, and fit the fixed
+  outline's 596.3 um edge.
 - ``clk`` sits within 5 um of the middle of the south edge, where the top's
   clock tap meets the root of the tile's tree.
 - ``scan_in[k]`` takes the west half and ``scan_out[k]`` the east half of the
@@ -319,8 +321,9 @@ core.
   0.0095 ohm per um. Fed by the top's TopMetal2 every 100 um, the drop along
   it is 0.03 mV. Fed only at the tile's two ends, it would be 3.0 mV.
 
-The tile's share of the drop is therefore below 0.5 mV (0.04%), and about
-3.5 mV (0.3%) in the worst feeding, against the 18 mV (1.5% of 1.2 V) that
+The tile's share of the drop is therefore below 0.5 mV (0.04%) by this
+estimate on the first outline, which sign-off's 0.97 mV (0.081%, clean run
+C2) exceeds, and about 3.5 mV (0.3%) in the worst feeding, against the 18 mV (1.5% of 1.2 V) that
 the tile may use. The strap pitch is set by routing rather than by drop. Each
 TopMetal1 strap and its stacked vias block about 5 of the 160 vertical tracks
 of a pitch on Metal2 and Metal4, 6% for both nets.
@@ -376,7 +379,7 @@ replacement crashes on this kit once the grid is built.
      - instance patterns that may not end a chain
      - empty (the reset synchronizers' first stages)
 
-The tile's 3,800 flops make four chains of 950.
+The tile's 3,277 flops make four chains of 819 or 820.
 
 Checks
 ------

@@ -297,7 +297,7 @@ for comparison.
 
    * - Result
      - Previous RTL
-     - Current RTL
+     - RTL of run R3
    * - Synthesized cells
      - 14,274
      - 15,220
@@ -328,7 +328,7 @@ Worst setup slack by endpoint group after detailed placement:
 
    * - Endpoints
      - Previous RTL (ns)
-     - Current RTL (ns)
+     - RTL of run R3 (ns)
    * - match stage
      - -0.57
      - +0.52
