@@ -592,7 +592,6 @@ These settle points that the specification leaves open:
   The chains may not end on the first stage of the two reset synchronizers
   or of the link's level synchronizer, and the database escapes the
   brackets of the register names, which the patterns allow for.
-- The tile's abstract comes from its placed database, one session a corner,
-  from its constraints with the drivers removed. It has no clock tree yet,
-  so the tile's insertion delay in it is zero, and the top's timing with it
-  is an estimate.
+- The tile's abstract comes from its routed database (the CI's early check
+  uses the placed one), one session a corner, from its constraints with the
+  drivers removed, so the top is timed with the tile's own clock tree.

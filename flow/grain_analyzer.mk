@@ -21,7 +21,8 @@ top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
 # TILE ABSTRACT
-# The tile's views come from its placed database through the flow's own
+# The tile's views come from its routed database (TILE_ABSTRACT_SOURCE; the
+# early check takes the placed one) through the flow's own
 # generate_abstract, one session a corner, because a session with several
 # corners gives every view the slow clock-to-output. The drivers are taken out
 # of the tile's constraints first, since write_timing_model would count the
