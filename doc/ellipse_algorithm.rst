@@ -657,10 +657,17 @@ the model.
 
 The testbench passes in Verilator (4,079 outputs) and in Icarus
 (``iverilog -g2012``, run by hand), and the float test passes on 80,000
-windows. The top's smoke test passes with this unit on the cases
-``stall_sweep``, ``workload``, ``adjacent_windows``, ``backpressure`` and
-``random``. On the workload frame its ``frame_cycles`` grows by exactly the 3
-added edges, from 8,531 to 8,534.
+windows. The top's smoke test (``tests/top_smoke``) passes with this unit
+on the cases ``stall_sweep``, ``workload``, ``adjacent_windows``,
+``backpressure`` and ``random`` at commit 0742ad5.
+
+When the 3 edges were added, before the RTL was frozen, the smoke test's
+``frame_cycles`` on the workload frame grew by exactly 3, from 8,531 to
+8,534. The smoke test's count is one cycle longer than the testbench's.
+At commit 0742ad5 the top bench's workload run measures ``frame_cycles``
+8,533 (sign-off's bench check), and the smoke test's workload case without
+gaps, holds or LUT traffic (``+gaps=0 +hold=0 +lut_traffic=0``) gives
+8,534.
 
 Each check was seen to fail on a copy with one fault:
 

@@ -294,8 +294,8 @@ On the RTL of this revision, built with the kit's SRAM models and a
 behavioural model of ``sg13g2_slgcp_1``, all twelve runs pass with 19.5 s
 of simulation together in the sign-off bench check of the mutant run after
 the tests of Mutant survivors, and ``frame_cycles`` is 8,533 with the
-ellipse latency of 28 edges. To show that the checks can fail, we
-ran the bench on ten copies of the RTL, each with one fault (the result or
+ellipse latency of 28 edges. To show that the checks can fail, the bench
+was run on ten copies of the RTL, each with one fault (the result or
 queue stall ignored, ``res_tlast`` held at 0, the ``FRAME_CUT`` clear on the
 wrong bit, partial LUT strobes accepted, short rows not cut, zero ``m00`` not
 flagged, the loader's frame parity stuck, the count of a long row off by one,
@@ -322,7 +322,7 @@ so it can give the tile input sequences that the top never produces. The
 tool uses an extra bench for the mutant and coverage checks only, not for
 the bench and gatesim checks.
 
-We ran the check of the default draw at both levels (``--only
+The check of the default draw was run at both levels (``--only
 bench,mutants``, 3 cores) before and after the top-level tests of this
 section, and then at the tile with the unit testbench (runs
 ``tile_extra_2`` and ``tile_extra_5``, ``--only
@@ -457,7 +457,7 @@ and let the second one overwrite it. The case has 3 frames (72, 72 and 96
 rows, 7,964 lines) and 37 pushes, 8 of them cut. It runs for 8,028 cycles
 with no stall and 13,431 with random bursts, and every slot sees at least
 one second write in the cycle of its move in the run with no stall (slot
-5 sees two). We counted those writes with a monitor of the tile's internal
+5 sees two). Those writes were counted by a monitor of the tile's internal
 signals in Icarus, which is not part of the testbench.
 
 The three runs pass on the RTL in Icarus and in the tool's Verilator

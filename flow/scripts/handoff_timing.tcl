@@ -70,12 +70,48 @@ if {[llength $missing] > 0} {
   exit 1
 }
 
+# REPORT HEADER
+# Files in the hand-off folder are named from that folder, and the Liberty of
+# the platform and the kit from $FLOW_HOME and $PDK_ROOT, so that no report
+# carries the absolute path of a checkout.
+set handoff [file dirname [file dirname [file dirname [file normalize $reports]]]]
+set roots [list $handoff ""]
+foreach variable {FLOW_HOME PDK_ROOT} {
+  if {[info exists ::env($variable)]} {
+    lappend roots [file normalize $::env($variable)] "\$$variable/"
+  }
+}
+
+proc view_name {path} {
+  set path [file normalize $path]
+  foreach {root prefix} $::roots {
+    if {[string first $root/ $path] == 0} {
+      return $prefix[string range $path [string length $root/] end]
+    }
+  }
+  return $path
+}
+
+set fields [list level $design mode $::env(HANDOFF_MODE) corner $::env(HANDOFF_CORNER) \
+  sdc [view_name $::env(HANDOFF_SDC)]]
+foreach library $libraries {
+  lappend fields liberty [view_name $library]
+}
+lappend fields parasitics [view_name $::env(HANDOFF_SPEF)] netlist [view_name $::env(HANDOFF_NETLIST)]
+set header ""
+foreach {key value} $fields {
+  append header [format "%-11s %s\n" $key $value]
+}
+
+proc start_report {path} {
+  set channel [open $path w]
+  puts $channel $::header
+  close $channel
+}
+
 # SUMMARY
-set summary [open $reports/summary.rpt w]
-puts $summary "design $design, mode $::env(HANDOFF_MODE), corner $::env(HANDOFF_CORNER)"
-puts $summary "netlist [file tail $::env(HANDOFF_NETLIST)], constraints [file tail $::env(HANDOFF_SDC)],\
-parasitics [file tail $::env(HANDOFF_SPEF)]"
-puts $summary "liberty [join [lmap library $libraries {file tail $library}] {, }]"
+start_report $reports/summary.rpt
+set summary [open $reports/summary.rpt a]
 puts $summary "every loaded net annotated, $unloaded drivers without a load are not"
 puts $summary ""
 foreach {side check} {max setup min hold} {
@@ -97,7 +133,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width -viol
 # CLOCKS
 # Latency at the registers and the worst paths between the two clocks, whose
 # slack bounds their misalignment at the pins.
-report_clock_properties > $reports/clocks.rpt
+start_report $reports/clocks.rpt
+report_clock_properties >> $reports/clocks.rpt
 report_clock_latency -digits 4 >> $reports/clocks.rpt
 report_clock_skew -digits 4 >> $reports/clocks.rpt
 foreach launch [all_clocks] {
@@ -113,15 +150,18 @@ foreach launch [all_clocks] {
 }
 
 # WORST PATHS OF EACH GROUP
+start_report $reports/setup.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 4 > $reports/setup.rpt
+  -digits 4 >> $reports/setup.rpt
+start_report $reports/hold.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 4 > $reports/hold.rpt
+  -digits 4 >> $reports/hold.rpt
 
 # PORT PATHS
 # Each port's worst setup and hold path, with the register or port at the
 # other end of the setup path. A port held by case analysis has none.
-set table [open $reports/ports.rpt w]
+start_report $reports/ports.rpt
+set table [open $reports/ports.rpt a]
 puts $table [format "%-16s %-6s %10s %10s  %s" Port Dir Setup Hold "Other end"]
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set direction [get_property $port direction]
