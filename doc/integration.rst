@@ -9,8 +9,8 @@ six SRAMs and the top's own logic fill a band along the south edge. The
 block runs on ``clk`` at 120 MHz and on ``clk_cfg`` at 60 MHz, which the
 clock unit divides from ``clk``.
 
-The chip places only ``grain_analyzer``. We hand over the tile's views as
-well, because the top's views contain the tile and its timing rests on
+The chip places only ``grain_analyzer``. The tile's views are handed over
+as well, because the top's views contain the tile and its timing rests on
 them. Every figure below comes from clean run C2 (commit eedbc8a, release
 1.0), which built and signed off both levels and wrote these views. The files with their sizes and checksums are in the hand-off record
 (Hand-off views).
@@ -32,6 +32,9 @@ the sign-off run of that level, whose extraction and figures they carry.
        layouts.
    * - ``LEVEL.lef``
      - Abstract: signal pins, supply pins and one obstruction a layer.
+       The top's outline, pins and obstructed layers are held to the table
+       of release 1.0 (``flow/grain_analyzer/pins_1.0.txt``), and
+       ``make signoff`` fails on any difference.
    * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models, library names ``LEVEL_slow`` and so on.
    * - ``LEVEL.v``, ``LEVEL.pg.v``
@@ -49,7 +52,11 @@ the sign-off run of that level, whose extraction and figures they carry.
        skew and the paths between the two clocks), ``setup.rpt`` and
        ``hold.rpt`` (the five worst paths of each path group) and
        ``ports.rpt`` (each port's worst setup and hold slack and the worst
-       port paths in full).
+       port paths in full). Every report opens with its level, mode and
+       corner and the SDC, Liberty, parasitics and netlist that it was timed
+       on. Files of the hand-off are named from ``build/handoff``, and the
+       Liberty of the platform and the kit from ``$FLOW_HOME`` and
+       ``$PDK_ROOT``. The reports of run C2 predate these lines.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +422,15 @@ within 1 ps of those of func. The tile's budgets are 4.0 ns each way on
 every port in both modes, against which its ports keep at least 0.314 ns
 of setup (``rst_n``) and 0.082 ns of hold (fast), from the hand-off
 reports of run C2.
+
+In the tile both modes time the same hold paths. The platform's
+standard-cell Liberty puts no condition on the hold checks of the D and
+SCD pins of a scan flop, so each mode checks both pins, and the tile does
+not use ``test_mode``. ``scan_en`` reaches only the SCE pins of the scan
+flops and clock gates. It selects between the flops' two clock-to-Q
+tables, which moves the tile's worst hold path at the fast corner by 3 fs
+(0.075577 ns in func, 0.075574 ns in shift, C2). The tile's two fast
+``hold.rpt`` files of C2 are therefore identical at four decimals.
 
 Power
 -----

@@ -12,6 +12,7 @@ OpenSTA, OpenROAD and KLayout scripts in ``tests/flow``:
 - the tile row of the floorplan (tile footprint, utilization, channels)
 - the TopMetal2 spacing rule TM2.bR, in the power grid as well
 - the classes of the top's own cells at each stage of the flow
+- the top's LEF against the pin table of release 1.0
 
 Each check is a make target. It prints its figure on a line that starts
 with ``PASS`` or ``FAIL`` and exits with a non-zero status on a failure. A
@@ -49,6 +50,12 @@ With ``-k`` every check runs even after one has failed.
    * - ``views``
      - netlists and placement parasitics of two placed databases, for trial
        runs before routing
+   * - ``pin-table``
+     - the outline, pins and obstructed layers of a LEF against the table
+       of release 1.0
+   * - ``pin-table-bad``
+     - ``pin-table`` on six broken copies of the LEF, each of which must
+       fail
    * - ``all``
      - the first four
 
@@ -77,6 +84,9 @@ With ``-k`` every check runs even after one has failed.
        ``grain_analyzer_shift.sdc``
    * - ``CLOCKS``
      - ``propagated``
+   * - ``LEF``, ``PIN_TABLE``
+     - ``build/handoff/grain_analyzer/grain_analyzer.lef`` and
+       ``flow/grain_analyzer/pins_1.0.txt``
    * - ``THREADS``, ``TIMEOUT``
      - 2 and 600 s
 
@@ -580,6 +590,46 @@ The 1,537 hold buffers of ``6_final.odb`` lead to these instances:
      - 13
      - 0.8%
 
+Pin table of release 1.0
+------------------------
+
+Every later release must keep the footprint that release 1.0 handed over,
+so that the chip can place the block without change. The table
+``flow/grain_analyzer/pins_1.0.txt`` holds that footprint. It was written
+by ``flow/scripts/pin_table.py`` from the hand-off LEF of clean run C2
+(commit eedbc8a):
+
+.. code-block:: sh
+
+   python3 flow/scripts/pin_table.py build/handoff/grain_analyzer/grain_analyzer.lef \
+     --source "the hand-off LEF of release 1.0, clean run C2, commit eedbc8a" \
+     --output flow/grain_analyzer/pins_1.0.txt
+
+The table has one row for the macro (class, size, origin and symmetry), one
+row for every pin rectangle (pin, direction, use, layer and corners in um)
+and one row for every layer that carries an obstruction. A LEF without
+``ORIGIN`` gives 0 0, the LEF default. The obstruction shapes are not
+listed, because the chip only needs to know which layers the block leaves
+free.
+
+``pin-table`` writes the same table from ``LEF`` to
+``build/checks/pin_table.txt`` and compares the two. Each difference is
+printed and fails the check:
+
+- another class, size, origin or symmetry
+- a pin added or removed, or another direction or use
+- a pin rectangle moved, resized or put on another layer
+- a layer obstructed in one and free in the other
+
+The script also fails on a missing LEF or table, on a statement in the
+macro's ``SIZE``, ``ORIGIN``, ``PIN``, ``PORT``, ``LAYER``, ``RECT`` or
+``OBS`` that it cannot parse (a ``POLYGON`` or ``VIA`` in a pin among
+them), on a pin without a rectangle and on a macro without pins.
+``make signoff`` runs the check after the hand-off agreement.
+
+On C2's LEF it passes with 2,774.4 x 1,931.58 um, 363 pins with 478
+rectangles and 7 obstructed layers (Metal1 to TopMetal2).
+
 Clock-path slew
 ---------------
 
@@ -777,6 +827,13 @@ Every check was also seen to fail on a bad input:
      - a GDS with a 6 um line 4 um from a 10 um line over 100 um: one place
        at 4.00 um. A shapes file with a line that is not a rectangle, and a
        missing database: fail.
+   * - pin table
+     - ``pin-table-bad`` on C2's LEF. ``res_tvalid`` one track north:
+       moved by (0, 0.42) um. The die 0.48 um wider: size 2774.4 1931.58
+       in the table, 2774.88 1931.58 in the LEF. The TopMetal2 obstruction
+       left out: no obstruction on TopMetal2. Every pin left out: no pins.
+       A ``RECT`` with three numbers: line 17 is not four numbers. A
+       missing LEF: cannot read.
 
 Decisions
 ---------
@@ -813,3 +870,6 @@ Not covered
   the kit's deck takes out of TM2.bR. The GDS check sees every drawn shape.
 - Clock-path slew, which no SDC limits.
 - The tiles' own cells in the cell classes. The tile is a macro there.
+- In the pin table, the obstruction shapes, the grouping of a pin's
+  rectangles into ports, the antenna figures, ``FOREIGN`` and ``SITE`` of
+  the top's LEF, and the tile's LEF as a whole.

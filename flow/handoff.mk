@@ -136,4 +136,5 @@ signoff: $(TILE_VIEWS)/moment_tile.lef $(TOP_RESULTS)/6_final.odb
 	$(MAKE) -C tests/power ratio || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -C tests/flow handoff-agree || status=1; \
+	$(MAKE) -C tests/flow pin-table || status=1; \
 	exit $$status

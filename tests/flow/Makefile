@@ -130,6 +130,49 @@ handoff-agree:
 	  --signoff $(call from_root,$(SIGNOFF_OUT)) --tile-views $(call from_root,$(TILE_VIEWS)) \
 	  --csv $(call from_root,$(SIGNOFF_CSV)) --tolerance $(SLACK_TOLERANCE))
 
+# PIN TABLE
+# The top's LEF against the table of release 1.0: outline, every pin
+# rectangle and the obstructed layers must be the same.
+LEF ?= $(HANDOFF)/grain_analyzer/grain_analyzer.lef
+PIN_TABLE ?= $(ROOT)/flow/grain_analyzer/pins_1.0.txt
+PIN_TABLE_SCRIPT := $(ROOT)/flow/scripts/pin_table.py
+PIN_BAD := $(BUILD)/pin_table_bad
+
+.PHONY: pin-table pin-table-bad
+
+pin-table:
+	$(call run,pin_table,python3 $(PIN_TABLE_SCRIPT) $(call from_root,$(LEF)) --output $(BUILD)/pin_table.txt \
+	  --compare $(call from_root,$(PIN_TABLE)))
+
+# $(call expect_pin_failure,CASE,LEF,MESSAGE)
+define expect_pin_failure
+	@$(MAKE) --no-print-directory pin-table LEF=$(2) BUILD=$(PIN_BAD)/$(1) > $(PIN_BAD)/$(1).log 2>&1 && { \
+	  echo "FAIL pin_table_bad: pin-table passed on $(1)"; exit 1; } || true
+	@grep -q -- '$(3)' $(PIN_BAD)/$(1).log || { tail -5 $(PIN_BAD)/$(1).log; echo "FAIL pin_table_bad: pin-table on $(1) without '$(3)'"; exit 1; }
+	@echo "pin-table on $(1): $$(grep -m1 -- '$(3)' $(PIN_BAD)/$(1).log)"
+endef
+
+# Each copy of the LEF breaks one thing. res_tvalid moves one track north.
+pin-table-bad:
+	rm -rf $(PIN_BAD)
+	mkdir -p $(PIN_BAD)
+	@test -s $(call from_root,$(LEF)) || { echo "FAIL pin_table_bad: no LEF at $(call from_root,$(LEF))"; exit 1; }
+	awk '$$1 == "PIN" && $$2 == "res_tvalid" { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; pin = 0 } { print }' \
+	  $(call from_root,$(LEF)) > $(PIN_BAD)/moved.lef
+	awk '$$1 == "SIZE" { $$2 += 0.48 } { print }' $(call from_root,$(LEF)) > $(PIN_BAD)/wider.lef
+	awk '$$1 == "OBS" { obs = 1 } obs && $$1 == "LAYER" && $$2 == "TopMetal2" { skip = 2 } skip { skip--; next } { print }' \
+	  $(call from_root,$(LEF)) > $(PIN_BAD)/free_topmetal2.lef
+	awk '$$1 == "PIN" { skip = 1; name = $$2 } !skip { print } skip && $$1 == "END" && $$2 == name { skip = 0 }' \
+	  $(call from_root,$(LEF)) > $(PIN_BAD)/no_pins.lef
+	awk '$$1 == "RECT" && !done { $$5 = ""; done = 1 } { print }' $(call from_root,$(LEF)) > $(PIN_BAD)/short_rect.lef
+	$(call expect_pin_failure,moved,$(PIN_BAD)/moved.lef,^FAIL pin_table: pin res_tvalid moved by (0. 0.42) um)
+	$(call expect_pin_failure,wider,$(PIN_BAD)/wider.lef,^FAIL pin_table: size)
+	$(call expect_pin_failure,free_topmetal2,$(PIN_BAD)/free_topmetal2.lef,^FAIL pin_table: no obstruction on TopMetal2)
+	$(call expect_pin_failure,no_pins,$(PIN_BAD)/no_pins.lef,^FAIL pin_table: .* has no pins)
+	$(call expect_pin_failure,short_rect,$(PIN_BAD)/short_rect.lef,^FAIL pin_table: line [0-9]*: RECT .* is not four numbers)
+	$(call expect_pin_failure,missing,$(PIN_BAD)/none.lef,^FAIL pin_table: cannot read)
+	@echo "PASS pin_table_bad: pin-table failed on each of its 6 broken inputs"
+
 # CLOCK BRANCHES
 # A table of every branch of clk (each clock gate, the ungated registers by
 # unit, the SRAMs and the tile pins) at each corner, for the run records:
