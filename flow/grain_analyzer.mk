@@ -10,7 +10,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_query.tcl
   flow/scripts/top_regions.tcl flow/scripts/top_tracks.tcl flow/scripts/top_fastroute.tcl \
   flow/scripts/top_sram_registers.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_replace.tcl
 TOP_PLACE_SCRIPTS := flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_place_repair.tcl \
-  flow/scripts/top_channel_cells.tcl flow/grain_analyzer/layer_rc.tcl
+  flow/scripts/tie_share.tcl flow/scripts/top_channel_cells.tcl flow/grain_analyzer/layer_rc.tcl
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place top-early
 

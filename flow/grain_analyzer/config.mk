@@ -109,6 +109,10 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_pins.tcl
 # ends at its own scan ports.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_place_repair.tcl
+# Placed tie cells are shared by loads within 30 um of each other, 16 at
+# most (flow/scripts/tie_share.tcl), in place of one tie for every pin.
+export TIE_SHARE_DISTANCE = 30
+export TIE_SHARE_FANOUT = 16
 # The port buffers of the configuration pins start at the pins, inside the
 # hard-blocked tile channels; one that finds no room in the channel's
 # uppermost slot moves down to the next slot, up to 1000 um away.

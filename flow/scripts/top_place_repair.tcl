@@ -3,6 +3,9 @@
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] top_channel_cells.tcl]
 
+# SHARED TIE CELLS
+source [file join [file dirname [info script]] tie_share.tcl]
+
 # SETUP REPAIR
 # The placement stage repairs only slew, capacitance and fanout, which leaves
 # minimum-size drivers on the long wires between the band's units. Setup is
