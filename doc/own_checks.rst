@@ -56,6 +56,10 @@ With ``-k`` every check runs even after one has failed.
    * - ``pin-table-bad``
      - ``pin-table`` on six broken copies of the LEF, each of which must
        fail
+   * - ``hold-buffers``
+     - the top's hold buffers by the stage that put them in, and by the
+       capture group and launch unit of their worst hold path at the fast
+       corner, with the clock arrivals and the slack without them
    * - ``all``
      - the first four
 
@@ -590,6 +594,39 @@ The 1,537 hold buffers of ``6_final.odb`` lead to these instances:
      - 13
      - 0.8%
 
+Hold buffers
+------------
+
+``hold-buffers`` tells where the top's hold buffers came from and what
+needs them. ``hold_origin.tcl`` names each buffer (``hold*`` and
+``eco_hold_*``) by the first stage database that holds it: ``4_cts``
+(tree), ``5_1_grt`` (global routing), ``5_3_fillcell`` (detailed routing),
+``5_4_eco`` (the change) and ``5_route`` (the hold stage). A build without
+``5_4_eco.odb`` counts the change and the hold stage together.
+
+``hold_buffers.tcl`` then opens the flat session of the fast corner in
+``func`` mode on sign-off's netlists and parasitics. A chain starts at a
+buffer whose input is not driven by another hold buffer. For each chain
+the worst hold path through its first input is found, and the row gives:
+
+- the capture group, that is the capturing unit and the kind of pin
+  (``D``, ``SCD``, an SRAM input, a tile input or an output port)
+- the launching unit (``tiles`` for any tile, ``port`` for an input port)
+- the hold buffers of the chain on that path and the stage of the chain
+- the slack with the chain and without it, the latter adding back the
+  delay of every hold buffer on the path
+- the launch clock (the path's arrival at the start register's clock pin)
+  and the capture clock (the late arrival at the end register's clock
+  pin), both with the SDC's derates
+
+The table groups the chains by capture group and launch unit. Spare cells
+sit in chains that keep 0.03 ns of hold without them. The slack without a
+chain leaves out the change of load that its removal would bring, and a
+chain on several hold paths is judged by the worst one. With one path
+search a chain, the check takes about ten minutes on the top with two
+threads. OpenSTA crashed (status 139) when the launch clock was read as
+the start pin's arrival property, so it is read from the path.
+
 Pin table of release 1.0
 ------------------------
 
@@ -834,6 +871,9 @@ Every check was also seen to fail on a bad input:
        left out: no obstruction on TopMetal2. Every pin left out: no pins.
        A ``RECT`` with three numbers: line 17 is not four numbers. A
        missing LEF: cannot read.
+   * - hold buffers
+     - a stage folder that holds only C2's ``5_1_grt.odb``: cannot read
+       ``4_cts.odb``
 
 Decisions
 ---------

@@ -157,7 +157,9 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # not see the wires of the nets that it routes. A net that still breaks the
 # antenna rule after that gets a diode at every gate input and is routed
 # alone (top_eco_antennas.tcl). The flow's run target does not pass on the
-# tool's exit status, so each step's result must exist afterwards.
+# tool's exit status, so each step's result must exist afterwards. The
+# change's own database is kept as 5_4_eco.odb, so that the cells of the
+# change and of the hold stage can be told apart.
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
@@ -167,12 +169,13 @@ $(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
-	rm -f $@ $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef) \
+	rm -f $@ $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef) \
 	  $(TOP_HOLD_SPEF) $(TOP_HOLD_SPEF:.spef=_slow.spef) $(TOP_HOLD_SPEF:.spef=_fast.spef)
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	test -f $(TOP_ECO_SPEF:.spef=_slow.spef) && test -f $(TOP_ECO_SPEF:.spef=_fast.spef)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@ && test -f $(TOP_RESULTS)/5_route.sdc
+	cp $@ $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_hold_extract run
 	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=5_4_hold run

@@ -105,6 +105,21 @@ cell-classes:
 	$(call run,cell_classes,env STAGE_DIR=$(call from_root,$(TOP_STAGE_DIR)) STAGES="$(TOP_STAGES)" \
 	  $(OPENROAD) cell_classes.tcl)
 
+# HOLD BUFFERS
+# The top's hold buffers by the stage that put them in (hold_origin.tcl, on
+# the stage databases) and, on the netlists and fast parasitics, by the
+# units that capture and launch their worst hold path, with the clock
+# arrivals and the slack without the buffers (hold_buffers.tcl). One row a
+# chain goes to build/checks/hold_chains.csv. A path search for each chain
+# takes some ten minutes on the top.
+hold-buffers: TIMEOUT := 1800
+hold-buffers:
+	$(call run,hold_origin,env STAGE_DIR=$(call from_root,$(TOP_STAGE_DIR)) ORIGIN_FILE=$(BUILD)/hold_origin.txt \
+	  $(OPENROAD) hold_origin.tcl)
+	$(call run,hold_buffers,env ORIGIN_FILE=$(BUILD)/hold_origin.txt CHAIN_FILE=$(BUILD)/hold_chains.csv \
+	  CHECK_MODE=func CHECK_CORNER=fast SDC=$(SDC_DIR)/grain_analyzer_func.sdc $(call session,fast) \
+	  $(STA) hold_buffers.tcl)
+
 # VIEWS OF PLACED DATABASES
 # Netlists and placement parasitics of both levels for trial runs before
 # routing, for example TOP_ODB=.../3_place.odb TILE_ODB=.../3_place.odb.
