@@ -167,8 +167,10 @@ here with the run that showed it and what the flow does about it.
    * - L5
      - The top has 7,146 tie cells, one for each tied pin (the stock
        tie repair after the floorplan), 51,863 um2 or 6% of its cell area.
-     - Open: ties could be shared by nearby pins after placement.
-     - T25 (cell classes)
+     - Ties are shared after detailed placement by loads within 30 um of
+       each other, 16 at most (``tie_share.tcl``): 933 tie cells, and no
+       later stage splits them.
+     - T25 (cell classes), T33
    * - L6
      - A resized capture register in front of an SRAM pin is FIRM, and the
        change's legalization left it on its neighbour.
@@ -200,3 +202,44 @@ here with the run that showed it and what the flow does about it.
        0.03 ns on that extraction (``top_hold.tcl``): 11 delay cells,
        flat hold +0.011 ns.
      - T31, T32, C2
+   * - L10
+     - The content stamps held the absolute path of each settings file, so
+       a build folder made in one clone counted as changed in another and
+       ``make`` there rebuilt from synthesis.
+     - Stamps name their inputs relative to the checkout. A build made
+       from the project folder was taken over by a second checkout, which
+       ran only the tree stage whose settings it had changed.
+     - C2, T34
+   * - L11
+     - The repairs after the tree and after global routing fix hold to
+       0.08 ns on estimated parasitics, the change to 0.1 ns, and the
+       change's branch steps then move the clocks that they saw: 816 of
+       C2's 2,011 hold buffers sit in chains that keep 0.03 ns without
+       them at sign-off.
+     - The tree and global routing repair hold without margin, and the
+       change to ``TOP_HOLD_MARGIN``, since the hold stage repairs it on
+       the routed extraction (run T35).
+     - C2, T35
+   * - L12
+     - The incremental global route after the antenna repair left 1,161
+       overflows over the LUT's SRAM, where no vertical track exists, and
+       the stage stopped (GRT-0116).
+     - The design is then routed again in full and its antennas repaired
+       again (``top_route_repair.tcl``).
+     - T34, T35
+   * - L13
+     - A fanout buffer that the change sized for a placement estimate
+       drove 0.22 pF of routed wire in the feeder, and the routed change
+       missed setup by 0.26 ns there (sign-off's slack check failed; its
+       equivalence, structure, placement, routing, antenna and electrical
+       checks passed).
+     - The hold stage repairs slew, capacitance and setup to
+       ``TOP_SETUP_MARGIN`` on its extraction as well.
+     - T33, T36
+   * - L14
+     - The tile's abstract carries no antenna values, so a diode stands
+       beside every tile input pin and every gate that a tile output
+       drives: 2,279 of the top's 2,508 diodes in run T33.
+     - Open: antenna gate and diffusion areas in the tile's abstract would
+       let the router place diodes only where a net needs one.
+     - T33

@@ -85,6 +85,17 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   0.1 ns margin). After global routing, where T20 removed 53, the removal
   crashed the global router's incremental session in run T21 and stopped
   the next repair on EST-0104 in T22, so it no longer runs there.
+- Tie cells. The floorplan's tie repair gives every tied pin its own tie
+  cell, 7,146 at the top in run C2 (5,703 of them hold the reset pin of a
+  scan flop without a reset high, since the kit has no such scan flop).
+  After detailed placement ``tie_share.tcl`` shares them: taken from west
+  to east, the first open load picks the neighbour within 30 um (between
+  pins) that reaches most open loads, that load's tie cell moves onto its
+  pin and takes the nearest open loads within 30 um, 16 at most, and the
+  other tie cells go. Ties on ports stay. No later stage splits tie nets:
+  the stock repair runs only at the floorplan, the scan stitch runs before
+  it, and the repairs of the tree, global routing, the change and its hold
+  stage leave constant nets alone. Run T33 kept 933 of 7,146.
 - Channel slots. Legalization ignores soft blockages, so after placement,
   after global routing and in the engineering change, any logic cell in a
   tile channel goes back to the band (``top_channel_cells.tcl``).
@@ -105,8 +116,9 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   step buffers until its port registers stand within 0.4 ns of its mean
   arrival (``top_port_balance.tcl``; sign-off's limit is 0.5 ns, and run
   T23 missed it by 0.019 ns), repairs slew and capacitance with 10% of
-  margin, and setup to 0.25 ns and hold to 0.1 ns of margin on those
-  copies (the flat check's Liberty is some 2% slower than the flow's),
+  margin, setup to 0.25 ns of margin on those copies (the flat check's
+  Liberty is some 2% slower than the flow's) and hold to 0.03 ns
+  (``TOP_HOLD_MARGIN``, which the hold stage repairs again),
   puts a delay cell in front of any hold endpoint that the repair gives up
   on, legalizes only new, resized and moved cells, routes only their nets
   again, and repairs antennas on them with a 20% ratio margin in at most
@@ -146,13 +158,28 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   endpoint that the change had read at +0.1 ns or more. The routed change
   is therefore extracted again (``eco_extract.tcl`` with
   ``ECO_EXTRACT_DB=5_route``, sign-off's capacitance scale a corner), and
-  ``top_hold.tcl`` repairs hold to 0.03 ns (``TOP_HOLD_MARGIN``) at every
+  ``top_hold.tcl`` repairs slew and capacitance, setup to 0.2 ns
+  (``TOP_SETUP_MARGIN``) and hold to 0.03 ns (``TOP_HOLD_MARGIN``) at every
   corner on the kit's Liberty (``kit_liberty.tcl``, shared with the
-  change), keeps setup 0.1 ns ahead where it adds delay, legalizes only
-  its new cells and routes only their nets. On T31's database (run T32)
+  change), keeps the setup margin where the hold repair adds delay,
+  legalizes only its new cells and routes only their nets. Setup joined
+  the stage after run T33, where a fanout buffer that the change had sized
+  on a placement estimate drove 0.22 pF of routed wire and sign-off read
+  -0.262 ns of setup in the feeder. On T31's database (run T32)
   its extraction read -0.002 ns and 12 register endpoints under 0.03 ns,
   as the flat check had, and 11 delay cells (``sg13g2_dlygate4sd3_1``) brought the worst to
   +0.038 ns.
+- Hold margins. The repairs after the tree and after global routing fix
+  hold without margin (``HOLD_SLACK_MARGIN`` 0), and the change to
+  ``TOP_HOLD_MARGIN``, because the hold stage repairs hold again on the
+  routed extraction. With 0.08 ns after the tree and 0.1 ns in the change,
+  816 of C2's 2,011 hold buffers sat in chains that keep 0.03 ns of hold
+  at sign-off without them (``make -C tests/flow hold-buffers``).
+- A full global route after the repairs. When the incremental route at the
+  end of the global-route stage leaves overflow, the design is routed
+  again in full and its antennas repaired again (``top_route_repair.tcl``).
+  On run T34 the incremental route after the antenna repair had left 1,161
+  overflows over the LUT's SRAM, where no vertical track exists.
 - The change's legalization moves resized capture registers in front of
   the SRAM pins, which are otherwise FIRM: in run T28 one such register
   grew onto a hold buffer and the placement check failed.

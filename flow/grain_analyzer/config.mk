@@ -147,7 +147,11 @@ export TOP_TRUNK_STEP = 600
 # their registers (run T18), so the lead is 0.1 ns and hold repair makes up
 # the rest of the macros' input hold time.
 export TOP_SRAM_CLOCK_LEAD = 0.1
-export HOLD_SLACK_MARGIN = 0.08
+# Hold is repaired without margin after the tree and global routing, since
+# the change and its hold stage repair it again on the routed extraction.
+# With 0.08 ns here, 816 of C2's 2,011 hold buffers sat in chains that keep
+# 0.03 ns of hold at sign-off without them (flat check of the fast corner).
+export HOLD_SLACK_MARGIN = 0
 
 # ROUTING
 # Filler cells only, as for the tile.
@@ -171,6 +175,10 @@ export TOP_TILE_CLOCK_INSIDE = 1.00 1.32
 # corner on its extraction and the kit's Liberty (flow/scripts/top_hold.tcl).
 # Run T31's flat check read 1 endpoint under 0 and 9 more under 0.02 ns.
 export TOP_HOLD_MARGIN = 0.03
+# Setup is repaired there to 0.2 ns on the kit's Liberty. Sign-off, on the
+# platform's copy, read C2's top 0.16 ns better than that stage (0.454
+# against 0.295 ns).
+export TOP_SETUP_MARGIN = 0.2
 
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.

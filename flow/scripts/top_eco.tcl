@@ -184,10 +184,10 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # (revision 0.1.4), whose delays are some 2% longer (one path of run T23:
 # 7.400 ns against 7.241 ns from clock pin to data pin). The flat check
 # missed setup by 0.058 ns at 4 endpoints whose top-level slack was
-# 0.13 ns or more at sign-off, and hold by 0.004 ns where sign-off read
-# 0.032 ns. The change therefore repairs setup to 0.25 ns and hold to
-# 0.1 ns of margin.
-repair_timing -setup_margin 0.25 -hold_margin 0.1 -verbose
+# 0.13 ns or more at sign-off, so the change repairs setup to 0.25 ns of
+# margin. Hold is repaired to TOP_HOLD_MARGIN, because the hold stage
+# repairs it again on the kit's Liberty and the routed change's extraction.
+repair_timing -setup_margin 0.25 -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
 # front of its endpoint alone.

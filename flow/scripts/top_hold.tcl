@@ -1,24 +1,28 @@
 # HOLD STAGE OF THE ENGINEERING CHANGE
-# The change repairs hold to 0.1 ns on the extraction of the routed flow,
-# with its clock steps carried into that extraction by edits
+# The change repairs timing on the extraction of the routed flow, with its
+# clock steps carried into that extraction by edits
 # (flow/scripts/top_branch_balance.tcl). Once the change is routed, the
-# steps and the nets it routed again have wires of their own, and on run T31
+# steps and the nets it routed again have wires of their own. On run T31
 # sign-off's extraction read up to 0.1 ns less hold on a few short paths
 # behind stepped branches: the flat check missed by 0.002 ns at
 # u_ellipse.origin_slot[3].u_slot.q[0], a shift with no logic between two
-# registers.
+# registers. On run T33 a fanout buffer that the change had sized for a
+# placement estimate drove 0.22 pF of routed wire in the feeder, and setup
+# missed by 0.26 ns there.
 #
 # This stage reads the routed change as sign-off does (OpenRCX on the
 # routed database, its capacitance scaled per corner, extracted in a
 # session of its own by flow/scripts/eco_extract.tcl), with the kit's
-# Liberty that the flat check reads, repairs hold to TOP_HOLD_MARGIN at
-# every corner, and routes only the nets whose pins changed.
+# Liberty that the flat check reads, repairs slew and capacitance, setup to
+# TOP_SETUP_MARGIN and hold to TOP_HOLD_MARGIN at every corner, and routes
+# only the nets whose pins changed.
 source [file join [file dirname [info script]] kit_liberty.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set margin $::env(TOP_HOLD_MARGIN)
+set setup_margin $::env(TOP_SETUP_MARGIN)
 
 proc read_extraction {} {
   foreach corner {slow fast} {
@@ -65,8 +69,10 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_extraction
 
-# Setup keeps 0.1 ns of margin wherever the repair adds delay.
-repair_timing -hold -hold_margin $margin -setup_margin 0.1 -verbose
+# Setup keeps its margin wherever the hold repair adds delay.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
 # front of its endpoint alone, at either corner.
