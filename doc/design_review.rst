@@ -243,3 +243,14 @@ here with the run that showed it and what the flow does about it.
      - Open: antenna gate and diffusion areas in the tile's abstract would
        let the router place diodes only where a net needs one.
      - T33
+   * - L15
+     - With hold repaired without margin before the hold stage, the flat
+       check missed hold at the fast corner by up to 0.038 ns behind input
+       ports (``pix_tdata`` to the pixel input's upper half, ``scan_in``
+       to scan data inputs), where the top's session read more than
+       0.07 ns: the two sessions count the input delay from different
+       mean clock arrivals, the flat one taking in the tiles' registers.
+     - Open: a hold margin of 0.07 ns in the hold stage (run T37) left
+       them as they were. The stage must time the port paths as the flat
+       check does.
+     - T35, T37

@@ -279,3 +279,30 @@ sign-off of the tile had judged that GDS::
           error inside/moment_tile: nothing shows that this macro is clean
     FAIL  levels       fail moment_tile: no run of its own has judged this GDS
     SIGNOFF FAIL grain_analyzer (not signed off): 28 passed; failed: lvs, levels, record
+
+T37: a larger hold margin does not reach the flat misses
+--------------------------------------------------------
+
+T37 ran the hold stage once more on T35's routed database, by hand, with
+``TOP_HOLD_MARGIN=0.07`` on the command line, then the antenna stage, the
+GDS, sign-off's parasitics and slack groups, the flat check and the cell
+classes. The stage's extraction read 391 register endpoints under
+0.07 ns at the fast corner and repaired them all (324 cells new or
+resized, 647 nets routed again); sign-off's slack group passed with setup
++0.469 ns and hold +0.067 ns. The flat check still missed::
+
+    FAIL flat timing func fast: ... hold WNS -0.039 ns TNS -0.103 ns, 7 failing endpoints
+    u_pixel_input.wr_data[98]$_DFF_P_/D (sg13g2_sdfrbpq_1)    1.251    1.211   -0.039 (VIOLATED)
+    u_ellipse.u_orientation.q[7]$_SDFF_PP0_/SCD (sg13g2_sdfrbpq_1)    1.090    1.074   -0.015 (VIOLATED)
+    u_pixel_input.wr_data[42]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)    1.118    1.113   -0.005 (VIOLATED)
+    PASS cell classes: ... 1467 hold buffers, 45087 cells without fill in 6_final
+
+The margin bought 322 hold buffers and took the window queue's misses,
+but left every miss behind an input port (``pix_tdata``, and by their
+groups in C2's table the ``scan_in`` ports in front of the ellipse unit's
+and the pixel input's scan data inputs), because the top's session reads
+those paths with more than 0.07 ns of hold. The flat session and the top's
+differ in the input delay, which the constraints count from the mean clock
+arrival: the flat session's mean takes in the tiles' registers. The
+margin is therefore not kept (``TOP_HOLD_MARGIN`` stays 0.03 ns); the
+port paths need the stage to time them as the flat check does.

@@ -538,6 +538,61 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 862,480
      - clean_run
+   * - T33
+     - top, shared tie cells (18b258c), on C2's build from synthesis, tile B5 rebuilt
+     - 6471645, tile B5
+     - GDS; sign-off --only: slack failed (setup -0.262 in the feeder), equivalence, structure, placement, routing, antenna, electrical passed
+     - -0.262 (sign-off)
+     - -0.50 (routed extraction)
+     - +0.082 (sign-off)
+     - 0
+     - 0 (router)
+     - 816,910
+     - area_recovery
+   * - T34
+     - top, T33's placement, hold repaired without margin before the change
+     - 6471645, tile B5
+     - global routing stopped (GRT-0116, 1,161 overflows over the LUT's SRAM after the antenna repair)
+     -
+     -
+     -
+     - 1,161
+     -
+     -
+     - area_recovery
+   * - T35
+     - top, T34 with a full route on overflow and setup in the hold stage
+     - 6471645, tile B5
+     - GDS and sign-off: 29 passed, record failed (C2's area); flat hold -0.038 ns at 13 fast endpoints
+     - +0.364 (sign-off)
+     - 0.0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 803,796
+     - area_recovery
+   * - T36
+     - top, T33's routed flow, the change again with setup in the hold stage
+     - 6471645, tile B5 rebuilt
+     - GDS and sign-off: timing passed; LVS, levels and record failed on the tile's rebuilt GDS
+     - +0.393 (sign-off)
+     - 0.0
+     - +0.082 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 816,960
+     - area_recovery
+   * - T37
+     - top, T35's routed database, the hold stage again at 0.07 ns by hand
+     - 6471645, tile B5
+     - GDS, sign-off parasitics and slack: passed; flat hold -0.039 ns at 7 fast endpoints behind input ports
+     - +0.469 (sign-off)
+     - 0.0
+     - +0.067 (sign-off)
+     - 0
+     - 0 (router)
+     - 809,275 (cell classes)
+     - area_recovery
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C2).

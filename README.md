@@ -108,8 +108,19 @@ spacing), `tests/gatesim` (scan shift through every chain, four-state
 reset) and `tests/power` (stalled to full-load power ratio); each was seen
 to fail on a bad input. Clock-path slew has no script, because no
 constraint file limits it. Known weaknesses that miss no target are
-listed in the design review document (section Findings from the layout runs), among
-them the 7,146 tie cells of the top, one for each tied pin.
+listed in the design review document (section Findings from the layout runs).
+
+Release 1.1, which recovers cell area at the top with the RTL, outline and
+pins of 1.0, is not yet built on a clean run. The flow now shares tie
+cells after placement, repairs hold without margin before the engineering
+change, repairs setup again in the change's hold stage, and compares the
+hand-off LEF with the pin table of release 1.0 (`make -C tests/flow
+pin-table`). On trial run T35 (`runs/area_recovery.rst`) the top placed
+44,718 cells in 803,796 um2 (C2: 51,629 and 862,480) with 933 tie cells
+and 1,145 hold buffers, and sign-off passed every check but the record
+check, which compares with C2's figures; the flat check missed hold by
+0.038 ns at 13 endpoints of the fast corner. Until a clean run of 1.1
+passes, release 1.0 and the figures above stand.
 
 ## Releases
 
