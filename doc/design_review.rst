@@ -249,7 +249,9 @@ here with the run that showed it and what the flow does about it.
        ports (``pix_tdata`` to the pixel input's upper half, ``scan_in``
        to scan data inputs), where the top's session read more than
        0.07 ns: the two sessions count the input delay from different
-       mean clock arrivals, the flat one taking in the tiles' registers.
+       mean clock arrivals, the flat one taking in the tiles' registers
+       (``pix_tdata[98]`` at 0.988 ns in the flat check, 1.068 ns in
+       sign-off's hold report of T37, fast corner).
      - Open: a hold margin of 0.07 ns in the hold stage (run T37) left
        them as they were. The stage must time the port paths as the flat
        check does.
