@@ -76,7 +76,8 @@
       "tests/cases/lut_update",
       "tests/cases/resets",
       "tests/cases/backlog_cuts",
-      "tests/cases/random"
+      "tests/cases/random",
+      "tests/cases/first_frames"
     ],
     "seconds": 40,
     "plusargs": [

@@ -174,10 +174,10 @@ def random_lut(rng, fill, breaks=0):
 
 # CASES
 def case(name, purpose, stream, lut, last_row, knot_threshold=KNOT_THRESHOLD, lut_by_frame=None,
-         updates=None, update_rows=None):
+         updates=None, update_rows=None, update_frame=None):
     return dict(name=name, purpose=purpose, stream=stream, lut=lut, last_row=last_row,
                 knot_threshold=knot_threshold, lut_by_frame=lut_by_frame, updates=updates or [],
-                update_rows=update_rows)
+                update_rows=update_rows, update_frame=update_frame)
 
 
 def workload_lut(rng):
@@ -356,9 +356,30 @@ def make_random():
                 knot_threshold=0x240)
 
 
+def make_first_frames():
+    # Frame 0 is the pattern image under one dot row at origin row 0 behind five empty ones. Frame 1 follows a core
+    # reset, with dot rows 32 to 35 at origin row 0 behind 32 empty dot rows and dot rows 36 to 39 in the last rows.
+    rng = random.Random("first_frames")
+    lut = [0] * gm.LUT_ENTRIES
+    for slot in range(SLOTS):
+        lut[5 * SLOTS + slot] = gm.lut_entry(2 * slot, 0, 10, 5, 0)
+    pattern = [[20 + (7 * x + 3 * y) % 50 for x in range(WIDTH)] for y in range(gm.FRAME_ROWS)]
+
+    sparse_lut, _ = grid_lut(rng, range(32, gm.DOT_ROWS), lambda dot_row: WORKLOAD_COLUMNS,
+                             lambda dot_row: 0 if dot_row < 36 else gm.MAX_ORIGIN_ROW)
+    updates = [(dot, sparse_lut[dot]) for dot in range(gm.LUT_ENTRIES) if sparse_lut[dot] != lut[dot]]
+
+    stream = [gm.stream_from_rows(image_rows(rng, pattern, gm.FRAME_ROWS)), dot_frame(rng, sparse_lut)]
+    return case("first_frames", "Two full frames, each the first after a core reset. Frame 0 has only dot row 5, "
+                "at origin row 0 and origin columns 0 to 16, over pixels 20 + (7x + 3y) mod 50. After a core reset the "
+                "host rewrites the LUT for frame 1, in which dot rows 32 to 35 open at origin row 0 behind 32 empty "
+                "dot rows and dot rows 36 to 39 close in row 263.", stream, lut, 263,
+                lut_by_frame={1: sparse_lut}, updates=updates, update_frame=1)
+
+
 BUILDERS = [make_workload, make_backpressure, make_adjacent_windows, make_frames_rows, make_stall_sweep,
             make_early_tuser, make_lut_rules, make_lut_update, make_resets, make_backlog_cuts,
-            make_random]
+            make_random, make_first_frames]
 
 
 # CHECKS
@@ -384,7 +405,13 @@ def run_case(spec):
     if any(count == 0 for count in result.frame_records):
         raise SystemExit("%s: a frame gives no record" % spec["name"])
     spec["result"] = result
-    spec["update_at"] = update_point(result, spec["update_rows"]) if spec["updates"] else None
+    spec["update_at"] = update_point(result, spec["update_rows"]) if spec["update_rows"] else None
+    if spec["update_at"]:
+        spec["update_after"] = spec["update_at"][0]
+    elif spec["updates"]:
+        spec["update_after"] = sum(result.frame_records[:spec["update_frame"]])
+    else:
+        spec["update_after"] = 0
     return spec
 
 
@@ -396,10 +423,9 @@ def hex_file(lines, width):
 def case_files(spec):
     result = spec["result"]
     stream = gm.flatten(spec["stream"])
-    update_count = spec["update_at"][0] if spec["update_at"] else 0
     meta = [len(stream), len(result.records), spec["last_row"], spec["knot_threshold"], SLOTS,
             result.reject_count, result.frame_count, int(result.frame_cut), len(spec["updates"]),
-            update_count, len(result.frames)]
+            spec["update_after"], len(result.frames)]
     meta += result.frame_records + result.frame_beats
 
     files = {
@@ -450,10 +476,12 @@ def readme(specs):
         "  11 to 10+F: records of each frame",
         "  11+F to 10+2F: stream beats of each frame (beats before the first tuser count with frame 0)",
         "",
-        "The LUT updates touch only dots that the loader has read for frame 0 before that record",
-        "closes and reads again for frame 1 later, so the expected records do not depend on the exact",
-        "cycle of the update as long as it lands within the rows given below. The result stream must",
-        "not be held back in that case, or the update comes too late.",
+        "In lut_update the LUT updates touch only dots that the loader has read for frame 0 before",
+        "that record closes and reads again for frame 1 later, so the expected records do not depend",
+        "on the exact cycle of the update as long as it lands within the rows given below. The result",
+        "stream must not be held back in that case, or the update comes too late. In first_frames the",
+        "host applies the updates after that record and a core reset, before it sets CTRL.RUN, so",
+        "frame 1 is the first frame after the reset.",
         "",
         "%-17s %6s %7s %7s %8s %7s %9s" % ("case", "frames", "beats", "records", "LAST_ROW", "rejects",
                                           "FRAME_CUT"),

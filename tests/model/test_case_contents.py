@@ -101,3 +101,25 @@ def test_backlog_cuts_end_in_the_last_row():
     assert result.frame_records == [90] * 4
     for record in result.records:
         assert (record.value == FLAG) == (record.dot // gen_cases.SLOTS >= 7)
+
+
+def test_first_frames_open_dot_rows_at_row_zero():
+    spec = built("first_frames")
+    result = spec["result"]
+    assert result.frame_records == [9, 72]
+    assert spec["update_after"] == 9
+    assert not any(record.value == FLAG for record in result.records)
+
+    # the record of dot 45 over the whole window, with m00 30194
+    first = result.records[0]
+    assert (first.dot, first.value) == (45, 0x3FD471FFD416E0F8)
+    assert first.moments[0] == 30194
+    assert all(record.dot // gen_cases.SLOTS == 5 and record.origin_row == 0 for record in result.records[:9])
+
+    # frame 1 under the rewritten LUT
+    late = by_dot_row(result.records[9:])
+    assert sorted(late) == list(range(32, gm.DOT_ROWS))
+    for dot_row, records in late.items():
+        assert len(records) == gen_cases.SLOTS
+        assert {record.origin_row for record in records} == {0 if dot_row < 36 else gm.MAX_ORIGIN_ROW}
+    assert max(record.close_row for record in result.records[9:]) == gm.FRAME_ROWS - 1
