@@ -87,10 +87,17 @@ Checks in every run
        Each access is answered as the interface document states, within
        1,000 ``clk_cfg`` cycles.
    * - AXI4-Lite in reset
-     - ``cfg_awready`` and ``cfg_arready`` are 0 while either reset is
-       asserted, and ``cfg_wready``, ``cfg_bvalid`` and ``cfg_rvalid`` while
-       ``rst_cfg_n`` is asserted. A write whose address or data was taken
-       while ``rst_n`` was asserted ends with SLVERR.
+     - ``cfg_awready`` and ``cfg_arready`` are 0 while ``rst_cfg_n`` is
+       asserted, and from the fourth ``clk_cfg`` edge after ``rst_n`` falls
+       while ``rst_n`` stays asserted. ``cfg_wready``, ``cfg_bvalid`` and
+       ``cfg_rvalid`` are 0 while ``rst_cfg_n`` is asserted. A write whose
+       address or data was taken at a ``clk_cfg`` edge with ``rst_n`` low,
+       and a read whose address was, end with SLVERR.
+   * - Configuration port timing
+     - ``cfg_awready``, ``cfg_arready``, ``cfg_wready``, ``cfg_bvalid``,
+       ``cfg_bresp``, ``cfg_rvalid``, ``cfg_rresp`` and ``cfg_rdata`` change
+       only in the time step of a rising ``clk_cfg`` edge, except while
+       ``rst_cfg_n`` is asserted. A monitor sees every change of them.
    * - End of the case
      - ``FRAME_COUNT``, ``REJECT_COUNT`` and ``STATUS`` bits 0 to 2 as
        ``meta.hex`` gives them, and ``CTRL``, ``LAST_ROW``,
@@ -133,13 +140,17 @@ Runs
      - What it does and checks
      - Covers
    * - ``+test=workload``
-     - Frame 0 with no gaps and ``res_tready`` at 1, which gives
-       ``frame_cycles``. Then ``res_tready`` is held low until the stall
-       lasts and the pixel stream has frozen, and stays low for 3,000 more
-       cycles without host access. The last frame is played once more so
-       that the held records fill the result buffer.
-     - throughput, activity for the power ratio (design review, cases 6
-       and 9)
+     - Frames 0 to 4 back to back with no gaps and ``res_tready`` at 1.
+       Frame 0 gives ``frame_cycles``. Every record of frames 1 to 4 must
+       come at the same cycle against its frame's first beat as the record
+       of frame 0 in the same place, and ``pix_tready`` must stay 1 from
+       the first beat of frame 1. Then ``res_tready`` is held low until the
+       stall lasts and the pixel stream has frozen, and stays low for 3,000
+       more cycles without host access. After the hold both streams run at
+       full rate with the row buffer full, and ``pix_tready`` must stay 1
+       from the first frame that starts after ``res_tready`` rises.
+     - throughput, frames with no gap, activity for the power ratio
+       (design review, cases 6 and 9)
    * - ``+test=backpressure +seed=1``
      - Random gaps on the pixel stream, random ``res_tready`` and random
        AXI4-Lite timing, with a first hold that must stall and freeze and
@@ -180,8 +191,16 @@ Runs
        LUT write, and ``rst_n`` alone in mid-traffic cutting a LUT write
        while a read waits. An access follows in the first cycle after each
        reset. Every register and every LUT word written is read back, and
-       the records of the frames after the core reset are exact.
-     - cases 4 and 10
+       the records of the frames after the core reset are exact. Then both
+       resets at their minimum length and the ``first_frames`` case. Its
+       frame 0 has dot row 5 alone, at origin row 0 behind the empty dot
+       rows 0 to 4. After ``rst_n`` alone the host rewrites the LUT for
+       frame 1, in which dot rows 32 to 35 open at origin row 0 behind 32
+       empty dot rows and dot rows 36 to 39 close in row 263. Both frames
+       are the first after a core reset, their records must be exact, and
+       each frame's last record must come within 8,704 cycles of its first
+       beat.
+     - cases 4 and 10, first frame after a core reset
    * - ``+test=reset_lengths``
      - Power-up with both resets at the 4-cycle minimum, then at every
        ``clk`` offset across a LUT access: ``rst_cfg_n`` alone with a write
@@ -205,7 +224,9 @@ Runs
        and a write and a read presented together. Then a read and a write
        whose responses wait for their ready when ``rst_cfg_n`` falls, and a
        write whose data come only after a core reset between its address
-       and its data, which must end with SLVERR.
+       and its data, which must end with SLVERR. Last, register and LUT
+       writes and reads whose address meets a fall of ``rst_n`` alone (see
+       below).
      - interface document, section Registers, and the configuration and
        reset document, section Resets
 
@@ -222,6 +243,19 @@ Resets:
   is 0 after either reset.
 - After ``rst_n`` every core register reads its reset value and the LUT keeps
   its contents.
+
+The last part of ``registers`` plays a host that takes each ready into its
+own register 8.3 ns before the ``clk_cfg`` edge, as the port budget
+allows. The host presents AW and W together, or AR, just after an edge.
+In the cycle in which it sees the address ready, ``rst_n`` alone falls
+0.5, 2, 5 or 8 ns before the edge and rises 4 ``clk`` cycles later. The
+host then counts the address as taken. Every access must end with a
+response within 64 ``clk_cfg`` cycles. ``KNOT_THRESHOLD`` must read its
+reset value after a write answered SLVERR, and the reset value or 0x5A5
+after one answered OKAY. A LUT entry must keep its old value after SLVERR
+and carry the new upper word after OKAY. A read answered OKAY returns the
+value before or after the reset. Without a response the bench fails and
+frees the slave with ``rst_cfg_n``.
 
 Figures
 -------
@@ -242,6 +276,14 @@ The workload run prints these lines:
    * - ``FIGURE stall_start_ns``, ``stall_end_ns``
      - Stalled window of 3,000 cycles, starting 32 cycles after the pixel
        stream froze.
+   * - ``frame N: records A to B cycles after its first beat``
+     - First and last record of frames 0 to 4, and their mean, counted as
+       ``frame_cycles`` is.
+
+The ``resets`` run prints ``first frame after a core reset, frame N of
+first_frames: C cycles from the first beat to the last record`` for both
+frames of the case. C is counted as ``frame_cycles`` is, and the run fails
+above 8,704.
 
 Decisions
 ---------
@@ -249,11 +291,19 @@ Decisions
 These points are not settled by the specification, and the bench takes them
 as follows:
 
-- The workload and stall sweep runs play the case's last frame a second
-  time. A frame gives 360 records at nine slots, which do not fill the
-  512-entry result buffer, so a hold within one frame cannot raise the
-  result stall. The replayed frame expects the same records, since records
-  depend on the frame and the LUT alone.
+- The stall sweep run plays the case's last frame a second time. A frame
+  gives 360 records at nine slots, which do not fill the 512-entry result
+  buffer, so a hold within one frame cannot raise the result stall. The
+  workload run plays its two frames in turn up to eight frames. A replayed
+  frame expects the same records, since records depend on the frame and
+  the LUT alone.
+- A frame of 8,448 beats at full rate keeps every phase of the design, so
+  the records of frames 1 to 4 of the workload run must come at exactly
+  the times of frame 0, counted from each frame's first beat.
+- The full-rate rule on ``pix_tready`` leaves out frame 0, in which the
+  design may hold ``pix_tready`` low until the loader is ready for the
+  first frame. After the stall it starts with the first frame that begins
+  after ``res_tready`` rises, because the stall must first drain.
 - Disabled LUT entries are written as ``HI`` only, and entries at and above
   40 x SLOTS are not written except in ``registers`` and the reset runs.
 - After a core reset in mid-frame, the records of every frame not yet taken
@@ -280,6 +330,9 @@ What the bench does not check
   phases.
 - Metastability, and a reset edge inside the setup and hold window of a
   clock edge. Zero-delay simulation cannot show them.
+- The delay of the configuration port's outputs after a ``clk_cfg`` edge.
+  The monitor takes a change in the time step of the edge as a change at
+  the edge.
 - Scan shift and test mode, which are held at 0.
 - Unknown values, since Verilator has two states.
 - Reserved register bits, the wrap of ``FRAME_COUNT``, the saturation of

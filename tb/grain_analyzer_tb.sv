@@ -3,7 +3,7 @@ module grain_analyzer_tb;
 
   // CONSTANTS
 
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 81920;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_UPDATES = 1024;
@@ -36,12 +36,19 @@ module grain_analyzer_tb;
 
   localparam int FAILURE_LIMIT = 10;
   localparam int AXI_TIMEOUT = 1000;          // clk_cfg cycles
+  localparam int FRAME_CYCLE_LIMIT = 8704;
   localparam int FROZEN_SAMPLES = 64;
   localparam int STALL_CONFIRM_CYCLES = 1000;
   localparam int FREEZE_LIMIT = 3000;
   localparam int DRAIN_CYCLES = 1000;
   localparam int STALL_WINDOW_CYCLES = 3000;
   localparam int SILENCE_CYCLES = 30000;
+
+  // Configuration port against a core reset. The address readies may still be 1 at this many clk_cfg edges after
+  // rst_n falls, and a handshake that they take then must end with SLVERR.
+  localparam int READY_FALL_EDGES = 3;
+  localparam real HOST_BUDGET_NS = 8.3;
+  localparam int LATE_ACCESS_LIMIT = 64;      // clk_cfg cycles
 
   // The result buffer holds 512 records and the window queue is made of flops, so the design
   // cannot keep this many records back without stalling.
@@ -183,6 +190,11 @@ module grain_analyzer_tb;
   int pix_gap_left = 0;
   int first_beat_cycle = -1;
   real first_beat_ns = 0.0;
+  int frames_started = 0;
+  int frame_start_cycle [MAX_FRAMES];
+  int steady_from_beat = -1;                  // pix_tready must stay 1 from this beat, when not negative
+  int steady_to_beat = -1;
+  int steady_lows = 0;
   bit stall_confirmed = 1'b0;
   int frozen_samples = 0;
   bit frozen = 1'b0;
@@ -200,6 +212,7 @@ module grain_analyzer_tb;
   int record_limit = 0;
   int frames_done = 0;
   int frame_end_cycle [MAX_FRAMES];
+  int record_cycle [MAX_RECORDS];
   int last_record_cycle = 0;
   int restart_frame = 0;
 
@@ -232,6 +245,8 @@ module grain_analyzer_tb;
   int write_response_cycle = 0;
   int read_response_cycle = 0;
   int core_release_cycle = 0;
+  real cfg_edge_ns = -1.0;
+  int core_low_edges = 0;                     // clk_cfg edges that rst_n has been low for
   int cut_outcomes [3][4];                    // reset kind, response
 
   logic [31:0] ctrl_value = '0;
@@ -244,7 +259,8 @@ module grain_analyzer_tb;
 
   // CLOCKS
 
-  // clk_cfg toggles on every rising edge of clk, so its rising edges fall on every second one.
+  // clk_cfg toggles on every rising edge of clk, so its rising edges fall on every second one. The time of each
+  // rising edge of clk_cfg and the state of rst_n there are noted before the edge.
   initial begin
     clk = 1'b0;
     clk_cfg = 1'b0;
@@ -255,6 +271,10 @@ module grain_analyzer_tb;
     drive_ns = period_ns / 8.0;
     forever begin
       #(low_ns * 1ns);
+      if (!clk_cfg) begin
+        cfg_edge_ns = now_ns();
+        core_low_edges = rst_n ? 0 : core_low_edges + 1;
+      end
       clk = 1'b1;
       clk_cfg = ~clk_cfg;
       #(high_ns * 1ns);
@@ -473,10 +493,22 @@ module grain_analyzer_tb;
       end
       frozen = frozen_samples >= FROZEN_SAMPLES;
 
+      // Both streams at full rate
+      if (armed && rst_n && pix_tvalid && !pix_tready && sink_mode == SINK_READY && steady_from_beat >= 0 &&
+          pix_index >= steady_from_beat && pix_index < steady_to_beat) begin
+        steady_lows++;
+        fail($sformatf("pix_tready is 0 at beat %0d (frame %0d) with pix_tvalid and res_tready held at 1", pix_index,
+                       frame_of_beat(pix_index)));
+      end
+
       if (accepted) begin
         if (first_beat_cycle < 0) begin
           first_beat_cycle = cycle + 1;
           first_beat_ns = now_ns();
+        end
+        if (pix_tuser && frames_started < MAX_FRAMES) begin
+          frame_start_cycle[frames_started] = cycle + 1;
+          frames_started++;
         end
         pix_index++;
       end
@@ -526,6 +558,7 @@ module grain_analyzer_tb;
       frame_end_cycle[frame] = cycle + 1;
       frames_done = frame + 1;
     end
+    record_cycle[record_index] = cycle + 1;
     last_record_cycle = cycle + 1;
     record_index++;
   endfunction
@@ -578,6 +611,8 @@ module grain_analyzer_tb;
     bit read_held;
     bit write_cut;
     bit read_cut;
+    bit write_taken;
+    bit read_taken;
     logic [1:0] held_bresp;
     logic [33:0] held_read;
     ready_reported = 1'b0;
@@ -586,16 +621,19 @@ module grain_analyzer_tb;
     read_held = 1'b0;
     write_cut = 1'b0;
     read_cut = 1'b0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
     held_bresp = '0;
     held_read = '0;
     forever begin
       cfg_sample();
 
       // Ready while a domain is in reset
-      if (armed && (cfg_awready || cfg_arready) && (!rst_cfg_n || !rst_n)) begin
+      if (armed && (cfg_awready || cfg_arready) && (!rst_cfg_n || (!rst_n && core_low_edges >= READY_FALL_EDGES))) begin
         if (!ready_reported)
-          fail($sformatf("cfg_awready %b cfg_arready %b while %s is asserted", cfg_awready, cfg_arready,
-                         rst_cfg_n ? "rst_n" : "rst_cfg_n"));
+          fail($sformatf("cfg_awready %b cfg_arready %b %s", cfg_awready, cfg_arready,
+                         rst_cfg_n ? $sformatf("%0d clk_cfg edges after rst_n fell", core_low_edges + 1) :
+                         "while rst_cfg_n is asserted"));
         ready_reported = 1'b1;
       end else begin
         ready_reported = 1'b0;
@@ -621,7 +659,15 @@ module grain_analyzer_tb;
         read_held = 1'b0;
         write_cut = 1'b0;
         read_cut = 1'b0;
+        write_taken = 1'b0;
+        read_taken = 1'b0;
       end else begin
+        // Handshakes of the last edge, judged by rst_n at that edge
+        if (core_low_edges > 0 && write_taken)
+          write_cut = 1'b1;
+        if (core_low_edges > 0 && read_taken)
+          read_cut = 1'b1;
+
         // Responses hold until taken
         if (write_held && !(cfg_bvalid && cfg_bresp === held_bresp))
           fail("cfg_bvalid or cfg_bresp changed before cfg_bready");
@@ -645,10 +691,8 @@ module grain_analyzer_tb;
           write_cut = 1'b0;
         if (cfg_rvalid && cfg_rready)
           read_cut = 1'b0;
-        if (!rst_n && (cfg_awvalid && cfg_awready || cfg_wvalid && cfg_wready))
-          write_cut = 1'b1;
-        if (!rst_n && cfg_arvalid && cfg_arready)
-          read_cut = 1'b1;
+        write_taken = cfg_awvalid && cfg_awready || cfg_wvalid && cfg_wready;
+        read_taken = cfg_arvalid && cfg_arready;
 
         write_addresses += int'(cfg_awvalid && cfg_awready);
         write_data += int'(cfg_wvalid && cfg_wready);
@@ -659,6 +703,39 @@ module grain_analyzer_tb;
         read_held = cfg_rvalid && !cfg_rready;
         held_bresp = cfg_bresp;
         held_read = {cfg_rresp, cfg_rdata};
+      end
+    end
+  end
+
+  // Every output of the configuration port changes only on a rising edge of clk_cfg, so that the host sees the
+  // slave's value throughout its input budget. rst_cfg_n may clear them at any time.
+  logic [40:0] cfg_outputs;
+  assign cfg_outputs = {cfg_awready, cfg_arready, cfg_wready, cfg_bvalid, cfg_bresp, cfg_rvalid, cfg_rresp, cfg_rdata};
+
+  initial begin : cfg_output_monitor
+    logic [40:0] previous;
+    logic [40:0] changed;
+    real reported_ns;
+    string names;
+    reported_ns = -1.0;
+    previous = cfg_outputs;
+    forever begin
+      @(cfg_outputs);
+      changed = cfg_outputs ^ previous;
+      previous = cfg_outputs;
+      if (armed && rst_cfg_n && now_ns() != cfg_edge_ns && now_ns() != reported_ns) begin
+        names = "";
+        if (changed[40]) names = {names, " cfg_awready"};
+        if (changed[39]) names = {names, " cfg_arready"};
+        if (changed[38]) names = {names, " cfg_wready"};
+        if (changed[37]) names = {names, " cfg_bvalid"};
+        if (changed[36:35] != '0) names = {names, " cfg_bresp"};
+        if (changed[34]) names = {names, " cfg_rvalid"};
+        if (changed[33:32] != '0) names = {names, " cfg_rresp"};
+        if (changed[31:0] != '0) names = {names, " cfg_rdata"};
+        fail($sformatf("%s changed %0.3f ns after the clk_cfg edge, with rst_n %b", names.substr(1, names.len() - 1),
+                       now_ns() - cfg_edge_ns, rst_n));
+        reported_ns = now_ns();
       end
     end
   end
@@ -1253,6 +1330,158 @@ module grain_analyzer_tb;
     check_configuration();
   endtask
 
+  // The host takes each ready into its register HOST_BUDGET_NS before the clk_cfg edge, which the port budget allows.
+  // rst_n alone falls after that point, fall_ns before the edge that takes the address, and rises RESET_MINIMUM clk
+  // cycles later. The access must end with a response within LATE_ACCESS_LIMIT clk_cfg cycles. Without one, the
+  // slave is freed with rst_cfg_n.
+  task automatic late_host_access(bit write_access, logic [12:0] address, logic [31:0] data, real fall_ns,
+                                  output logic [1:0] response, output logic [31:0] read_data);
+    real edge_ns;
+    bit fallen;
+    bit address_seen;
+    bit data_seen;
+    bit response_seen;
+    response = NO_RESPONSE;
+    read_data = '0;
+    fallen = 1'b0;
+    cfg_drive();
+    if (write_access) begin
+      cfg_awaddr = address;
+      cfg_awvalid = 1'b1;
+      cfg_wdata = data;
+      cfg_wstrb = 4'b1111;
+      cfg_wvalid = 1'b1;
+      cfg_bready = 1'b1;
+    end else begin
+      cfg_araddr = address;
+      cfg_arvalid = 1'b1;
+      cfg_rready = 1'b1;
+    end
+
+    for (int edges = 0; edges < LATE_ACCESS_LIMIT; edges++) begin
+      // Host register input
+      edge_ns = cfg_edge_ns + 2.0 * period_ns;
+      #((edge_ns - HOST_BUDGET_NS - now_ns()) * 1ns);
+      address_seen = write_access ? cfg_awvalid && cfg_awready : cfg_arvalid && cfg_arready;
+      data_seen = cfg_wvalid && cfg_wready;
+      response_seen = write_access ? cfg_bvalid : cfg_rvalid;
+      if (response_seen) begin
+        response = write_access ? cfg_bresp : cfg_rresp;
+        read_data = cfg_rdata;
+      end
+
+      // Core reset before the address edge
+      if (address_seen && !fallen) begin
+        fallen = 1'b1;
+        #((HOST_BUDGET_NS - fall_ns) * 1ns);
+        rst_n = 1'b0;
+        run_state = RUN_OFF;
+        core_register_reset();
+        fork
+          begin
+            #(RESET_MINIMUM * period_ns * 1ns);
+            core_release_cycle = cycle;
+            rst_n = 1'b1;
+          end
+        join_none
+      end
+
+      cfg_drive();
+      if (address_seen) begin
+        cfg_awvalid = 1'b0;
+        cfg_arvalid = 1'b0;
+      end
+      if (data_seen)
+        cfg_wvalid = 1'b0;
+      if (response_seen) begin
+        cfg_bready = 1'b0;
+        cfg_rready = 1'b0;
+        wait (rst_n);
+        return;
+      end
+    end
+
+    if (!fallen)
+      fail($sformatf("access to 0x%04h: the host never saw the address ready in %0d clk_cfg cycles", address,
+                     LATE_ACCESS_LIMIT));
+    else if (write_access)
+      fail($sformatf("write to 0x%04h, rst_n falling %0.1f ns before the address edge: no response in %0d clk_cfg cycles",
+                     address, fall_ns, LATE_ACCESS_LIMIT));
+    else
+      fail($sformatf("read of 0x%04h, rst_n falling %0.1f ns before the address edge: no response in %0d clk_cfg cycles",
+                     address, fall_ns, LATE_ACCESS_LIMIT));
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_bready = 1'b0;
+    cfg_rready = 1'b0;
+    wait (rst_n);
+    rst_cfg_n = 1'b0;
+    hold_resets(1'b0, 1'b1, RESET_CYCLES);
+    holding_value = '0;
+    holding_known = 1'b1;
+  endtask
+
+  // Register and LUT accesses whose address edge follows a fall of rst_n. A write is performed exactly when it ends
+  // with OKAY, which for a register shows only when it is performed after the reset.
+  task automatic core_reset_at_address_edges(int index);
+    real falls [4];
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] found;
+    logic [63:0] entry;
+    logic [63:0] old_entry;
+    logic [31:0] new_high;
+    string outcomes;
+    falls = '{2.0, 0.5, 5.0, 8.0};
+    foreach (falls[fall]) begin
+      // Register write
+      late_host_access(1'b1, ADDR_KNOT_THRESHOLD, 32'h0000_05A5, falls[fall], response, data);
+      outcomes = response_name(response);
+      reg_read(ADDR_KNOT_THRESHOLD, found);
+      if (response === SLVERR && found[11:0] !== KNOT_THRESHOLD_RESET[11:0])
+        fail($sformatf("KNOT_THRESHOLD reads 0x%03h after a write answered SLVERR across rst_n", found[11:0]));
+      else if (response === OKAY && found[11:0] !== 12'h5A5 && found[11:0] !== KNOT_THRESHOLD_RESET[11:0])
+        fail($sformatf("KNOT_THRESHOLD reads 0x%03h after a write of 0x5A5 answered OKAY across rst_n", found[11:0]));
+      knot_threshold_value = {20'd0, found[11:0]};
+
+      // LUT write
+      old_entry = lut_model[index];
+      new_high = old_entry[63:32] ^ 32'h0A50_05A0;
+      lut_write_low(index, old_entry[31:0]);
+      late_host_access(1'b1, lut_address(index, 1'b1), new_high, falls[fall], response, data);
+      outcomes = {outcomes, ", LUT write ", response_name(response)};
+      holding_value = '0;
+      holding_known = 1'b1;
+      reg_read(lut_address(index, 1'b0), entry[31:0]);
+      reg_read(lut_address(index, 1'b1), entry[63:32]);
+      if (response === SLVERR && entry !== old_entry)
+        fail($sformatf("LUT[%0d] reads %016h after a write answered SLVERR across rst_n, expected %016h", index, entry,
+                       old_entry));
+      else if (response === OKAY && entry !== {new_high, old_entry[31:0]} && entry !== {new_high, 32'd0})
+        fail($sformatf("LUT[%0d] reads %016h after a write answered OKAY across rst_n, expected upper word %08h",
+                       index, entry, new_high));
+      lut_model[index] = entry;
+
+      // Register read
+      reg_write(ADDR_KNOT_THRESHOLD, 32'h0000_03C3);
+      late_host_access(1'b0, ADDR_KNOT_THRESHOLD, '0, falls[fall], response, data);
+      outcomes = {outcomes, ", read ", response_name(response)};
+      if (response === OKAY && data[11:0] !== 12'h3C3 && data[11:0] !== KNOT_THRESHOLD_RESET[11:0])
+        fail($sformatf("KNOT_THRESHOLD read across rst_n returns 0x%03h with OKAY", data[11:0]));
+      knot_threshold_value = KNOT_THRESHOLD_RESET;
+
+      // LUT read
+      late_host_access(1'b0, lut_address(index, 1'b1), '0, falls[fall], response, data);
+      outcomes = {outcomes, ", LUT read ", response_name(response)};
+      if (response === OKAY && data !== lut_model[index][63:32])
+        fail($sformatf("LUT[%0d].HI read across rst_n returns 0x%08h with OKAY, expected 0x%08h", index, data,
+                       lut_model[index][63:32]));
+      $display("rst_n %0.1f ns before the address edge: write %s", falls[fall], outcomes);
+      check_configuration();
+    end
+  endtask
+
   // CASE FLOW
 
   // Disabled entries need only the upper word, which holds the enable bit.
@@ -1271,6 +1500,23 @@ module grain_analyzer_tb;
     reg_write(ADDR_KNOT_THRESHOLD, case_knot_threshold);
     knot_threshold_value = case_knot_threshold;
     axi_jitter = saved_jitter;
+  endtask
+
+  // Writes only the entries below 40 x SLOTS that differ from what the LUT is known to hold. Disabled entries differ
+  // only in the enable bit.
+  task automatic program_changes();
+    for (int index = 0; index < lut_limit; index++) begin
+      if (lut_known[index] && (lut_model[index] === lut_entries[index] || (!lut_model[index][63] && !lut_entries[index][63])))
+        continue;
+      if (lut_entries[index][63])
+        lut_write(index, lut_entries[index]);
+      else
+        lut_write_high(index, lut_entries[index][63:32]);
+    end
+    reg_write(ADDR_LAST_ROW, case_last_row);
+    last_row_value = case_last_row;
+    reg_write(ADDR_KNOT_THRESHOLD, case_knot_threshold);
+    knot_threshold_value = case_knot_threshold;
   endtask
 
   task automatic bring_up(string name, int reset_edges);
@@ -1391,27 +1637,71 @@ module grain_analyzer_tb;
     sink_mode = mode;
   endtask
 
-  // Plays the case's last frame once more, because one frame's records do not fill the result buffer.
-  task automatic replay_last_frame();
-    int last;
-    last = frames - 1;
-    if (frames >= MAX_FRAMES || beat_count + frame_beats[last] > MAX_BEATS || record_count + frame_records[last] > MAX_RECORDS)
-      fail("no room to replay the last frame");
-    for (int beat = 0; beat < frame_beats[last]; beat++)
-      stream_beats[beat_count + beat] = stream_beats[frame_first_beat[last] + beat];
-    for (int record = 0; record < frame_records[last]; record++)
-      expect_records[record_count + record] = expect_records[frame_first_record[last] + record];
-    frame_beats[frames] = frame_beats[last];
-    frame_records[frames] = frame_records[last];
-    beat_count += frame_beats[last];
-    record_count += frame_records[last];
+  // Plays a frame of the case once more at the end of the stream. Records depend on the frame and the LUT alone.
+  task automatic replay_frame(int source);
+    if (frames >= MAX_FRAMES || beat_count + frame_beats[source] > MAX_BEATS ||
+        record_count + frame_records[source] > MAX_RECORDS) begin
+      fail($sformatf("no room to replay frame %0d", source));
+      return;
+    end
+    for (int beat = 0; beat < frame_beats[source]; beat++)
+      stream_beats[beat_count + beat] = stream_beats[frame_first_beat[source] + beat];
+    for (int record = 0; record < frame_records[source]; record++)
+      expect_records[record_count + record] = expect_records[frame_first_record[source] + record];
+    frame_beats[frames] = frame_beats[source];
+    frame_records[frames] = frame_records[source];
+    beat_count += frame_beats[source];
+    record_count += frame_records[source];
     frames++;
     frame_first_beat[frames] = beat_count;
     frame_first_record[frames] = record_count;
     record_limit = record_count;
     expected_frames++;
     cycle_limit += 16000;
-    $display("frame %0d replayed as frame %0d", last, frames - 1);
+    $display("frame %0d replayed as frame %0d", source, frames - 1);
+  endtask
+
+  // One frame's records do not fill the result buffer, so a hold needs the next frame too.
+  task automatic replay_last_frame();
+    replay_frame(frames - 1);
+  endtask
+
+  // Each record of frames 1 to count - 1 must come at the same cycle against its frame's first beat as the record
+  // of frame 0 in the same place. The frames must have the same LUT and come back to back at full rate.
+  task automatic check_frame_timing(int count);
+    int first;
+    int shift;
+    int moved;
+    int total;
+    real mean;
+    for (int frame = 0; frame < count; frame++) begin
+      first = frame_first_record[frame];
+      mean = 0.0;
+      for (int record = first; record < frame_first_record[frame + 1]; record++)
+        mean += record_cycle[record] - frame_start_cycle[frame];
+      mean /= frame_records[frame];
+      $display("frame %0d: records %0d to %0d cycles after its first beat, %0.2f on average", frame,
+               record_cycle[first] - frame_start_cycle[frame],
+               record_cycle[frame_first_record[frame + 1] - 1] - frame_start_cycle[frame], mean);
+    end
+    for (int frame = 1; frame < count; frame++) begin
+      if (frame_records[frame] != frame_records[0]) begin
+        fail($sformatf("frame %0d has %0d records and frame 0 %0d, so their times cannot be compared", frame,
+                       frame_records[frame], frame_records[0]));
+        continue;
+      end
+      moved = 0;
+      total = 0;
+      for (int record = 0; record < frame_records[0]; record++) begin
+        shift = (record_cycle[frame_first_record[frame] + record] - frame_start_cycle[frame]) -
+                (record_cycle[record] - frame_start_cycle[0]);
+        moved += int'(shift != 0);
+        total += shift;
+      end
+      if (moved > 0)
+        fail($sformatf("%0d of the %0d records of frame %0d come at other times against its first beat than in frame 0, %0.2f cycles later on average",
+                       moved, frame_records[0], frame, real'(total) / frame_records[0]));
+    end
   endtask
 
   task automatic check_silence();
@@ -1423,17 +1713,23 @@ module grain_analyzer_tb;
 
   // TESTS
 
+  // Frames 0 to 4 come back to back with both streams at full rate. Frames 5 to 7 take the stall and then run at
+  // full rate again.
   task automatic test_workload();
     int limit;
     bit stalled;
     real stall_start_ns;
     real stall_end_ns;
     bring_up("workload", RESET_CYCLES);
-    if (frames < 2 || frame_records[0] == 0)
-      fail("the workload case needs two frames and records in frame 0");
-    if (frames < 3)
-      replay_last_frame();
+    if (frames != 2 || frame_records[0] == 0 || frame_beats[0] != frame_beats[1])
+      fail("the workload case needs two full frames with records");
+    for (int frame = 2; frame < 8; frame++)
+      replay_frame(frame % 2);
     sink_mode = SINK_READY;
+
+    // Frame 0 may hold pix_tready low while the loader starts, so the steady rule begins with frame 1.
+    steady_from_beat = frame_first_beat[1];
+    steady_to_beat = frame_first_beat[5];
     start_stream();
 
     // Frame 0 at full rate
@@ -1447,6 +1743,17 @@ module grain_analyzer_tb;
     $display("FIGURE frame_cycles %0d", frame_end_cycle[0] - first_beat_cycle);
     $display("FIGURE load_start_ns %0.1f", first_beat_ns + 1024.0 * period_ns);
     $display("FIGURE load_end_ns %0.1f", first_beat_ns + 8192.0 * period_ns);
+
+    // Frames 1 to 4 at full rate
+    limit = cycle + 5 * frame_beats[0];
+    while (frames_done < 5 && cycle < limit)
+      wait_cycles(16);
+    if (frames_done < 5) begin
+      fail($sformatf("only %0d of 5 frames complete at full rate", frames_done));
+      finish_run();
+    end
+    check_frame_timing(5);
+    $display("pix_tready low in %0d cycles of frames 1 to 4", steady_lows);
 
     // Held result stream, no host access in the stalled window
     hold_until_stalled(40000, stalled);
@@ -1463,7 +1770,16 @@ module grain_analyzer_tb;
     $display("FIGURE stall_start_ns %0.1f", stall_start_ns);
     $display("FIGURE stall_end_ns %0.1f", stall_end_ns);
     release_hold(SINK_READY);
+
+    // Full rate after the stall, with the row buffer full, from the next frame on
+    steady_lows = 0;
+    steady_from_beat = frame_first_beat[frame_of_beat(pix_index) + 1];
+    steady_to_beat = beat_count;
+    if (steady_from_beat >= beat_count)
+      fail("no frame left to run at full rate after the stall");
+    $display("stall released at beat %0d, steady from beat %0d", pix_index, steady_from_beat);
     finish_case(expected_frames, 1'b1);
+    $display("pix_tready low in %0d cycles after the stall", steady_lows);
   endtask
 
   task automatic backpressure_traffic(int hold_percent, int gap_percent);
@@ -1772,6 +2088,9 @@ module grain_analyzer_tb;
     cfg_reset_during_response(1'b0);
     cfg_reset_during_response(1'b1);
     core_reset_between_address_and_data();
+
+    // Core reset just before an address edge
+    core_reset_at_address_edges(27);
     lut_check(19);
     check_configuration();
     reg_check(ADDR_STATUS, 32'h7, 32'h0, "STATUS at the end");
@@ -1801,6 +2120,65 @@ module grain_analyzer_tb;
     // Later frames and the whole LUT
     finish_case(expected_frames - restart_frame, expected_rejects == 0 && !expected_frame_cut);
     lut_check_all();
+
+    // First frames after a core reset
+    test_first_frames();
+  endtask
+
+  task automatic report_first_frame(int frame);
+    int cycles;
+    cycles = frame_end_cycle[frame] - first_beat_cycle;
+    $display("first frame after a core reset, frame %0d of %s: %0d cycles from the first beat to the last record", frame,
+             case_name, cycles);
+    if (cycles > FRAME_CYCLE_LIMIT)
+      fail($sformatf("frame %0d of %s takes %0d cycles from its first beat to its last record, more than %0d", frame,
+                     case_name, cycles, FRAME_CYCLE_LIMIT));
+  endtask
+
+  // Both resets at their minimum length, and frame 0 of first_frames. Then rst_n alone, after which the host
+  // rewrites the LUT, and frame 1. Both frames are the first after a core reset, and their dot rows open at origin
+  // row 0 behind empty dot rows.
+  task automatic test_first_frames();
+    cfg_drive();
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    run_state = RUN_OFF;
+    core_register_reset();
+    hold_resets(1'b1, 1'b1, RESET_MINIMUM);
+    pix_limit = 0;
+    pix_index = 0;
+    load_case("first_frames");
+    if (frames != 2 || update_count == 0 || update_after != frame_records[0])
+      fail("the first_frames case needs two frames and LUT updates after frame 0");
+    cycle_limit = cycle + 80000;
+    record_index = 0;
+    frames_done = 0;
+    record_limit = frame_first_record[1];
+    program_changes();
+    check_configuration();
+
+    // Frame 0
+    first_beat_cycle = -1;
+    set_run(1'b1);
+    pix_limit = frame_first_beat[1];
+    wait_for_records(record_limit, 3 * frame_beats[0]);
+    report_first_frame(0);
+    wait_cycles(DRAIN_CYCLES);
+
+    // rst_n alone, LUT rewritten, frame 1
+    cfg_drive();
+    rst_n = 1'b0;
+    core_reset_bookkeeping();
+    hold_resets(1'b1, 1'b0, RESET_MINIMUM);
+    for (int update = 0; update < update_count; update++)
+      lut_write(int'(update_index[update]), update_value[update]);
+    first_beat_cycle = -1;
+    record_limit = record_count;
+    restart_after_core_reset();
+    pix_limit = beat_count;
+    wait_for_records(record_limit, 3 * frame_beats[1]);
+    report_first_frame(1);
+    finish_case(1, 1'b1);
   endtask
 
   task automatic wait_for_beat(int beat);
