@@ -2,7 +2,7 @@
 module axil_slave (
   input  logic        clk_cfg,
   input  logic        rst_n,
-  input  logic        core_up,       // rst_n released, in clk_cfg
+  input  logic        core_up,       // rst_n high, synchronized to clk_cfg
   input  logic        scan_en,
   input  logic        link_block,
   input  logic        link_clear,
@@ -68,11 +68,11 @@ module axil_slave (
   logic read_data_clk;
 
   // ADDRESS READY
-  // link_block arrives through the clk synchronizer a few cycles after rst_n
-  // falls. core_up falls with the pin, so no address is taken once the core
-  // reset has begun.
-  assign cfg_awready = write_address_ready & core_up;
-  assign cfg_arready = read_address_ready & core_up;
+  // Both readies are registers, so the host and the slave see the same value at every
+  // edge. An address taken after rst_n has fallen is cut: core_up and link_block follow the
+  // pin within a few edges, and the core that the access meets is held in reset until then.
+  assign cfg_awready = write_address_ready;
+  assign cfg_arready = read_address_ready;
 
   assign aw_handshake = cfg_awvalid & cfg_awready;
   assign w_handshake = cfg_wvalid & cfg_wready;
@@ -154,13 +154,13 @@ module axil_slave (
         is_write <= 1'b0;
       end
       if (aw_handshake | ar_handshake) begin
-        cut <= link_block;
+        cut <= link_block | ~core_up;
       end else if (state == DATA) begin
-        cut <= cut | link_block;
+        cut <= cut | link_block | ~core_up;
       end
-      write_address_ready <= (state_next == IDLE) & ~link_block;
+      write_address_ready <= (state_next == IDLE) & ~link_block & core_up;
       cfg_wready <= (state_next == DATA);
-      read_address_ready <= (state_next == READ) & ~link_block;
+      read_address_ready <= (state_next == READ) & ~link_block & core_up;
       cfg_bvalid <= (state_next == WRITE_RESPONSE);
       cfg_rvalid <= (state_next == READ_RESPONSE);
     end

@@ -71,11 +71,12 @@ module cfg_block (
     .rst_out_n (cfg_rst_n)
   );
 
-  reset_sync u_core_up (
+  // rst_n is sampled as a level here, so the address readies that it gates change only at
+  // clk_cfg edges.
+  level_sync u_core_up (
     .clk       (clk_cfg),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_up)
+    .level_in  (rst_n),
+    .level_out (core_up)
   );
 
   link_reset u_link (

@@ -15,7 +15,9 @@ module feeder #(
   output logic         pop,
   input  logic [127:0] rd_data,
 
-  input  logic         head_ready,
+  input  logic         head_ready,     // the next frame's row 0 is loaded
+  input  logic         load_all,       // the frame is loaded in full
+  input  logic [8:0]   load_row,       // or its rows below this one
   output logic         frame_start,
 
   output logic         bc_valid,
@@ -54,6 +56,8 @@ module feeder #(
   logic       row_eof;
   logic       head_sof;
   logic       start;
+  logic       framing;
+  logic       row_loaded;
   logic       row_begin;
   logic       early;
   logic       take_row;
@@ -65,10 +69,12 @@ module feeder #(
 
   assign head_sof = head_tag[14];
   assign start = go & ~active & head_valid & head_sof & head_ready;
-  assign row_begin = active & (col == 5'd0) & ~rest_cut;
+  assign framing = active | start;
+  assign row_loaded = start | load_all | (row < load_row);
+  assign row_begin = framing & (col == 5'd0) & ~rest_cut;
   assign early = row_begin & head_valid & head_sof & (row != 9'd0);
   assign take_row = row_begin & head_valid & ~early;
-  assign issue = go & active & ~(row_begin & ~head_valid);
+  assign issue = go & framing & ~(row_begin & ~head_valid) & ((col != 5'd0) | row_loaded);
   assign beat_read = (col == 5'd0) ? take_row : (row_read & (col <= row_count));
   assign row_end = col == 5'd31;
   assign frame_end = row_end & (row == 9'd263);
@@ -81,7 +87,7 @@ module feeder #(
 
   clock_gate u_gate_sequencer (
     .clk         (clk),
-    .enable      (go & (active | start)),
+    .enable      (go & framing),
     .test_enable (scan_en),
     .gclk        (gclk_sequencer)
   );
@@ -100,20 +106,24 @@ module feeder #(
     end
   end
 
-  always_ff @(posedge gclk_sequencer) begin
-    if (start) begin
+  // Row and beat return to 0 at the frame end, so the start cycle issues row 0, beat 0.
+  always_ff @(posedge gclk_sequencer or negedge rst_n) begin
+    if (!rst_n) begin
       row <= 9'd0;
       col <= 5'd0;
     end else if (issue) begin
       col <= col + 5'd1;
-      if (col == 5'd0) begin
-        row_read <= take_row;
-        row_count <= head_tag[13:9];
-        row_eof <= head_tag[15];
-      end
       if (row_end) begin
-        row <= row + 9'd1;
+        row <= frame_end ? 9'd0 : row + 9'd1;
       end
+    end
+  end
+
+  always_ff @(posedge gclk_sequencer) begin
+    if (issue & (col == 5'd0)) begin
+      row_read <= take_row;
+      row_count <= head_tag[13:9];
+      row_eof <= head_tag[15];
     end
   end
 
@@ -257,6 +267,7 @@ module feeder #(
       a_read_on_advance: assert (!rd_en || go);
       a_row_in_order: assert (!(issue && take_row) || (head_tag[8:0] == row));
       a_frame_starts_at_sof: assert (active || !head_valid || head_sof);
+      a_start_at_row_0: assert (!start || (row == 9'd0 && col == 5'd0));
     end
   end
 

@@ -116,7 +116,7 @@ module grain_analyzer (
   logic [15:0]  cut_tag;
   logic         push_end;
   logic [15:0]  end_tag;
-  logic         frame_seen;
+  logic         first_ready;
 
   pixel_input u_pixel_input (
     .clk        (clk),
@@ -128,6 +128,7 @@ module grain_analyzer (
     .pix_tlast  (pix_tlast),
     .pix_tready (pix_tready),
     .ctrl_run   (ctrl_run),
+    .ready      (first_ready),
     .last_row   (last_row),
     .room       (room),
     .wr_ring    (wr_ring),
@@ -137,8 +138,7 @@ module grain_analyzer (
     .push_cut   (push_cut),
     .cut_tag    (cut_tag),
     .push_end   (push_end),
-    .end_tag    (end_tag),
-    .frame_seen (frame_seen)
+    .end_tag    (end_tag)
   );
 
   logic         rd_en;
@@ -173,6 +173,8 @@ module grain_analyzer (
 
   // BROADCAST
   logic         head_ready;
+  logic         load_all;
+  logic [8:0]   load_row;
   logic         frame_start;
   logic         bc_valid;
   logic         bc_sof;
@@ -196,6 +198,8 @@ module grain_analyzer (
     .pop              (pop),
     .rd_data          (rd_data),
     .head_ready       (head_ready),
+    .load_all         (load_all),
+    .load_row         (load_row),
     .frame_start      (frame_start),
     .bc_valid         (bc_valid),
     .bc_sof           (bc_sof),
@@ -225,11 +229,14 @@ module grain_analyzer (
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .stall        (stall),
-    .start        (frame_seen),
+    .run          (ctrl_run),
     .prm_ready    (prm_ready),
     .host_waiting (lut_req),
     .frame_start  (frame_start),
     .head_ready   (head_ready),
+    .load_all     (load_all),
+    .load_row     (load_row),
+    .first_ready  (first_ready),
     .lut_rd       (loader_rd),
     .lut_addr     (loader_addr),
     .lut_capture  (loader_capture),

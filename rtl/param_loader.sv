@@ -6,11 +6,14 @@ module param_loader #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        stall,          // edge 1
-  input  logic        start,          // first start of frame after reset
+  input  logic        run,            // CTRL.RUN, which starts the first frame's reads
   input  logic [3:0]  prm_ready,
   input  logic        host_waiting,   // lut_req from the configuration block
   input  logic        frame_start,
-  output logic        head_ready,     // dot rows 0 to 3 of the next frame are loaded
+  output logic        head_ready,     // the next frame can start, its row 0 is loaded
+  output logic        load_all,       // the frame in broadcast is loaded in full
+  output logic [8:0]  load_row,       // or its rows below this one
+  output logic        first_ready,    // the first frame after reset is read far enough
 
   output logic        lut_rd,
   output logic [8:0]  lut_addr,
@@ -88,7 +91,7 @@ module param_loader #(
       running <= 1'b0;
       ahead <= 1'b0;
     end else begin
-      if (start) begin
+      if (run) begin
         running <= 1'b1;
       end
       if (frame_start) begin
@@ -107,7 +110,8 @@ module param_loader #(
   logic       read_parity;
   logic       read_first;
   logic       read_frame_first;
-  logic       read_head;
+  logic       read_row_last;
+  logic       read_frame_last;
   logic       gclk_read;
 
   clock_gate u_gate_read (
@@ -132,7 +136,8 @@ module param_loader #(
     read_parity <= parity;
     read_first <= slot == 4'd0;
     read_frame_first <= (slot == 4'd0) & (dot_row == 6'd0);
-    read_head <= row_done & (dot_row == 6'd3);
+    read_row_last <= row_done;
+    read_frame_last <= frame_done;
   end
 
   // ENTRY STAGE
@@ -144,7 +149,8 @@ module param_loader #(
   logic       entry_parity;
   logic       entry_first;
   logic       entry_frame_first;
-  logic       entry_head;
+  logic       entry_row_last;
+  logic       entry_frame_last;
   logic       gclk_entry;
 
   assign lut_capture = read_valid;
@@ -171,7 +177,8 @@ module param_loader #(
     entry_parity <= read_parity;
     entry_first <= read_first;
     entry_frame_first <= read_frame_first;
-    entry_head <= read_head;
+    entry_row_last <= read_row_last;
+    entry_frame_last <= read_frame_last;
   end
 
   // ENTRY RULES
@@ -271,15 +278,72 @@ module param_loader #(
     if (!rst_n) begin
       prm_valid <= 4'd0;
       reject_pulse <= 1'b0;
-      head_ready <= 1'b0;
     end else begin
       prm_valid <= (evaluate & accept) ? (4'd1 << entry_tile) : 4'd0;
       reject_pulse <= evaluate & enabled & ~accept;
-      if (frame_start) begin
-        head_ready <= 1'b0;
-      end else if (evaluate & entry_head) begin
-        head_ready <= 1'b1;
-      end
+    end
+  end
+
+  // LOADED ROWS
+  // Once dot row r is sent, rules 3 and 4 keep every window of dot rows r + 1 and later at or
+  // below the first row that they allow for dot row r + 1, so the feeder may broadcast the
+  // rows above it. Entries sent while the feeder has not yet started their frame count for
+  // the next frame.
+  logic       eval_ahead;     // the rule stage is on a frame that the feeder has not started
+  logic [8:0] far4_next;
+  logic [8:0] far8_next;
+  logic [8:0] bound_row4;
+  logic [8:0] bound_row8;
+  logic       bound_update;
+  logic [8:0] bound_row;
+  logic       next_all;
+  logic [8:0] next_row;
+  logic       blocked;
+
+  assign far4_next = row_maximum(far4, history[2]);
+  assign far8_next = row_maximum(far8, history[6]);
+  assign bound_row4 = far4_next[8] ? {1'b0, far4_next[7:0]} + 9'd24 : 9'd0;
+  assign bound_row8 = far8_next[8] ? {1'b0, far8_next[7:0]} + 9'd27 : 9'd0;
+  assign bound_update = evaluate & entry_row_last;
+  assign bound_row = row_maximum(bound_row4, bound_row8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eval_ahead <= 1'b0;
+      load_all <= 1'b0;
+      load_row <= 9'd0;
+      next_all <= 1'b0;
+      next_row <= 9'd0;
+    end else if (frame_start) begin
+      eval_ahead <= 1'b0;
+      load_all <= bound_update ? entry_frame_last : next_all;
+      load_row <= bound_update ? bound_row : next_row;
+      next_all <= 1'b0;
+      next_row <= 9'd0;
+    end else if (evaluate & entry_frame_first) begin
+      eval_ahead <= 1'b1;
+      next_all <= 1'b0;
+      next_row <= 9'd0;
+    end else if (bound_update & eval_ahead) begin
+      next_all <= entry_frame_last;
+      next_row <= bound_row;
+    end else if (bound_update) begin
+      load_all <= entry_frame_last;
+      load_row <= bound_row;
+    end
+  end
+
+  assign head_ready = next_all | (next_row != 9'd0);
+
+  // A loader that waits for a tile holds a set of this frame in it, so the rows above the
+  // bound are safe and the loader keeps ahead of the broadcast from then on.
+  assign blocked = running & ahead & ~reading & ~ready_q[dot_row[1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_ready <= 1'b0;
+    end else if (next_all | (blocked & head_ready)) begin
+      first_ready <= 1'b1;
     end
   end
 
@@ -288,6 +352,7 @@ module param_loader #(
     if (rst_n) begin
       a_capture_on_advance: assert (!read_valid || go);
       a_one_frame_ahead: assert (!frame_start || ahead);
+      a_start_when_loaded: assert (!frame_start || (eval_ahead && head_ready));
     end
   end
 

@@ -11,6 +11,7 @@ module pixel_input (
   output logic         pix_tready,
 
   input  logic         ctrl_run,
+  input  logic         ready,       // the loader is ahead of the first frame
   input  logic [8:0]   last_row,
 
   input  logic         room,        // row buffer can take every beat in flight
@@ -21,8 +22,7 @@ module pixel_input (
   output logic         push_cut,    // a mid-row tuser ends the open row
   output logic [15:0]  cut_tag,
   output logic         push_end,    // tlast ends the row
-  output logic [15:0]  end_tag,
-  output logic         frame_seen
+  output logic [15:0]  end_tag
 );
 
   // PIN REGISTERS
@@ -40,7 +40,7 @@ module pixel_input (
       pix_tready <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      pix_tready <= ctrl_run & room;
+      pix_tready <= ctrl_run & ready & room;
       in_valid <= take;
     end
   end
@@ -132,6 +132,5 @@ module pixel_input (
   assign cut_tag = {row == frame_last, row == 9'd0, cut_count, row};
   assign push_end = in_valid & keep & in_last;
   assign end_tag = {this_row == this_last, this_row == 9'd0, this_beat[5] ? 5'd31 : this_beat[4:0], this_row};
-  assign frame_seen = in_valid & in_user;
 
 endmodule

@@ -68,9 +68,16 @@ reason = "every configuration register is a 32-bit word, so address bits 1 and 0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_cfg.u_core_reset.stage", "u_cfg.u_core_up.stage"]
+to = ["u_cfg.u_core_reset.stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain that it resets"
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_cfg.u_core_up.first_stage"]
+modes = ["func"]
+reason = "the configuration port samples the core reset as a level on clk_cfg, through two stages, to gate its address readies"
 
 [[crossing]]
 scheme = "reset"
