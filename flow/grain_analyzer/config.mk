@@ -147,11 +147,12 @@ export TOP_TRUNK_STEP = 600
 # their registers (run T18), so the lead is 0.1 ns and hold repair makes up
 # the rest of the macros' input hold time.
 export TOP_SRAM_CLOCK_LEAD = 0.1
-# Hold is repaired without margin after the tree and global routing, since
-# the change and its hold stage repair it again on the routed extraction.
-# With 0.08 ns here, 816 of C2's 2,011 hold buffers sat in chains that keep
-# 0.03 ns of hold at sign-off without them (flat check of the fast corner).
-export HOLD_SLACK_MARGIN = 0
+# Hold is repaired to 0.08 ns after the tree and global routing. Without
+# margin here (run T35) the flat check of the fast corner missed hold by up to
+# 0.038 ns inside the top as well as behind the ports, and with 0.08 ns (C2)
+# it passed, although 816 of C2's 2,011 hold buffers sat in chains that keep
+# 0.03 ns of hold at sign-off without them.
+export HOLD_SLACK_MARGIN = 0.08
 
 # ROUTING
 # Filler cells only, as for the tile.

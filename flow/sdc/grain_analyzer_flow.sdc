@@ -24,11 +24,18 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# INPUT HOLD MARGIN
+# The flat check counts the port budgets from a mean clock arrival that takes in
+# the tiles' registers, up to 0.08 ns earlier than sign-off's at the fast corner.
+# The layout therefore repairs hold on every data input against an input delay
+# 0.1 ns below the budget's 0.
+set input_hold -0.1
+
 # PIXEL STREAM
 set core_clock [at_mean_arrival clk]
 set pixel_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tuser pix_tlast}]
 set_input_delay {*}$core_clock -max 3.3 $pixel_inputs
-set_input_delay {*}$core_clock -min 0.0 $pixel_inputs
+set_input_delay {*}$core_clock -min $input_hold $pixel_inputs
 set_output_delay {*}$core_clock -max 3.3 [get_ports pix_tready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports pix_tready]
 
@@ -37,14 +44,14 @@ set result_outputs [get_ports {res_tdata[*] res_tvalid res_tlast}]
 set_output_delay {*}$core_clock -max 3.8 $result_outputs
 set_output_delay {*}$core_clock -min 0.0 $result_outputs
 set_input_delay {*}$core_clock -max 3.8 [get_ports res_tready]
-set_input_delay {*}$core_clock -min 0.0 [get_ports res_tready]
+set_input_delay {*}$core_clock -min $input_hold [get_ports res_tready]
 
 # CONFIGURATION
 set cfg_clock [at_mean_arrival clk_cfg]
 set cfg_inputs [get_ports {cfg_awaddr[*] cfg_awvalid cfg_wdata[*] cfg_wstrb[*] cfg_wvalid cfg_bready cfg_araddr[*] cfg_arvalid cfg_rready}]
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bresp[*] cfg_bvalid cfg_arready cfg_rdata[*] cfg_rresp[*] cfg_rvalid}]
 set_input_delay {*}$cfg_clock -max 8.3 $cfg_inputs
-set_input_delay {*}$cfg_clock -min 0.0 $cfg_inputs
+set_input_delay {*}$cfg_clock -min $input_hold $cfg_inputs
 set_output_delay {*}$cfg_clock -max 8.3 $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0.0 $cfg_outputs
 
@@ -56,7 +63,7 @@ set_output_delay {*}$cfg_clock -min 0.0 $cfg_outputs
 set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min $input_hold [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
