@@ -291,8 +291,9 @@ the two low bits are ignored.
      - none
      - Bits 63:32 of LUT entry d.
 
-Other offsets read as 0 and ignore writes, with an OKAY response. Writes to
-registers honour ``cfg_wstrb`` byte by byte.
+Bits outside the fields read as 0 and ignore writes. Other offsets read as 0
+and ignore writes, with an OKAY response. Writes to registers honour
+``cfg_wstrb`` byte by byte.
 
 LUT entries
 ~~~~~~~~~~~
@@ -318,13 +319,13 @@ LUT entries
      - Subtracted from pixels at or above the threshold, saturating at zero.
    * - 31:29
      - reserved
-     - Ignored.
+     - Stored and read back as written. Not used by the loader.
    * - 43:32
      - ``offset``
      - Grain-angle calibration offset, 12-bit fraction of 180 degrees.
    * - 62:44
      - reserved
-     - Ignored.
+     - Stored and read back as written. Not used by the loader.
    * - 63
      - ``enable``
      - 1 when the dot is in use.

@@ -260,9 +260,6 @@ as follows:
   in full are lost. Records are expected again from the first frame whose
   first beat comes after the reset. The rest of the frame in progress is
   still sent and must be dropped, and ``FRAME_COUNT`` counts from the reset.
-- Reserved register bits are not checked, because the interface document
-  gives no value for them. Each read is compared under the mask of its
-  fields.
 - A read presented together with a write of the same register must return
   the new value and must not be answered before the write.
 - A record taken while ``rst_n`` is asserted is a failure, because every
@@ -282,7 +279,8 @@ What the bench does not check
   clock edge. Zero-delay simulation cannot show them.
 - Scan shift and test mode, which are held at 0.
 - Unknown values, since Verilator has two states.
-- Reserved register bits, the wrap of ``FRAME_COUNT``, the saturation of
+- Register bits outside the fields (each read is compared under the mask
+  of its fields), the wrap of ``FRAME_COUNT``, the saturation of
   ``REJECT_COUNT``, a ``LAST_ROW`` above 263 acting on a frame, and a core
   event in the same cycle as a clearing write to ``STATUS``.
 - The host's wait behind the loader at the LUT, beyond the timeout.
