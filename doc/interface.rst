@@ -419,7 +419,8 @@ are due 4.0 ns before it.
    * - ``bc_valid``
      - in
      - 1
-     - A beat is broadcast.
+     - A beat is broadcast. The other ``bc_*`` pins are ignored while it
+       is 0.
    * - ``bc_sof``
      - in
      - 1
@@ -444,7 +445,8 @@ are due 4.0 ns before it.
      - in
      - 1
      - One-cycle pulse that writes ``prm_data`` into the pending parameter set
-       of slot ``prm_slot``.
+       of slot ``prm_slot``. ``prm_slot`` and ``prm_data`` are ignored while
+       it is 0.
    * - ``prm_slot``
      - in
      - 4

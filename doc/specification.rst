@@ -122,8 +122,8 @@ stage, so the next beat already sees the new window.
 A beat with frame row y and beat c belongs to slot s when all of these hold:
 
 - slot s has an active window whose frame parity is the beat's frame parity
-  (the tile inverts its parity at each ``bc_sof``, and the first frame after
-  reset has parity 1),
+  (the tile inverts its parity at each valid ``bc_sof``, and the first frame
+  after reset has parity 1),
 - ``origin_row <= y <= origin_row + 23``,
 - ``c`` is ``origin_col`` or ``origin_col + 1``.
 

@@ -245,7 +245,7 @@ and this saves about 600 multiplexers and their clock power while stalled.
    * - stage valid bits (four), frame parity
      - 1 each
      - 1 each
-     - ``advance`` (parity also on ``bc_sof``)
+     - ``advance`` (parity also on a valid ``bc_sof``)
    * - active set, per slot
      - 52
      - 1
