@@ -172,8 +172,9 @@ Pixel stream rules
   frame did not deliver up to row 263 are treated as cut.
 - A ``pix_tuser`` on a beat that is not the first of a row ends the current row
   as a short row before it starts the new frame.
-- ``pix_tready`` is 0 while ``CTRL.RUN`` is 0, while the row buffer is full,
-  and while the core domain is in reset.
+- ``pix_tready`` is 0 while the core domain is in reset, while the row
+  buffer is full, and after ``CTRL.RUN`` is cleared (see ``CTRL`` under
+  Registers).
 
 Result stream rules
 -------------------
@@ -244,7 +245,8 @@ the two low bits are ignored.
      - ``CTRL``
      - RW
      - 0x0
-     - Bit 0 ``RUN``. While 0, ``pix_tready`` is 0.
+     - Bit 0 ``RUN``. ``pix_tready`` is 0 from the first ``clk`` edge after
+       ``RUN`` is cleared.
    * - 0x004
      - ``LAST_ROW``
      - RW
