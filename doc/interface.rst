@@ -207,11 +207,14 @@ Record format
      - Unsigned 9.4 fixed point in frame rows, truncated.
    * - 37:26
      - orientation
-     - 12-bit binary fraction of 180 degrees, rounded to nearest.
+     - 12-bit binary fraction of 180 degrees. It is the ellipse algorithm's
+       angle, rounded to nearest, and within 1 LSB of the exact orientation.
    * - 49:38
      - elongation
      - Ratio of the larger to the smaller second-moment eigenvalue, unsigned
-       4.8, truncated and saturated at 0xFFF.
+       4.8. It is the ellipse algorithm's ratio, truncated and saturated at
+       0xFFF. Below 0xFFF it is within 1 LSB of the truncated exact
+       ratio.
    * - 61:50
      - grain angle
      - Orientation plus the dot's calibration offset, modulo 180 degrees.
