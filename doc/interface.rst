@@ -172,6 +172,9 @@ Pixel stream rules
   frame did not deliver up to row 263 are treated as cut.
 - A ``pix_tuser`` on a beat that is not the first of a row ends the current row
   as a short row before it starts the new frame.
+- A ``pix_tuser`` on the first beat of row ``LAST_ROW`` ends the frame early
+  and sets ``FRAME_CUT``. One later in that row ends the row short and the
+  frame normally.
 - ``pix_tready`` is 0 while the core domain is in reset, while the row
   buffer is full, and after ``CTRL.RUN`` is cleared (see ``CTRL`` under
   Registers).

@@ -98,10 +98,6 @@ Decisions
 The specification leaves these points open, and the model settles them as
 follows:
 
-- A ``tuser`` inside row ``LAST_ROW`` ends that row short, but the frame has
-  reached its last row, so ``FRAME_CUT`` is not set. The row's tag carries
-  the end-of-frame bit, and the feeder cuts the remaining rows as usual. The
-  test cases avoid this point.
 - The loader starts dot row 0 of frame N + 1 only after the feeder has
   started frame N. Without this limit, a frame with no accepted entry lets
   the loader run several frames ahead, so that ``REJECT_COUNT`` runs away and
@@ -135,12 +131,12 @@ The hand-worked tests in ``tests/model`` cover one window with a few pixels
 whose moments are summed by hand, the threshold and background rule, the
 largest moments, short rows that cut a window's last beat, long rows, beats
 before the first ``tuser``, rows past ``LAST_ROW``, an early ``tuser`` at a
-row start and in mid-row, a ``tuser`` inside row ``LAST_ROW``, every LUT rule
-with an entry that just passes and one that just fails, the loader's
-read-ahead, the mapping of dots to dot rows and tiles for SLOTS of 8, 9 and
-12, ties in record order, three frames back to back, frame parity, the
-one-frame limit of the loader, ``res_tlast`` with an empty frame between, and
-frames with no enabled dot.
+row start and in mid-row, a ``tuser`` in mid-row of row ``LAST_ROW``, every
+LUT rule with an entry that just passes and one that just fails, the
+loader's read-ahead, the mapping of dots to dot rows and tiles for SLOTS of
+8, 9 and 12, ties in record order, three frames back to back, frame parity,
+the one-frame limit of the loader, ``res_tlast`` with an empty frame
+between, and frames with no enabled dot.
 
 Further tests hold the cases to their purpose: every dot in both workload
 frames, adjacent windows closing 2 cycles apart, 36 windows within 17 beats

@@ -80,9 +80,10 @@ cycle, so a frame takes 8,448 broadcast cycles.
   buffer. Higher beats are broadcast with zero data and ``bc_cut`` set.
 - After a row whose tag has the end-of-frame bit, the remaining rows up to 263
   are broadcast as cut rows without reading the buffer.
-- When the next tag has the start-of-frame bit and the current frame has not
-  reached row 263, the frame was cut by an early ``pix_tuser``. The feeder
-  broadcasts the missing rows as cut rows and sets ``STATUS.FRAME_CUT``.
+- When the next tag has the start-of-frame bit before the current frame has
+  had a tag with the end-of-frame bit, the frame was cut by an early
+  ``pix_tuser``. The feeder broadcasts the missing rows as cut rows and sets
+  ``STATUS.FRAME_CUT``.
 - ``bc_sof`` is set on row 0, beat 0 of each frame. A frame starts only when
   the loader has loaded dot rows 0 to 3 of that frame.
 - Between frames, and while waiting for a row, ``bc_valid`` is 0.
