@@ -97,8 +97,10 @@ performs a write or captures the data of a read.
      - 5
      - 7
 
-Each cycle spent waiting for ``lut_gnt`` adds one ``clk`` cycle to a LUT
-access.
+When W comes later, count from the W handshake, one ``clk_cfg`` cycle less
+(two ``clk`` cycles less for the perform edge). A LUT write refused by the
+strobe rule is answered as a register write. Each cycle spent waiting for
+``lut_gnt`` adds one ``clk`` cycle to a LUT access.
 
 The toggles need no knowledge of the clock phase. ``req_toggle`` and the
 holding registers change only on ``clk_cfg`` edges, which are also ``clk``
