@@ -30,17 +30,19 @@ Structure
        host LUT request, the acknowledge toggle and the response data.
    * - ``reset_sync``
      - own
-     - Three copies, each with asynchronous assertion, two-stage release and
+     - Two copies, each with asynchronous assertion, two-stage release and
        a bypass by ``test_mode``. ``rst_n`` on ``clk`` drives ``core_rst_n``,
-       ``rst_cfg_n`` on ``clk_cfg`` resets the slave, and ``rst_n`` on
-       ``clk_cfg`` gives ``core_up``, which holds the slave's address ready
-       outputs low.
+       and ``rst_cfg_n`` on ``clk_cfg`` resets the slave.
+   * - ``level_sync``
+     - ``clk_cfg``
+     - ``rst_n`` sampled as a level in two stages gives ``core_up``, which
+       closes the slave's address channels.
    * - ``link_reset``
      - ``clk``
      - Blocks and then clears the link between the domains while either
        domain is in reset. Its input passes through a ``level_sync``.
 
-The three reset synchronizers and the ``level_sync`` are the only
+The two reset synchronizers and the two ``level_sync`` copies are the only
 synchronizers, and the first stage of each feeds only its second stage.
 Every other path between the domains is timed as a synchronous pair, one
 ``clk`` period long in the worst case.
@@ -173,14 +175,18 @@ told to stop looking at them by ``link_block``:
    * - release
      - ``link_clear`` falls first, and ``link_block`` one cycle later.
 
-``link_block`` thus reaches the slave a few cycles after ``rst_n`` falls.
-To keep the address channels closed in those cycles, the slave also takes
-``core_up``, a copy of ``rst_n`` synchronized to ``clk_cfg``. ``core_up``
-falls with the pin and rises on the second ``clk_cfg`` edge after the pin
-rises. It is ANDed into the registered ``cfg_awready`` and ``cfg_arready``,
-and so into the address handshakes. ``cfg_wready`` is not held by
-``core_up``. The W of a write whose AW was taken before ``rst_n`` fell is
-still accepted, and the write ends with SLVERR.
+``cfg_awready`` and ``cfg_arready`` are registers loaded at ``clk_cfg``
+edges, so the host and the slave always agree on whether an address was
+taken. They are loaded with ``link_block`` and ``core_up`` (``rst_n``
+through a ``level_sync`` on ``clk_cfg``) both taken into account, and fall
+at the second or third ``clk_cfg`` edge after ``rst_n`` falls, by the phase
+of ``clk_cfg``. An address taken at an edge between the fall and then finds
+the core held in reset. It is marked as cut at its handshake when
+``core_up`` has already fallen, and otherwise sees ``link_block`` before its
+request can be answered, so it is answered with SLVERR and performs
+nothing. ``cfg_wready`` is not held by ``core_up``. The W of a write whose
+AW was taken before ``rst_n`` fell is still accepted, and the write ends
+with SLVERR.
 
 A write is acknowledged on the edge that performs it. If ``rst_n`` falls
 after that edge, the first stage of ``level_sync`` samples it at the next
@@ -209,15 +215,18 @@ The table gives what each reset does on its own.
    * - ``rst_n``
      - Every register of the core takes its reset value at once. The LUT
        contents are kept. ``lut_req`` falls at once.
-     - The slave keeps running. ``cfg_awready`` and ``cfg_arready`` fall
-       with the pin and stay 0 until about 4 ``clk_cfg`` cycles after
-       ``rst_n`` rises. A transfer taken before the fall ends with OKAY if
+     - The slave keeps running. ``cfg_awready`` and ``cfg_arready`` fall at
+       the second or third ``clk_cfg`` edge after the pin falls and rise
+       again at the fourth or fifth ``clk_cfg`` edge after ``rst_n`` rises,
+       by the phase of ``clk_cfg``, so the first address handshake can be
+       on the next edge. A transfer taken before the fall ends with OKAY if
        the core performed it and with SLVERR if it did not. A response
        already given is kept.
    * - ``rst_cfg_n``
      - Every AXI4-Lite ready and valid output falls at once, and the
-       transfer in progress gets no response. ``cfg_awready`` returns about
-       5 ``clk_cfg`` cycles after ``rst_cfg_n`` rises.
+       transfer in progress gets no response. ``cfg_awready`` and
+       ``cfg_arready`` rise at the fifth ``clk_cfg`` edge after
+       ``rst_cfg_n`` rises, alone or with ``rst_n``.
      - The core keeps running and its registers keep their values. An
        access that the slave had accepted is performed whole or not at all,
        and no access is invented or replayed. A LUT request still waiting
@@ -234,7 +243,10 @@ The outcome of an access by the point at which ``rst_n`` alone falls:
 
    * - ``rst_n`` falls
      - Outcome
-   * - Before the address handshake
+   * - Before an address handshake at one of the edges before the ready
+       falls
+     - SLVERR. Nothing is performed.
+   * - Before the address handshake otherwise
      - The access waits for ``cfg_awready`` or ``cfg_arready``, is taken
        after the reset and is performed normally with OKAY.
    * - After the address handshake, before the perform edge of a write
@@ -286,8 +298,9 @@ Test mode
 ~~~~~~~~~
 
 With ``test_mode`` at 1 each ``reset_sync`` passes its pin straight through,
-so the tester controls ``core_rst_n``, ``core_up`` and the ``clk_cfg`` reset
-directly. The link registers are ordinary scan flops.
+so the tester controls ``core_rst_n`` and the ``clk_cfg`` reset directly.
+``core_up`` follows ``rst_n`` two ``clk_cfg`` edges later, as in functional
+mode. The link registers are ordinary scan flops.
 
 Clock gating
 ------------

@@ -48,9 +48,10 @@ described in the testbench document.
        handshake and so replays the last access or invents one.
      - serious
      - Toggles and holding registers are cleared when either reset is
-       asserted, each released through its own synchronizer. The ready
-       outputs stay low while either domain is in reset, and an access cut
-       off by a core reset ends with SLVERR.
+       asserted, each released through its own synchronizer. The address
+       readies are registers that close within three ``clk_cfg`` edges of a
+       reset and stay closed until it is released, and an access cut off by
+       a core reset ends with SLVERR.
      - bench runs ``resets`` and ``reset_lengths``
    * - 5
      - A frame cut short by an early ``pix_tuser``, or a window that cannot

@@ -309,9 +309,12 @@ needs no timing from the chip.
        defined value while ``res_tvalid`` is 0.
      - unchanged
    * - ``cfg_awready``, ``cfg_arready``
-     - 0 from the fall of the pin until about 4 ``clk_cfg`` cycles after
-       ``rst_n`` rises
-     - 0, back about 5 ``clk_cfg`` cycles after ``rst_cfg_n`` rises
+     - 0 from the second or third ``clk_cfg`` edge after the pin falls
+       until the fourth or fifth after ``rst_n`` rises, by the phase of
+       ``clk_cfg``. An address taken before they fall is answered with
+       SLVERR and not performed.
+     - 0 at once, back at the fifth ``clk_cfg`` edge after ``rst_cfg_n``
+       rises
    * - ``cfg_wready``, ``cfg_bvalid``, ``cfg_rvalid``
      - The slave keeps running. A transfer taken before the fall ends with
        OKAY if the core performed it and with SLVERR if not.

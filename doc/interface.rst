@@ -176,8 +176,8 @@ Pixel stream rules
   and sets ``FRAME_CUT``. One later in that row ends the row short and the
   frame normally.
 - ``pix_tready`` is 0 while the core domain is in reset, while the row
-  buffer is full, and after ``CTRL.RUN`` is cleared (see ``CTRL`` under
-  Registers).
+  buffer is full, after ``CTRL.RUN`` is cleared and, after a core reset, for
+  a while after it is first set (see ``CTRL`` under Registers).
 
 Result stream rules
 -------------------
@@ -252,7 +252,10 @@ the two low bits are ignored.
      - RW
      - 0x0
      - Bit 0 ``RUN``. ``pix_tready`` is 0 from the first ``clk`` edge after
-       ``RUN`` is cleared.
+       ``RUN`` is cleared. The first setting after a core reset also starts
+       the loader, which reads the first frame's entries from then on, and
+       ``pix_tready`` rises only once the loader is ahead of that frame (at
+       most about 370 ``clk`` cycles later).
    * - 0x004
      - ``LAST_ROW``
      - RW

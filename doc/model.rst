@@ -26,7 +26,7 @@ Inputs and outputs
      - Beats of the pixel stream (``Beat`` with ``tdata`` holding 16 pixels,
        ``tuser``, ``tlast``), either flat or as a list of frames.
    * - ``lut``
-     - 512 entries of 64 bits as the host writes them before the first frame.
+     - 512 entries of 64 bits as the host writes them before it sets ``CTRL.RUN``.
    * - ``last_row``
      - The ``LAST_ROW`` register value (default 263).
    * - ``knot_threshold``

@@ -84,8 +84,10 @@ cycle, so a frame takes 8,448 broadcast cycles.
   had a tag with the end-of-frame bit, the frame was cut by an early
   ``pix_tuser``. The feeder broadcasts the missing rows as cut rows and sets
   ``STATUS.FRAME_CUT``.
-- ``bc_sof`` is set on row 0, beat 0 of each frame. A frame starts only when
-  the loader has loaded dot rows 0 to 3 of that frame.
+- ``bc_sof`` is set on row 0, beat 0 of each frame. The feeder begins a row
+  only when the loader has sent every window that the entry rules allow to
+  open in that row or above it. Frames that follow each other are broadcast
+  with no cycle between them.
 - Between frames, and while waiting for a row, ``bc_valid`` is 0.
 
 The SRAM output is registered at the macro pins and the broadcast register is
@@ -104,8 +106,10 @@ interface document, and sends each accepted entry as one ``prm_valid`` pulse.
 Disabled and rejected entries are not sent. After dot row 39 it starts on the
 next frame with the frame parity inverted. The parity of the first frame after
 reset is 1. The loader starts on a frame only once the feeder has
-started the frame before it, so it is never more than one frame ahead, and
-after a core reset it waits for the first start of frame.
+started the frame before it, so it is never more than one frame ahead.
+After a core reset it starts when ``CTRL.RUN`` is set, and ``pix_tready``
+stays 0 until it has read the first frame in full or waits for a tile, so
+that the first frame is not held up by the loader either.
 
 The loader's reads have priority over host accesses at the LUT. The loader is
 frozen by the stall together with the feeder, so its progress against the

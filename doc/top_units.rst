@@ -44,8 +44,9 @@ Frame input
 
 ``pixel_input`` captures ``pix_tdata``, ``pix_tuser`` and ``pix_tlast`` in
 registers at the pins when a beat is taken (``pix_tvalid`` and ``pix_tready``).
-``pix_tready`` is itself a register, loaded with ``CTRL.RUN`` and the row
-buffer's room signal, and cleared by the core reset. In the next cycle the
+``pix_tready`` is itself a register, loaded with ``CTRL.RUN``, the row
+buffer's room signal and the loader's ``first_ready``, and cleared by the
+core reset. In the next cycle the
 write stage works on the captured beat:
 
 - It counts rows and beats as the interface document states. Beats before
@@ -134,8 +135,14 @@ feeder's edge-2 stall copy).
      - ``bc_*`` are loaded. Cut beats get zero data and ``bc_cut``.
 
 A frame starts when the head tag has its start-of-frame bit and the loader
-reports dot rows 0 to 3 loaded. The sequencer then issues 264 rows of 32
-beats and decides each row at its beat 0:
+reports the frame's row 0 loaded (``head_ready``). The start cycle issues
+row 0, beat 0, and row and beat return to 0 at the end of row 263, so a
+frame that waits behind the one before starts in the cycle after its last
+beat. The sequencer issues 264 rows of 32 beats and decides each row at its
+beat 0:
+
+- A row that the loader does not yet report loaded (``load_all``,
+  ``load_row``) waits, and so does its beat 0.
 
 - After an end-of-frame tag, or after an early start of frame, the row is
   cut and the buffer is not read.
@@ -214,15 +221,33 @@ At the first entry of a dot row the two running maxima take in dot rows
 r - 4 and r - 8 from the history, and the history shifts. The first entry of
 dot row 0 clears everything, so the rule state needs no reset.
 
-After a core reset the loader waits for the first start of frame that
-``pixel_input`` accepts, so that the host can write the LUT before it streams
-pixels. From then on it begins dot row 0 of a frame only when the feeder has
-started the frame before it, so the loader runs at most one frame ahead.
-Without this limit, a LUT with few enabled entries lets the loader run
-through several frames while the feeder waits, and the frame-start handshake
-loses count. The loader sets ``head_ready`` when it loads the last entry of
-dot row 3, and the feeder clears it when it starts the frame. The frame
-parity starts at 1 and inverts after dot row 39.
+After a core reset the loader starts when ``CTRL.RUN`` is set, so the host
+writes the LUT before it sets ``RUN``. From then on it begins dot row 0 of a
+frame only when the feeder has started the frame before it, so the loader
+runs at most one frame ahead. Without this limit, a LUT with few enabled
+entries lets the loader run through several frames while the feeder waits,
+and the frame-start handshake loses count. The frame parity starts at 1 and
+inverts after dot row 39.
+
+The rule stage tells the feeder how far a frame is loaded. Once the last
+entry of dot row r has passed it, rules 3 and 4 keep every window of dot
+rows r + 1 and later at or below a bound, the larger of the largest accepted
+origin row of dot rows r - 3 and earlier plus 24 and that of dot rows r - 7
+and earlier plus 27 (0 when there is none). Rows above the bound can be
+broadcast. The bound is ``load_row`` for the frame in broadcast, and
+``load_all`` is set after dot row 39. Entries of a frame that the feeder has
+not yet started update a second pair, which moves into the first when the
+frame starts. ``head_ready`` is set when that pair allows row 0.
+
+A dot row r >= 4 may open at row 0 when dot rows 0 to r - 4 have no accepted
+entry, so after a core reset the first frame may need the whole LUT read
+before row 0. ``first_ready`` is therefore set once the loader has read the
+first frame in full, or waits for a tile with ``head_ready`` set, and
+``pix_tready`` waits for it. A tile that holds a pending set of the frame
+has an active window above every window still to come by at least 24 rows,
+so from there on the loader keeps ahead of the broadcast and the feeder does
+not wait for it. The workload's LUT sets ``first_ready`` about 40 cycles
+after ``RUN``, and a LUT with only dot row 39 enabled after about 370.
 
 The loader returns to a tile only after the reads of the three other tiles'
 dot rows, at least 3 x SLOTS cycles later (27 with SLOTS = 9), so the
@@ -418,47 +443,46 @@ either stream and no stall. Edge a takes the first beat.
 
    * - Edge
      - Event
+   * - before a
+     - The loader has read ahead of the frame, since ``pix_tready`` waits
+       for it after a core reset.
    * - a
      - Row 0, beat 0 in the pin registers.
    * - a + 1
-     - Beat written. The loader starts.
-   * - a + 2 to a + 37
-     - The loader reads dot rows 0 to 3, 36 entries with no wait.
+     - Beat written.
    * - a + 32
      - Row 0's tag is pushed.
-   * - a + 39
-     - Last load of dot row 3, ``head_ready`` is set.
-   * - a + 40
-     - The feeder starts the frame.
-   * - a + 41 to a + 8,488
-     - 8,448 reads, one a cycle.
-   * - a + 8,490
+   * - a + 33 to a + 8,480
+     - 8,448 reads, one a cycle. The first is issued in the cycle that
+       starts the frame.
+   * - a + 8,482
      - Last beat in the broadcast register, the marker enters the delay line.
-   * - a + 8,497
+   * - a + 8,489
      - The marker enters the order FIFO.
-   * - a + 8,498
-     - The ellipse unit takes the marker (a + 8,499 if ``in_ready`` is low).
-   * - a + 8,498 + L
+   * - a + 8,490
+     - The ellipse unit takes the marker (a + 8,491 if ``in_ready`` is low).
+   * - a + 8,490 + L
      - ``out_valid`` of the marker is set.
-   * - a + 8,499 + L
+   * - a + 8,491 + L
      - The frame-end FIFO holds the address of the last record.
-   * - a + 8,500 + L
+   * - a + 8,492 + L
      - The last record is read.
-   * - a + 8,501 + L
+   * - a + 8,493 + L
      - It is in the output FIFO.
-   * - a + 8,502 + L
+   * - a + 8,494 + L
      - It is in the result registers.
-   * - a + 8,503 + L
+   * - a + 8,495 + L
      - The receiver takes it.
 
 Here SLOTS is 9 and L is the ellipse unit's latency, 28 edges from taking an
 entry to setting ``out_valid``. The testbench's ``frame_cycles`` counts both
-end cycles, so it is 8,504 + L = 8,532, or one more when the marker meets a
-low ``in_ready``. The bench's workload run measures 8,533. The
-limit of 8,704 would allow L up to 200. The loader, not the first row, sets
-the start: row 0 is ready at a + 33, the loader at a + 39. Each further slot
-adds 4 cycles. Frames that follow each other start with no gap, since the
-loader loads the next frame's dot rows 0 to 3 during the current frame.
+end cycles, so it is 8,496 + L = 8,524, or one more when the marker meets a
+low ``in_ready``. The bench's workload run measures 8,524. The limit of
+8,704 would allow L up to 208. This is the first frame's latency after a
+core reset, for every LUT, since the loader is ahead of the first row. Frames
+that follow each other start with no gap, since the loader reads the next
+frame during the current one and the next frame's row 0, beat 0 is issued in
+the cycle after row 263, beat 31.
 
 Size
 ----
@@ -709,8 +733,9 @@ These points are not settled by the specification and were decided here:
 
 - ``LAST_ROW`` is taken at each start of frame, so a write during a frame
   takes effect at the next one.
-- The loader starts after a core reset at the first accepted start of frame
-  and then runs at most one frame ahead of the feeder.
+- The loader starts after a core reset when ``CTRL.RUN`` is set, and
+  ``pix_tready`` waits until it is ahead of the first frame. It then runs at
+  most one frame ahead of the feeder.
 - ``pix_tready`` falls when 14 rows wait, not 16, to leave room for the beat
   taken behind the registered ready.
 - The loader's read issue stops one edge before its other stages.
