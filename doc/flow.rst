@@ -170,11 +170,16 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   as the flat check had, and 11 delay cells (``sg13g2_dlygate4sd3_1``) brought the worst to
   +0.038 ns.
 - Hold margins. The repairs after the tree and after global routing fix
-  hold without margin (``HOLD_SLACK_MARGIN`` 0), and the change to
-  ``TOP_HOLD_MARGIN``, because the hold stage repairs hold again on the
-  routed extraction. With 0.08 ns after the tree and 0.1 ns in the change,
-  816 of C2's 2,011 hold buffers sat in chains that keep 0.03 ns of hold
-  at sign-off without them (``make -C tests/flow hold-buffers``).
+  hold to 0.08 ns (``HOLD_SLACK_MARGIN``), and the change to
+  ``TOP_HOLD_MARGIN``. Without margin there (run T35) the flat check of the
+  fast corner missed hold by up to 0.038 ns at 13 endpoints, although 816
+  of C2's 2,011 hold buffers sit in chains that keep 0.03 ns of hold at
+  sign-off without them (``make -C tests/flow hold-buffers``).
+- Input hold. The flow's constraints give every data input a minimum input
+  delay of -0.1 ns instead of the budget's 0. The flat check counts the
+  port budgets from a mean clock arrival that takes in the tiles' registers,
+  up to 0.08 ns earlier than sign-off's at the fast corner, and T37's hold
+  stage at 0.07 ns left its misses behind the pixel and scan inputs.
 - A full global route after the repairs. When the incremental route at the
   end of the global-route stage leaves overflow, the design is routed
   again in full and its antennas repaired again (``top_route_repair.tcl``).
