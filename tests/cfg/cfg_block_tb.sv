@@ -214,15 +214,28 @@ module cfg_block_tb;
 
   // ADDRESS READY IN RESET
   // Either domain is in reset from its pin falling until its synchronizer
-  // releases. The check runs 1 ps after every change, once the asynchronous
-  // reset has settled.
+  // releases. The readies are registers: they change only at clk_cfg edges,
+  // fall at once with the clk_cfg reset and by the third clk_cfg edge after
+  // rst_n falls. The check runs 1 ps after every change, once the
+  // asynchronous reset has settled.
   logic in_reset;
+  logic core_in_reset;
+  logic cfg_in_reset;
+  int   core_reset_edges = 0;      // clk_cfg edges since the core reset began
 
-  assign in_reset = !rst_n || !rst_cfg_n || !core_rst_n || !dut.cfg_rst_n;
+  assign core_in_reset = !rst_n || !core_rst_n;
+  assign cfg_in_reset = !rst_cfg_n || !dut.cfg_rst_n;
+  assign in_reset = core_in_reset || cfg_in_reset;
 
-  always @(in_reset or cfg_awready or cfg_arready) begin
+  always @(cfg_awready or cfg_arready) begin
+    if ($time != cfg_edge_time && rst_cfg_n) begin
+      fail("cfg_awready or cfg_arready changed between clk_cfg edges");
+    end
+  end
+
+  always @(in_reset or cfg_awready or cfg_arready or core_reset_edges) begin
     #1;
-    if (in_reset && (cfg_awready || cfg_arready)) begin
+    if ((cfg_in_reset || core_reset_edges >= 3) && (cfg_awready || cfg_arready)) begin
       fail($sformatf("cfg_awready %b cfg_arready %b while a domain is in reset", cfg_awready, cfg_arready));
     end
   end
@@ -237,7 +250,7 @@ module cfg_block_tb;
   logic [31:0] previous_rdata;
 
   always @(posedge clk_cfg) begin
-    if (in_reset && ((cfg_awvalid && cfg_awready) || (cfg_arvalid && cfg_arready))) begin
+    if ((cfg_in_reset || core_reset_edges >= 3) && ((cfg_awvalid && cfg_awready) || (cfg_arvalid && cfg_arready))) begin
       fail("address accepted while a domain is in reset");
     end
     if (!rst_cfg_n && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
@@ -256,6 +269,7 @@ module cfg_block_tb;
     previous_rready = cfg_rready;
     previous_rresp = cfg_rresp;
     previous_rdata = cfg_rdata;
+    core_reset_edges = core_in_reset ? core_reset_edges + 1 : 0;
   end
 
   // AXI4-LITE MASTER
@@ -786,7 +800,7 @@ module cfg_block_tb;
     // Response rules while the master kept running
     if (!result_aborted && core_hit) begin
       if (result_address_time > reset_time && result_address_time < core_release_time) begin
-        fail("transfer accepted during the core reset");
+        expect_equal("response of a transfer accepted during the core reset", result_resp, SLVERR);
       end
       if (result_address_time > core_release_time) begin
         expect_equal("response of a transfer accepted after the core reset", result_resp, OKAY);
@@ -800,10 +814,10 @@ module cfg_block_tb;
         expect_equal("read data answered SLVERR", result_rdata, 32'd0);
       end
       // OKAY means performed and SLVERR not performed, exactly
-      if (access_type == 0 && result_address_time < reset_time) begin
+      if (access_type == 0 && result_address_time < core_release_time) begin
         expect_equal("register write seen at the output, against OKAY", watch_seen, result_resp == OKAY);
       end
-      if (access_type == 3 && result_address_time < reset_time) begin
+      if (access_type == 3 && result_address_time < core_release_time) begin
         expect_equal("LUT entry after a write cut by rst_n", lut_memory[entry], (result_resp == OKAY) ? new_entry : old_entry);
       end
     end
@@ -897,7 +911,8 @@ module cfg_block_tb;
   // With the master prompt and every grant free, a write takes the same
   // cycles each time, and rst_n falls at a chosen point of one of them. The
   // marks give the outcome by cycle: O answered OKAY and performed, E
-  // SLVERR and not performed, L taken after the reset.
+  // SLVERR and not performed, C taken during the reset and answered SLVERR, L
+  // taken after the reset.
   int sweep_okay [2] = '{0, 0};
   int sweep_error [2] = '{0, 0};
 
@@ -946,7 +961,11 @@ module cfg_block_tb;
       expect_equal("response of a write taken after the reset", result_resp, OKAY);
       void'(ref_write(addr, data, 4'hF));
     end else if (result_address_time > reset_time) begin
-      fail("write taken during the core reset");
+      marks = {marks, "C"};
+      expect_equal("response of a write taken during the core reset", result_resp, SLVERR);
+      if (!lut) begin
+        expect_equal("register write taken during the core reset seen at the output", watch_seen, 1'b0);
+      end
     end else if (result_resp == OKAY) begin
       marks = {marks, "O"};
       sweep_okay[lut]++;
@@ -1012,7 +1031,14 @@ module cfg_block_tb;
         expect_equal("read data of an access taken after the reset", result_rdata, ref_read(addr));
       end
     end else if (result_address_time > reset_time) begin
-      fail("access taken during the core reset");
+      // Taken in the edges before the readies fall: cut, not performed
+      marks = {marks, "C"};
+      expect_equal("response of an access taken during the core reset", result_resp, SLVERR);
+      if (write) begin
+        expect_equal("register write taken during the core reset seen at the output", watch_seen, 1'b0);
+      end else begin
+        expect_equal("read data of an access taken during the core reset", result_rdata, 32'd0);
+      end
     end else begin
       marks = {marks, (result_resp == OKAY) ? "O" : "E"};
       if (write) begin
