@@ -3,8 +3,9 @@ PYTEST := /usr/bin/python3 -m pytest
 .PHONY: ci test-model test-units bench-tile bench-top early-tile early-top
 
 # CONTINUOUS INTEGRATION
-# The bench runs, the model tests, the tile through placement with its
-# floorplan and scan check, and the early constraint check of both levels.
+# The model tests, bench, coverage and mutants of both levels, the tile
+# through placement with its floorplan and scan check, and the early
+# constraint check of both levels.
 ci: test-model bench-tile bench-top tile-check early-tile early-top
 
 test-model:
@@ -15,7 +16,7 @@ test-units:
 	$(MAKE) -C tests/cfg test
 
 bench-tile:
-	signoff run signoff/moment_tile.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_moment_tile
+	signoff run signoff/moment_tile.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_moment_tile
 
 bench-top:
 	signoff run signoff/grain_analyzer.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_grain_analyzer
