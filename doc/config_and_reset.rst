@@ -382,15 +382,17 @@ wipes, the bench watches the register's output for the written value while
 ``core_rst_n`` is high. A read answered SLVERR must return 0.
 
 Monitors check the AXI4-Lite rules at the ports, that ``cfg_awready`` and
-``cfg_arready`` are 0 from 1 ps after a reset pin falls until both
-synchronized resets are high, that ``lut_req`` holds until its grant and
+``cfg_arready`` change only at ``clk_cfg`` edges and are 0 from 1 ps after
+``rst_cfg_n`` falls, or from the third ``clk_cfg`` edge after ``rst_n``
+falls, until both synchronized resets are high, that ``lut_req`` holds until its grant and
 is 0 in reset, that no LUT entry is written by an access that was not
 issued, and that the toggles, holding and response registers change only
 on an edge of their own clock. The last check fails at once on a toggle
 with an asynchronous reset.
 
 The two sweeps print their outcomes by cycle as a row of marks (O for
-OKAY and performed, E for SLVERR, L for taken after the reset), and the
+OKAY and performed, E for SLVERR, C for taken in the edges before the
+readies fall and answered SLVERR, L for taken after the reset), and the
 bench fails if a sweep shows no OKAY or no SLVERR, because it would then
 have missed the perform edge.
 
