@@ -172,8 +172,12 @@ Pixel stream rules
   frame did not deliver up to row 263 are treated as cut.
 - A ``pix_tuser`` on a beat that is not the first of a row ends the current row
   as a short row before it starts the new frame.
-- ``pix_tready`` is 0 while ``CTRL.RUN`` is 0, while the row buffer is full,
-  and while the core domain is in reset.
+- A ``pix_tuser`` on the first beat of row ``LAST_ROW`` ends the frame early
+  and sets ``FRAME_CUT``. One later in that row ends the row short and the
+  frame normally.
+- ``pix_tready`` is 0 while the core domain is in reset, while the row
+  buffer is full, after ``CTRL.RUN`` is cleared and, after a core reset, for
+  a while after it is first set (see ``CTRL`` under Registers).
 
 Result stream rules
 -------------------
@@ -206,11 +210,14 @@ Record format
      - Unsigned 9.4 fixed point in frame rows, truncated.
    * - 37:26
      - orientation
-     - 12-bit binary fraction of 180 degrees, rounded to nearest.
+     - 12-bit binary fraction of 180 degrees. It is the ellipse algorithm's
+       angle, rounded to nearest, and within 1 LSB of the exact orientation.
    * - 49:38
      - elongation
      - Ratio of the larger to the smaller second-moment eigenvalue, unsigned
-       4.8, truncated and saturated at 0xFFF.
+       4.8. It is the ellipse algorithm's ratio, truncated and saturated at
+       0xFFF. Below 0xFFF it is within 1 LSB of the truncated exact
+       ratio.
    * - 61:50
      - grain angle
      - Orientation plus the dot's calibration offset, modulo 180 degrees.
@@ -244,7 +251,11 @@ the two low bits are ignored.
      - ``CTRL``
      - RW
      - 0x0
-     - Bit 0 ``RUN``. While 0, ``pix_tready`` is 0.
+     - Bit 0 ``RUN``. ``pix_tready`` is 0 from the first ``clk`` edge after
+       ``RUN`` is cleared. The first setting after a core reset also starts
+       the loader, which reads the first frame's entries from then on, and
+       ``pix_tready`` rises only once the loader is ahead of that frame (at
+       most about 370 ``clk`` cycles later).
    * - 0x004
      - ``LAST_ROW``
      - RW
@@ -291,8 +302,9 @@ the two low bits are ignored.
      - none
      - Bits 63:32 of LUT entry d.
 
-Other offsets read as 0 and ignore writes, with an OKAY response. Writes to
-registers honour ``cfg_wstrb`` byte by byte.
+Bits outside the fields read as 0 and ignore writes. Other offsets read as 0
+and ignore writes, with an OKAY response. Writes to registers honour
+``cfg_wstrb`` byte by byte.
 
 LUT entries
 ~~~~~~~~~~~
@@ -318,13 +330,13 @@ LUT entries
      - Subtracted from pixels at or above the threshold, saturating at zero.
    * - 31:29
      - reserved
-     - Ignored.
+     - Stored and read back as written. Not used by the loader.
    * - 43:32
      - ``offset``
      - Grain-angle calibration offset, 12-bit fraction of 180 degrees.
    * - 62:44
      - reserved
-     - Ignored.
+     - Stored and read back as written. Not used by the loader.
    * - 63
      - ``enable``
      - 1 when the dot is in use.
@@ -418,7 +430,8 @@ are due 4.0 ns before it.
    * - ``bc_valid``
      - in
      - 1
-     - A beat is broadcast.
+     - A beat is broadcast. The other ``bc_*`` pins are ignored while it
+       is 0.
    * - ``bc_sof``
      - in
      - 1
@@ -443,7 +456,8 @@ are due 4.0 ns before it.
      - in
      - 1
      - One-cycle pulse that writes ``prm_data`` into the pending parameter set
-       of slot ``prm_slot``.
+       of slot ``prm_slot``. ``prm_slot`` and ``prm_data`` are ignored while
+       it is 0.
    * - ``prm_slot``
      - in
      - 4

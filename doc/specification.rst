@@ -80,11 +80,14 @@ cycle, so a frame takes 8,448 broadcast cycles.
   buffer. Higher beats are broadcast with zero data and ``bc_cut`` set.
 - After a row whose tag has the end-of-frame bit, the remaining rows up to 263
   are broadcast as cut rows without reading the buffer.
-- When the next tag has the start-of-frame bit and the current frame has not
-  reached row 263, the frame was cut by an early ``pix_tuser``. The feeder
-  broadcasts the missing rows as cut rows and sets ``STATUS.FRAME_CUT``.
-- ``bc_sof`` is set on row 0, beat 0 of each frame. A frame starts only when
-  the loader has loaded dot rows 0 to 3 of that frame.
+- When the next tag has the start-of-frame bit before the current frame has
+  had a tag with the end-of-frame bit, the frame was cut by an early
+  ``pix_tuser``. The feeder broadcasts the missing rows as cut rows and sets
+  ``STATUS.FRAME_CUT``.
+- ``bc_sof`` is set on row 0, beat 0 of each frame. The feeder begins a row
+  only when the loader has sent every window that the entry rules allow to
+  open in that row or above it. Frames that follow each other are broadcast
+  with no cycle between them.
 - Between frames, and while waiting for a row, ``bc_valid`` is 0.
 
 The SRAM output is registered at the macro pins and the broadcast register is
@@ -103,8 +106,10 @@ interface document, and sends each accepted entry as one ``prm_valid`` pulse.
 Disabled and rejected entries are not sent. After dot row 39 it starts on the
 next frame with the frame parity inverted. The parity of the first frame after
 reset is 1. The loader starts on a frame only once the feeder has
-started the frame before it, so it is never more than one frame ahead, and
-after a core reset it waits for the first start of frame.
+started the frame before it, so it is never more than one frame ahead.
+After a core reset it starts when ``CTRL.RUN`` is set, and ``pix_tready``
+stays 0 until it has read the first frame in full or waits for a tile, so
+that the first frame is not held up by the loader either.
 
 The loader's reads have priority over host accesses at the LUT. The loader is
 frozen by the stall together with the feeder, so its progress against the
@@ -122,8 +127,8 @@ stage, so the next beat already sees the new window.
 A beat with frame row y and beat c belongs to slot s when all of these hold:
 
 - slot s has an active window whose frame parity is the beat's frame parity
-  (the tile inverts its parity at each ``bc_sof``, and the first frame after
-  reset has parity 1),
+  (the tile inverts its parity at each valid ``bc_sof``, and the first frame
+  after reset has parity 1),
 - ``origin_row <= y <= origin_row + 23``,
 - ``c`` is ``origin_col`` or ``origin_col + 1``.
 
