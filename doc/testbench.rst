@@ -342,10 +342,15 @@ Status
 ------
 
 On the RTL of this revision, built with the kit's SRAM models and a
-behavioural model of ``sg13g2_slgcp_1``, all twelve runs pass with 19.5 s
-of simulation together in the sign-off bench check of the mutant run after
-the tests of Mutant survivors, and ``frame_cycles`` is 8,533 with the
-ellipse latency of 28 edges. To show that the checks can fail, the bench
+behavioural model of ``sg13g2_slgcp_1``, all twelve runs pass with 22.3 s
+of simulation together in the sign-off bench check (``--only
+design,bench``), and ``frame_cycles`` is 8,524 with the ellipse latency of
+28 edges. The two first frames of ``first_frames`` take 8,525 and 8,599
+cycles. The second is longer because its 36 last windows close in row 263
+and queue for the ellipse unit. The checks of the first frames, of frames
+back to back and of the configuration port fail on the RTL of commit
+c6987ab, before the loader, the feeder and the address readies were
+changed. To show that the checks can fail, the bench
 was run on ten copies of the RTL, each with one fault (the result or
 queue stall ignored, ``res_tlast`` held at 0, the ``FRAME_CUT`` clear on the
 wrong bit, partial LUT strobes accepted, short rows not cut, zero ``m00`` not
@@ -355,9 +360,11 @@ off. Every fault failed at least one run. A truncated ``expect.hex`` and a
 wrong expected record failed too. The checks added for the mutant
 survivors failed on the mutants that they kill.
 
-The sign-off tool's gatesim check passes with this bench at both levels,
-every run from three random starts and from all ones on the synthesized and
-the final netlist of the built databases (top 24 of 24 items, tile 4 of 4).
+The sign-off tool's gatesim check passed with the bench before these
+checks at both levels, every run from three random starts and from all ones
+on the synthesized and the final netlist of the built databases (top 24 of
+24 items, tile 4 of 4). It has not been run with this bench, because no
+netlist of the changed RTL has been built.
 
 Mutant survivors
 ----------------
