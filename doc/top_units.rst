@@ -479,7 +479,11 @@ entry to setting ``out_valid``. The testbench's ``frame_cycles`` counts both
 end cycles, so it is 8,496 + L = 8,524, or one more when the marker meets a
 low ``in_ready``. The bench's workload run measures 8,524. The limit of
 8,704 would allow L up to 208. This is the first frame's latency after a
-core reset, for every LUT, since the loader is ahead of the first row. Frames
+core reset. Its start at a + 33 holds for every LUT, since the loader is
+ahead of the first row, and only windows that close in the last rows make
+the last record later: the bench's ``first_frames`` case, whose last 36
+windows close in row 263 and queue for the ellipse unit, takes 8,599 cycles
+in its second frame, again the first after a core reset. Frames
 that follow each other start with no gap, since the loader reads the next
 frame during the current one and the next frame's row 0, beat 0 is issued in
 the cycle after row 263, beat 31.
