@@ -254,8 +254,8 @@ the two low bits are ignored.
      - Bit 0 ``RUN``. ``pix_tready`` is 0 from the first ``clk`` edge after
        ``RUN`` is cleared. The first setting after a core reset also starts
        the loader, which reads the first frame's entries from then on, and
-       ``pix_tready`` rises only once the loader is ahead of that frame (at
-       most about 370 ``clk`` cycles later).
+       ``pix_tready`` rises only once the loader is ahead of that frame,
+       after at most the 360 entry reads of a whole frame.
    * - 0x004
      - ``LAST_ROW``
      - RW

@@ -246,8 +246,9 @@ first frame in full, or waits for a tile with ``head_ready`` set, and
 ``pix_tready`` waits for it. A tile that holds a pending set of the frame
 has an active window above every window still to come by at least 24 rows,
 so from there on the loader keeps ahead of the broadcast and the feeder does
-not wait for it. The workload's LUT sets ``first_ready`` about 40 cycles
-after ``RUN``, and a LUT with only dot row 39 enabled after about 370.
+not wait for it. With the workload's LUT the loader waits for tile 0 after
+dot row 7, 72 reads after ``RUN``. A LUT that has to be read in full takes
+360 reads.
 
 The loader returns to a tile only after the reads of the three other tiles'
 dot rows, at least 3 x SLOTS cycles later (27 with SLOTS = 9), so the
