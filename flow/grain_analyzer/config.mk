@@ -157,7 +157,7 @@ export HOLD_SLACK_MARGIN = 0.08
 # ROUTING
 # Filler cells only, as for the tile.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_tile_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_clock_ports.tcl
 # One antenna violation was left after the first repair, with no diode
