@@ -54,6 +54,40 @@ proc hold_report {label} {
 
 hold_report before
 
+# REBUFFER CHAINS
+# The change's setup repair can string rebuffer cells on a path that its
+# estimate of the new nets times as fast: in run C3 it put 59 of them on
+# the paths into u_ellipse.u_ratio.u_block_2, 4.5 ns of buf_1 cells, and
+# this stage read -1.215 ns of setup there. Every rebuffer cell that drives
+# nothing but one other rebuffer cell is removed before the incremental
+# routing opens (a removal inside it crashed in run T21), and the cell
+# that ends each chain has its nets routed again with the repair's cells.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+    dict set chained [$inst getName] [[[lindex $loads 0] getInst] getName]
+  }
+}
+set chain_ends [lsort -unique [lmap name [dict values $chained] {
+  if {[dict exists $chained $name]} continue
+  set name
+}]]
+puts "top_hold: [dict size $chained] chained rebuffer cells removed, [llength $chain_ends] chains"
+if {[dict size $chained] > 0} {
+  remove_buffers {*}[dict keys $chained]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -93,14 +127,18 @@ foreach corner {fast slow} {
 hold_report after
 
 # Only new and resized cells move in legalization.
-set touched {}
+set touched [lmap name $chain_ends {$block findInst $name}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
     }
-    lappend touched $inst
+    if {$name ni $chain_ends} {
+      lappend touched $inst
+    }
+  } elseif {$name in $chain_ends} {
+    continue
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
