@@ -158,7 +158,11 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   endpoint that the change had read at +0.1 ns or more. The routed change
   is therefore extracted again (``eco_extract.tcl`` with
   ``ECO_EXTRACT_DB=5_route``, sign-off's capacitance scale a corner), and
-  ``top_hold.tcl`` repairs slew and capacitance, setup to 0.2 ns
+  ``top_hold.tcl`` first removes chains of rebuffer cells, as the tree
+  stage does (in run C3 the change's setup repair had strung 59 of them,
+  4.5 ns of ``buf_1`` cells, on the paths into
+  ``u_ellipse.u_ratio.u_block_2``, and the stage read -1.215 ns of setup
+  there), then repairs slew and capacitance, setup to 0.2 ns
   (``TOP_SETUP_MARGIN``) and hold to 0.03 ns (``TOP_HOLD_MARGIN``) at every
   corner on the kit's Liberty (``kit_liberty.tcl``, shared with the
   change), keeps the setup margin where the hold repair adds delay,
