@@ -184,6 +184,11 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   port budgets from a mean clock arrival that takes in the tiles' registers,
   up to 0.08 ns earlier than sign-off's at the fast corner, and T37's hold
   stage at 0.07 ns left its misses behind the pixel and scan inputs.
+- SRAM registers released. The capture and launch registers in front of
+  the SRAM pins stay FIRM through placement and the tree and become
+  PLACED when the global-route stage begins (``top_route_prepare.tcl``),
+  since its repairs resize them: in run C3 a row-buffer pointer register
+  grew onto its FIRM neighbour and the placement check failed (DPL-0033).
 - A full global route after the repairs. When the incremental route at the
   end of the global-route stage leaves overflow, the design is routed
   again in full and its antennas repaired again (``top_route_repair.tcl``).
