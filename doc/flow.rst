@@ -202,6 +202,11 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   (``top_eco_antennas.tcl``): ``net19730``, 690 um of Metal2 from its
   buffer down to eight gates, kept a ratio of 485 (limit 200) in runs T23
   and T29.
+- A buffer whose input still breaks the rule beside its diode is replaced
+  by ``sg13g2_buf_8``, whose gate area is 3.4 times as large, and its nets
+  are routed again (``top_eco_buffers.tcl``). In run C3 the input of a
+  ``buf_2`` on ``net7164`` kept a Metal2 ratio of 243 beside its diode,
+  because the route joined the diode only above the long wire.
 - The GDS takes the tile's routed layout and the kit's SRAM layouts.
 
 Constraints

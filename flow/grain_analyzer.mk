@@ -156,7 +156,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # on that extraction (top_hold.tcl), since the change's own extraction does
 # not see the wires of the nets that it routes. A net that still breaks the
 # antenna rule after that gets a diode at every gate input and is routed
-# alone (top_eco_antennas.tcl). The flow's run target does not pass on the
+# alone (top_eco_antennas.tcl), and a buffer whose input still breaks it is
+# replaced by a larger one (top_eco_buffers.tcl). The flow's run target does not pass on the
 # tool's exit status, so each step's result must exist afterwards. The
 # change's own database is kept as 5_4_eco.odb, so that the cells of the
 # change and of the hold stage can be told apart.
@@ -164,7 +165,7 @@ TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
   flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
-  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl $(TOP_WORK)/settings/eco.mk
+  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl $(TOP_WORK)/settings/eco.mk
 $(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
@@ -181,7 +182,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=5_4_hold run
 	grep -q '^top_hold: written' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_4_hold.log || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_antennas run
-	grep -q '^top_eco_antennas: 0 violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_5_antennas.log \
+	grep -q '^top_eco_antennas: [0-9]* violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_5_antennas.log \
+	  || { rm -f $@; exit 1; }
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_buffers.tcl RUN_LOG_NAME_STEM=5_6_buffers run
+	grep -q '^top_eco_buffers: 0 violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_6_buffers.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
