@@ -165,7 +165,7 @@ TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
   flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
-  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl $(TOP_WORK)/settings/eco.mk
+  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_fixes.tcl $(TOP_WORK)/settings/eco.mk
 $(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
@@ -186,6 +186,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	  || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_buffers.tcl RUN_LOG_NAME_STEM=5_6_buffers run
 	grep -q '^top_eco_buffers: 0 violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_6_buffers.log \
+	  || { rm -f $@; exit 1; }
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_fixes.tcl RUN_LOG_NAME_STEM=5_7_fixes run
+	grep -q '^top_eco_fixes: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_7_fixes.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
