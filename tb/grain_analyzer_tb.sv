@@ -1974,6 +1974,11 @@ module grain_analyzer_tb;
     lut_write_high(20, 32'h0000_0020);
     lut_check(20);
 
+    // Setting RUN starts the loader's reads of the first frame, so every entry that it reads is
+    // written disabled first. The SRAM holds random values after power-up.
+    for (int index = 0; index < 360; index++)
+      lut_write_high(index, 32'h0);
+
     // Read and write
     set_run(1'b1);
     reg_check(ADDR_CTRL, 32'h1, 32'h1, "CTRL");
