@@ -5,6 +5,95 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
+C3: the repaired RTL, release 1.1
+---------------------------------
+
+C3 rebuilt both levels with ``make`` on a new machine, from an empty build
+folder, for the RTL repair of commit 8d5cb3d (feeder, parameter loader,
+pixel input and configuration port; the tile's RTL is unchanged). The tile
+ran from 23:40 to 00:31 at commit c6987ab, whose tile inputs are those of
+every later commit, and its sign-off passed at 00:41. The top started from
+synthesis at 00:31 on commit a658b6f. Four of its stages stopped or missed
+on the way, and each fix went into the flow and the stage was run again
+from its own input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Stage
+     - What happened
+     - Fix
+   * - global routing
+     - The stage's timing repair upsized ``u_row_buffer.rd_ptr[2]``, a
+       FIRM register in front of an SRAM pin, onto its FIRM neighbour
+       ``u_feeder.rd_beat[1]``, and the placement check after the antenna
+       repair stopped the stage (DPL-0033).
+     - The SRAM registers become PLACED when the stage begins
+       (``top_route_prepare.tcl``, commit f8f5d18). The stage ran again from
+       the tree's database.
+   * - hold stage of the change
+     - The change's setup repair had strung 59 rebuffer cells (4.5 ns of
+       ``buf_1``) on the paths into ``u_ellipse.u_ratio.u_block_2`` while its
+       own estimate read +0.165 ns. The hold stage read -1.215 ns there and
+       its setup repair reached -0.915 ns.
+     - The hold stage removes rebuffer chains first (76 cells in 7 chains).
+       Setup after it: +0.207 ns (slow), hold +0.030 ns (fast), on the kit's
+       Liberty. The stage ran again from the change's database
+       (``5_4_eco.odb``) with the recipe's own commands.
+   * - antenna stage
+     - After its diode, the input of a ``buf_2`` on ``net7164`` kept a
+       Metal2 ratio of 243 against 200.
+     - A new step makes such a buffer a ``buf_8`` (``top_eco_buffers.tcl``):
+       0 violations after it.
+   * - sign-off
+     - Two slews over their limits: ``rd_en`` at bank 0's SRAM enables
+       (0.625 ns against 0.595 ns, slow) and a clock step's seven product
+       registers (153.5 ps against 150 ps, typical).
+     - ``top_eco_fixes.tcl``, the last step on the routed database: a
+       ``buf_8`` takes the two enables and the step becomes a ``buf_4``.
+
+Sign-off of the tile, on the build of C3::
+
+    SIGNOFF PASS moment_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS moment_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (--release)
+
+Its layout figures equal C2's (setup +0.308 ns, hold +0.076 ns, cell area
+365,845 um2); only the bench figures changed, with the top's bench.
+
+Sign-off of the top, on the layout after the last fixes, ``--record``::
+
+    FAIL  rtl          4 of 6 items passed, 969 s
+            fail registers: 576 of 6044 registers' next states differ from the RTL: u_feeder.active, u_feeder.read_buffered, ...
+            fail macros: 44 of 2664 macro inputs differ from the RTL: u_row_buffer.g_bank[3].u_sram.u_macro/B_ADDR[5], ...
+    PASS  drc          3 of 3 items passed, 2413 s
+    figures: ... cell_area_um2=8.1136e+05 wire_length_um=3.9687e+06 power_mw=85.436 period_ns=8.333 setup_slack_ns=0.37193 hold_slack_ns=0.034696 ...
+    SIGNOFF FAIL grain_analyzer (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, faults, record
+
+The first sign-off of the layout before the last fixes had read the two
+slews (``electrical`` and ``clocks``) and passed slack, placement,
+routing, antennas, crossings, gate-level runs and LVS; the second one,
+above, passed them all. Sign-off's power over the bench's workload run
+is 85.44 mW, of which 65.23 mW in the macros, against 66.48 mW for C2;
+the workload run now holds eight frames, and the cause of the rise was not
+looked into.
+
+The ``rtl`` check compares the final netlist with the RTL register by
+register. It read 576 of 6,044 registers and 44 SRAM inputs as different
+or unproved: the feeder's sequencer and read stage, the loader's new frame
+bounds, ``pix_tready`` and what they feed. 49 registers of the RTL, among
+them the feeder's beat counter (``rd_beat``) and ``prm_valid``, found no
+partner in the netlist. Two trials narrow it down. C2's RTL (commit
+eedbc8a), synthesized by the same flow from the same tile views, passes the
+same check (7 of 7 items), and the repaired RTL fails it on its own
+synthesized netlist exactly as on the layout, so the repair's logic or its
+synthesis is the cause, not the layout. Moving the feeder's reset row and
+beat registers from the sequencer's gated clock to the plain clock, a
+trial that was not kept, changed nothing. The bench's 12 runs pass on the
+synthesized and final netlists from three random starts and from all ones
+(``gatesim``), and ``equiv`` proves the final netlist against the
+synthesized one. The cause is not yet found, so the top is not signed off.
+
 C2: commit eedbc8a, the closing run
 -----------------------------------
 

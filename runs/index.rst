@@ -593,6 +593,28 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router)
      - 809,275 (cell classes)
      - area_recovery
+   * - C3
+     - tile, the RTL repair's build on a new machine, from an empty build folder
+     - 8d5cb3d (tile RTL of 6471645)
+     - GDS and sign-off: SIGNOFF PASS, release bars pass; figures equal C2's
+     - +0.308 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - none
+     - 0 (sign-off deck)
+     - 365,845
+     - clean_run
+   * - C3
+     - top, the RTL repair (8d5cb3d) from synthesis; global routing, hold stage and antenna step run again after their fixes, last fixes step after a first sign-off
+     - 8d5cb3d, tile C3
+     - GDS and sign-off: SIGNOFF FAIL, 29 passed, rtl failed (576 of 6,044 registers)
+     - +0.372 (sign-off)
+     - 0.0
+     - +0.035 (sign-off)
+     - none
+     - 0 (router); 0 (sign-off deck)
+     - 811,356
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C2).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C3).

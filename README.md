@@ -12,46 +12,50 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, clean run C2](runs/grain_analyzer_route.png)
+![Top level after routing, clean run C3](runs/grain_analyzer_route.png)
 
-Both levels are signed off, and every target of the exit criteria in the
-requirements is met, on one clean run. Run C2 ran `make signoff` on commit
-eedbc8a from an empty build folder: both levels from RTL to GDS, the
-engineering change and its hold stage included. The tile `moment_tile`
-ends in SIGNOFF PASS (`signoff run signoff/moment_tile.toml`, 28 checks,
-the lock among them), the top `grain_analyzer` in SIGNOFF PASS (`signoff run
-signoff/grain_analyzer.toml`, 30 checks: the lock, DRC, LVS, antennas,
-setup and hold in both modes at every corner, clocks, power and drop among
-them), and the release bars of both (`--release`) pass on the same build.
-The project's own checks, for what `signoff` does not measure, pass on
-C2's netlists and parasitics: flat timing across the hierarchy in both
-modes at both corners, clock insertion and skew through the hierarchy,
-scan shift through every chain, four-state reset, the power ratio, the
-tile row and channels, and TopMetal2 spacing. `signoff/pending` is empty.
-Every figure below is C2's unless the table names another source.
+Both levels are signed off on run C3, which rebuilt them with `make` from
+an empty build folder after the RTL repair of commit 8d5cb3d (the tile's RTL
+is unchanged). The tile `moment_tile` ends in SIGNOFF PASS (`signoff run
+signoff/moment_tile.toml`, 28 checks, the lock among them) and the top
+`grain_analyzer` passes 29 checks, DRC, LVS, antennas, setup and hold in
+both modes at every corner, gate-level runs, crossings, clocks, power and
+drop among them, but fails the `rtl` check, so the top is **not signed
+off**. That check reads 576 of 6,044 registers of the feeder, the loader
+and what they feed as different from the repaired RTL or unproved. C2's
+RTL passes it on a netlist of the same synthesis flow and the repaired RTL
+fails it on its own synthesized netlist, so the cause lies in the repair's
+logic or its synthesis, not in the layout. It is not yet found. The bench
+passes on both netlists from random starts and `equiv` proves the layout
+against the synthesized netlist. `signoff/pending` lists the miss. Of the project's own checks, flat
+timing across the hierarchy misses hold at the fast corner by 0.044 ns at 4
+endpoints and is listed too; the results of the others are in the table.
+Every figure below is C3's unless the table names another source
+(`runs/clean_run.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C2 |
-| Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C2 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.454 ns (slow), hold +0.047 ns (fast) (sign-off, extracted) | C2 |
-| Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.076 ns; fast hold +0.011 ns in func and shift (own check, the kit's Liberty) | C2 |
-| Frame time (first beat to last record) | 8,704 cycles | 8,533 cycles | bench, workload run |
-| Records exact under random backpressure | all | all 12 bench runs pass, also from random initial values | bench |
-| Line and branch coverage | 90% | 99.7% lines, 99.2% branches (top); 100% and 100% (tile) | coverage |
-| Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C2 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C3 |
+| Top sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass, `rtl` fails (above) | C3 |
+| Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C3 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.372 ns (slow), hold +0.035 ns (fast) (sign-off, extracted) | C3 |
+| Flat timing across the hierarchy | met | **not met**: func slow setup +0.068 ns, hold +0.050 ns; func fast hold -0.044 ns at 4 endpoints, `pix_tdata[50]` counted from a tile register's clock and three window-queue registers (own check, the kit's Liberty) | C3 |
+| Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload; 8,599 in the worst first frame of the bench (`first_frames`) | bench |
+| Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C3 |
+| Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C3 |
+| Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
 | Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.723 ns with 0.506 ns of skew over 19,084 sinks at the slow corner, 1.346 ns with 0.391 ns at the fast corner, in both modes; clk_cfg 0.409 and 0.281 ns (own check, sign-off parasitics) | C2 |
-| Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C2 |
-| Top cells of its own | about 18,000 | 38,315 synthesized, 51,629 routed (the tiles are macros; 7,146 of them are tie cells) | C2 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C2 |
+| Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
+| Top cells of its own | about 18,000 | 38,539 synthesized, 45,288 placed in 811,356 um2 (the tiles are macros) | C3 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C3 |
 | Stalled to full-load power | 18% | 15.58% (stalled 11.45 mW, full load 73.51 mW) | C2 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.065% (sign-off) | C2 |
-| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C2 |
+| Static IR drop | 1.5% a level | tile 0.08%, top 0.073% (sign-off) | C3 |
+| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C3 |
 
-The figures are those of commit eedbc8a, which is release 1.0.
+The figures are those of the layout of commit 6ff5dda (run C3). Release 1.0 (commit eedbc8a,
+run C2) was signed off at both levels with the RTL before the repair.
 
 ## RTL freeze
 
@@ -61,6 +65,12 @@ stream's `res_tlast` is reset (the four-state reset simulation found it
 unknown), and every clock gate in front of reset registers opens in reset
 (the sign-off gate-level run from random initial values failed without it).
 Later RTL changes need a reason from a report, a review or a failing test.
+Commit 8d5cb3d changed the feeder, the parameter loader, the pixel input
+and the configuration port for three faults at the top's ports, each with
+a test in the top-level testbench that fails without the change: records
+of the first frame after a core reset for a window that opens in row 0 of
+a later dot row, a lost broadcast cycle between frames, and address readies
+that followed `rst_n` between `clk_cfg` edges. The tile's RTL is as frozen.
 The outlines are fixed: the tile 596.325 x 946.06 um (58% of the scan netlist at RTL freeze), the top 2,774.4 x 1,931.58 um (Floorplan and clocking, sections Outline and Tile outline).
 
 ## Layout of the repository
@@ -100,8 +110,9 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-`signoff/pending` is empty: on clean run C2 both levels end in SIGNOFF
-PASS and every own check passes. The project's own checks, for what
+Run C3 laid out the repaired RTL. The tile is signed off; the top fails
+sign-off's `rtl` check, which `signoff/pending` lists with its figure, and
+every other check of the top passes. The project's own checks, for what
 `signoff` does not measure, are in `tests/flow` (flat timing, clock
 insertion and skew through the hierarchy, tile row and channels, TopMetal2
 spacing), `tests/gatesim` (scan shift through every chain, four-state
@@ -110,20 +121,20 @@ to fail on a bad input. Clock-path slew has no script, because no
 constraint file limits it. Known weaknesses that miss no target are
 listed in the design review document (section Findings from the layout runs).
 
-Release 1.1, which recovers cell area at the top with the RTL, outline and
-pins of 1.0, is not yet built on a clean run. The flow now shares tie
-cells after placement, repairs hold without margin before the engineering
-change, repairs setup again in the change's hold stage, and compares the
-hand-off LEF with the pin table of release 1.0 (`make -C tests/flow
-pin-table`). On trial run T35 (`runs/area_recovery.rst`) the top placed
-44,718 cells in 803,796 um2 (C2: 51,629 and 862,480) with 933 tie cells
-and 1,145 hold buffers, and sign-off passed every check but the record
-check, which compares with C2's figures; the flat check missed hold by
-0.038 ns at 13 endpoints of the fast corner. Until a clean run of 1.1
-passes, release 1.0 and the figures above stand.
+The flow of C3 differs from release 1.0's: tie cells are shared after
+placement, hold is repaired to 0.08 ns after the tree and global routing
+against input delays 0.1 ns below the budget, the SRAM registers may move
+from the global-route stage on, the change's hold stage removes rebuffer
+chains and repairs setup before hold, a buffer whose input keeps an
+antenna violation beside its diode is made larger, and a last scripted
+step on the routed database fixes two slews that sign-off read over their
+limits (`doc/flow.rst`, `runs/clean_run.rst`).
 
 ## Releases
 
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | eedbc8a | RTL frozen at 6471645, benches, flow, constraints and sign-off configuration of both levels, from which clean run C2 built and signed off both levels (`runs/clean_run.rst`). The hand-off views are rebuilt by `make signoff`, which also writes them; `runs/handoff.rst` lists the files of C2 with their sizes and SHA-256 sums, and the integration notes describe them. |
+
+Release 1.1, the repaired RTL of commit 8d5cb3d on the flow of run C3, waits
+for the top's sign-off.
