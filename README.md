@@ -29,7 +29,9 @@ logic or its synthesis, not in the layout. It is not yet found. The bench
 passes on both netlists from random starts and `equiv` proves the layout
 against the synthesized netlist. `signoff/pending` lists the miss. Of the project's own checks, flat
 timing across the hierarchy misses hold at the fast corner by 0.044 ns at 4
-endpoints and is listed too; the results of the others are in the table.
+endpoints and the clock skew through the hierarchy is 0.628 ns at the slow
+corner against 0.6 ns; both are listed too, and the results of the others
+are in the table.
 Every figure below is C3's unless the table names another source
 (`runs/clean_run.rst`).
 
@@ -46,7 +48,7 @@ Every figure below is C3's unless the table names another source
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C3 |
 | Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C3 |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.723 ns with 0.506 ns of skew over 19,084 sinks at the slow corner, 1.346 ns with 0.391 ns at the fast corner, in both modes; clk_cfg 0.409 and 0.281 ns (own check, sign-off parasitics) | C2 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | **not met**: clk 2.852 ns with 0.628 ns of skew over 19,108 sinks at the slow corner, 1.405 ns with 0.437 ns at the fast corner (func); clk_cfg 0.484 and 0.276 ns (own check, sign-off parasitics) | C3 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
 | Top cells of its own | about 18,000 | 38,539 synthesized, 45,288 placed in 811,356 um2 (the tiles are macros) | C3 |
 | Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C3 |
