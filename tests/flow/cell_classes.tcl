@@ -58,6 +58,7 @@ set name_groups {
     {split* "setup repair, load split"}
     {test_mode_root "change, test_mode tree"}
     {test_mode_u_tile* "change, test_mode tree"}
+    {eco_enable_buffer* "last fixes, SRAM enable slew"}
   }
   diodes {
     {ANTENNA_* "router antenna repair"}
