@@ -92,7 +92,35 @@ beat registers from the sequencer's gated clock to the plain clock, a
 trial that was not kept, changed nothing. The bench's 12 runs pass on the
 synthesized and final netlists from three random starts and from all ones
 (``gatesim``), and ``equiv`` proves the final netlist against the
-synthesized one. The cause is not yet found, so the top is not signed off.
+synthesized one. 
+The project's own checks, on sign-off's netlists and parasitics of C3::
+
+    PASS flat timing func slow: setup WNS 0.068 ns TNS 0.000 ns, 0 failing endpoints; hold WNS 0.050 ns ...
+    FAIL flat timing func fast: setup WNS 3.054 ns ...; hold WNS -0.044 ns TNS -0.068 ns, 4 failing endpoints ...
+    PASS flat timing shift slow: setup WNS 11.985 ns ...; hold WNS 0.050 ns ...
+    FAIL flat timing shift fast: setup WNS 17.194 ns ...; hold WNS -0.044 ns TNS -0.068 ns, 4 failing endpoints ...
+    FAIL clock clk at func slow: insertion 2.852 ns (limit 4.6), skew 0.628 ns (limit 0.6) over 19108 sinks
+    PASS clock clk at func fast: insertion 1.405 ns (limit 4.6), skew 0.437 ns (limit 0.6) over 19108 sinks
+    PASS clock clk_cfg at func slow: insertion 2.659 ns (limit 4.6), skew 0.484 ns (limit 0.6) over 100 sinks
+    PASS clock clk_cfg at func fast: insertion 1.126 ns (limit 4.6), skew 0.276 ns (limit 0.6) over 100 sinks
+    PASS tile footprint: 4 instances of 596.33 x 946.06 um in the top, tile database 596.33 x 946.06 um
+    PASS tile channels 29.59 to 29.59 um (limit 30 um), 0 cells other than repeaters in them
+    PASS TopMetal2 spacing: 0 places under 5.0 um beside a line wider than 5 um over more than 50 um, closest 10.00 um
+    PASS scan-tile: 4 chains, longest 820 flops, 1076 shift cycles, every bit delivered
+    PASS scan-top: 24 chains, longest 856 flops, 1112 shift cycles, every bit delivered
+    PASS reset-top: 8 control outputs known in all 364 cycles after reset, ID 0x47524131 with OKAY, no record
+
+The fast-corner hold misses are ``pix_tdata[50]`` to
+``u_pixel_input.wr_data[50]`` (-0.044 ns), whose input delay the flat
+session counts from a tile register's clock at 1.007 ns (design review,
+finding L15), and three window-queue registers behind the core reset
+synchronizer (-0.014 to 0.000 ns). The flow's input delays 0.1 ns below
+the budget did not reach the first. The cell classes check first failed on
+the last fixes step's buffer, which no class named; with the class added
+it passes: 914 ties, 1,507 hold buffers, 2,540 diodes and 45,298 cells
+without fill in ``6_final``.
+
+The cause is not yet found, so the top is not signed off.
 
 C2: commit eedbc8a, the closing run
 -----------------------------------

@@ -50,7 +50,7 @@ Every figure below is C3's unless the table names another source
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
 | Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | **not met**: clk 2.852 ns with 0.628 ns of skew over 19,108 sinks at the slow corner, 1.405 ns with 0.437 ns at the fast corner (func); clk_cfg 0.484 and 0.276 ns (own check, sign-off parasitics) | C3 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
-| Top cells of its own | about 18,000 | 38,539 synthesized, 45,288 placed in 811,356 um2 (the tiles are macros) | C3 |
+| Top cells of its own | about 18,000 | 38,539 synthesized, 45,288 placed in 811,356 um2 (the tiles are macros; 914 of them are tie cells and 1,507 hold buffers) | C3 |
 | Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C3 |
 | Stalled to full-load power | 18% | 15.58% (stalled 11.45 mW, full load 73.51 mW) | C2 |
 | Static IR drop | 1.5% a level | tile 0.08%, top 0.073% (sign-off) | C3 |
