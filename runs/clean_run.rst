@@ -92,7 +92,8 @@ beat registers from the sequencer's gated clock to the plain clock, a
 trial that was not kept, changed nothing. The bench's 12 runs pass on the
 synthesized and final netlists from three random starts and from all ones
 (``gatesim``), and ``equiv`` proves the final netlist against the
-synthesized one. 
+synthesized one. The cause is not yet found, so the top is not signed off.
+
 The project's own checks, on sign-off's netlists and parasitics of C3::
 
     PASS flat timing func slow: setup WNS 0.068 ns TNS 0.000 ns, 0 failing endpoints; hold WNS 0.050 ns ...
@@ -119,8 +120,6 @@ the budget did not reach the first. The cell classes check first failed on
 the last fixes step's buffer, which no class named; with the class added
 it passes: 914 ties, 1,507 hold buffers, 2,540 diodes and 45,298 cells
 without fill in ``6_final``.
-
-The cause is not yet found, so the top is not signed off.
 
 C2: commit eedbc8a, the closing run
 -----------------------------------
