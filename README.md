@@ -14,26 +14,25 @@ SRAMs and the shared ellipse unit, and four copies of the hardened tile
 
 ![Top level after routing, clean run C3](runs/grain_analyzer_route.png)
 
-Both levels are signed off on run C3, which rebuilt them with `make` from
-an empty build folder after the RTL repair of commit 8d5cb3d (the tile's RTL
-is unchanged). The tile `moment_tile` ends in SIGNOFF PASS (`signoff run
-signoff/moment_tile.toml`, 28 checks, the lock among them) and the top
-`grain_analyzer` passes 29 checks, DRC, LVS, antennas, setup and hold in
-both modes at every corner, gate-level runs, crossings, clocks, power and
-drop among them, but fails the `rtl` check, so the top is **not signed
-off**. That check reads 576 of 6,044 registers of the feeder, the loader
-and what they feed as different from the repaired RTL or unproved. C2's
-RTL passes it on a netlist of the same synthesis flow and the repaired RTL
-fails it on its own synthesized netlist, so the cause lies in the repair's
-logic or its synthesis, not in the layout. It is not yet found. The bench
-passes on both netlists from random starts and `equiv` proves the layout
-against the synthesized netlist. `signoff/pending` lists the miss. Of the project's own checks, flat
-timing across the hierarchy misses hold at the fast corner by 0.044 ns at 4
-endpoints and the clock skew through the hierarchy is 0.628 ns at the slow
-corner against 0.6 ns; both are listed too, and the results of the others
-are in the table.
-Every figure below is C3's unless the table names another source
-(`runs/clean_run.rst`).
+Run C3 rebuilt both levels with `make` from an empty build folder after the
+RTL repair of commit 8d5cb3d (the tile's RTL is unchanged). The tile
+`moment_tile` is signed off: SIGNOFF PASS (`signoff run
+signoff/moment_tile.toml`, 28 checks, the lock among them), and its
+release bars pass. The top `grain_analyzer` is **not signed off**. It
+passes 29 checks, DRC, LVS, antennas, setup and hold in both modes at every
+corner, gate-level runs, crossings, clocks, power and drop among them, but
+fails the `rtl` check, which reads 576 of 6,044 registers of the feeder,
+the loader and what they feed as different from the repaired RTL or
+unproved. C2's RTL passes that check on a netlist of the same synthesis
+flow, and the repaired RTL fails it on its own synthesized netlist, so the
+cause lies in the repair's logic or its synthesis, not in the layout. It is
+not yet found. The bench passes on both netlists from random starts, and
+`equiv` proves the layout against the synthesized netlist. Of the project's
+own checks, flat timing across the hierarchy misses hold at the fast corner
+by 0.044 ns at 4 endpoints, and the clock skew through the hierarchy is
+0.628 ns at the slow corner against 0.6 ns. `signoff/pending` lists the
+three misses. Every figure below is C3's unless the table names another
+source (`runs/clean_run.rst`).
 
 ## Targets and results
 
@@ -113,8 +112,12 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 ## Status
 
 Run C3 laid out the repaired RTL. The tile is signed off; the top fails
-sign-off's `rtl` check, which `signoff/pending` lists with its figure, and
-every other check of the top passes. The project's own checks, for what
+sign-off's `rtl` check, and every other check of the top passes. Two of
+the project's own checks miss on C3 (flat hold at the fast corner, clock
+skew through the hierarchy), scan shift, four-state reset, tile row and
+channels, TopMetal2 spacing and cell classes pass, and the power ratio,
+the hand-off views and their agreement and the pin table were not run on
+C3. `signoff/pending` lists the three misses. The project's own checks, for what
 `signoff` does not measure, are in `tests/flow` (flat timing, clock
 insertion and skew through the hierarchy, tile row and channels, TopMetal2
 spacing), `tests/gatesim` (scan shift through every chain, four-state
