@@ -51,7 +51,7 @@ source (`runs/clean_run.rst`).
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
 | Top cells of its own | about 18,000 | 38,539 synthesized, 45,288 placed in 811,356 um2 (the tiles are macros; 914 of them are tie cells and 1,507 hold buffers) | C3 |
 | Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C3 |
-| Stalled to full-load power | 18% | 15.58% (stalled 11.45 mW, full load 73.51 mW); not yet run on C3 | C2 |
+| Stalled to full-load power | 18% | 14.61% (stalled 10.58 mW, full load 72.37 mW) | C3 |
 | Static IR drop | 1.5% a level | tile 0.08%, top 0.073% (sign-off) | C3 |
 | DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C3 |
 
@@ -115,9 +115,8 @@ Run C3 laid out the repaired RTL. The tile is signed off; the top fails
 sign-off's `rtl` check, and every other check of the top passes. Two of
 the project's own checks miss on C3 (flat hold at the fast corner, clock
 skew through the hierarchy), scan shift, four-state reset, tile row and
-channels, TopMetal2 spacing and cell classes pass, and the power ratio,
-the hand-off views and their agreement and the pin table were not run on
-C3. `signoff/pending` lists the three misses. The project's own checks, for what
+channels, TopMetal2 spacing, cell classes and the power ratio pass, and
+the hand-off views, their agreement and the pin table were not run on C3. `signoff/pending` lists the three misses. The project's own checks, for what
 `signoff` does not measure, are in `tests/flow` (flat timing, clock
 insertion and skew through the hierarchy, tile row and channels, TopMetal2
 spacing), `tests/gatesim` (scan shift through every chain, four-state
