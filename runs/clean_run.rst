@@ -111,6 +111,8 @@ The project's own checks, on sign-off's netlists and parasitics of C3::
     PASS scan-top: 24 chains, longest 856 flops, 1112 shift cycles, every bit delivered
     PASS reset-top: 8 control outputs known in all 364 cycles after reset, ID 0x47524131 with OKAY, no record
     POWER RATIO PASS: stalled 10.577 mW / full load 72.371 mW = 0.1461 (limit 0.18)
+    PASS hand-off agreement: views of grain_analyzer and moment_tile match the sign-off run, slacks within 5 ps of runs/signoff.csv
+    FAIL pin_table: 154 differences between .../handoff/grain_analyzer/grain_analyzer.lef and flow/grain_analyzer/pins_1.0.txt
 
 The fast-corner hold misses are ``pix_tdata[50]`` to
 ``u_pixel_input.wr_data[50]`` (-0.044 ns), whose input delay the flat

@@ -30,8 +30,8 @@ not yet found. The bench passes on both netlists from random starts, and
 `equiv` proves the layout against the synthesized netlist. Of the project's
 own checks, flat timing across the hierarchy misses hold at the fast corner
 by 0.044 ns at 4 endpoints, and the clock skew through the hierarchy is
-0.628 ns at the slow corner against 0.6 ns. `signoff/pending` lists the
-three misses. Every figure below is C3's unless the table names another
+0.628 ns at the slow corner against 0.6 ns, and 154 pins moved against
+release 1.0's pin table. `signoff/pending` lists the four misses. Every figure below is C3's unless the table names another
 source (`runs/clean_run.rst`).
 
 ## Targets and results
@@ -115,8 +115,11 @@ Run C3 laid out the repaired RTL. The tile is signed off; the top fails
 sign-off's `rtl` check, and every other check of the top passes. Two of
 the project's own checks miss on C3 (flat hold at the fast corner, clock
 skew through the hierarchy), scan shift, four-state reset, tile row and
-channels, TopMetal2 spacing, cell classes and the power ratio pass, and
-the hand-off views, their agreement and the pin table were not run on C3. `signoff/pending` lists the three misses. The project's own checks, for what
+channels, TopMetal2 spacing, cell classes, the power ratio and the hand-off
+views' agreement with sign-off pass. The pin table of release 1.0 does not
+hold: 154 pin shapes of the hand-off LEF moved (up to 68.88 um along the
+east edge). `signoff/pending` lists the four misses. The project's own
+checks, for what
 `signoff` does not measure, are in `tests/flow` (flat timing, clock
 insertion and skew through the hierarchy, tile row and channels, TopMetal2
 spacing), `tests/gatesim` (scan shift through every chain, four-state
