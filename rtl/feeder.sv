@@ -49,8 +49,11 @@ module feeder #(
   // SEQUENCER
   logic       active;
   logic       rest_cut;     // remaining rows of the frame are cut
-  logic [8:0] row;
+  logic [8:0] row;          // row and beat of the sequencer, 0 while idle
   logic [4:0] col;
+  logic [8:0] row_q;
+  logic [4:0] col_q;
+  logic       fresh;        // no beat issued since the core reset
   logic       row_read;     // the current row comes from the buffer
   logic [4:0] row_count;    // last buffered beat of the current row
   logic       row_eof;
@@ -106,16 +109,23 @@ module feeder #(
     end
   end
 
-  // Row and beat return to 0 at the frame end, so the start cycle issues row 0, beat 0.
-  always_ff @(posedge gclk_sequencer or negedge rst_n) begin
+  // Row and beat read as 0 until the first beat after a core reset and return to 0 at
+  // the frame end, so the start cycle issues row 0, beat 0.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row <= 9'd0;
-      col <= 5'd0;
+      fresh <= 1'b1;
     end else if (issue) begin
-      col <= col + 5'd1;
-      if (row_end) begin
-        row <= frame_end ? 9'd0 : row + 9'd1;
-      end
+      fresh <= 1'b0;
+    end
+  end
+
+  assign row = fresh ? 9'd0 : row_q;
+  assign col = fresh ? 5'd0 : col_q;
+
+  always_ff @(posedge gclk_sequencer) begin
+    if (issue) begin
+      col_q <= col + 5'd1;
+      row_q <= row_end ? (frame_end ? 9'd0 : row + 9'd1) : row;
     end
   end
 
