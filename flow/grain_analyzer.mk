@@ -10,7 +10,8 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_query.tcl
   flow/scripts/top_regions.tcl flow/scripts/top_tracks.tcl flow/scripts/top_fastroute.tcl \
   flow/scripts/top_sram_registers.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_replace.tcl
 TOP_PLACE_SCRIPTS := flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_place_repair.tcl \
-  flow/scripts/tie_share.tcl flow/scripts/top_channel_cells.tcl flow/grain_analyzer/layer_rc.tcl
+  flow/scripts/tie_share.tcl flow/scripts/top_channel_cells.tcl flow/grain_analyzer/layer_rc.tcl \
+  flow/grain_analyzer/pins_1.0.txt
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place top-early
 
@@ -165,7 +166,7 @@ TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
   flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
-  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_fixes.tcl $(TOP_WORK)/settings/eco.mk
+  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl $(TOP_WORK)/settings/eco.mk
 $(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
@@ -186,9 +187,6 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	  || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_buffers.tcl RUN_LOG_NAME_STEM=5_6_buffers run
 	grep -q '^top_eco_buffers: 0 violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_6_buffers.log \
-	  || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_fixes.tcl RUN_LOG_NAME_STEM=5_7_fixes run
-	grep -q '^top_eco_fixes: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_7_fixes.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha

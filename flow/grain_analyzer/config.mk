@@ -105,6 +105,9 @@ export IO_PLACER_H = Metal3 Metal5
 # The data buses leave 30 um channel mouths at one pin a track.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_pins.tcl
+# Release 1.0's pins stand: the pin script places every signal pin at its
+# rectangle in that release's pin table, so a new layout keeps the interface.
+export TOP_PIN_TABLE = $(PROJECT_ROOT)/flow/grain_analyzer/pins_1.0.txt
 # Chains are stitched once the pins are placed, since each chain starts and
 # ends at its own scan ports.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
@@ -165,17 +168,25 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_clock_ports.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ENGINEERING CHANGE
-# The change balances every branch of clk into a window 0.1 ns inside the
+# The change balances every branch of clk into a window 0.2 ns inside the
 # skew limit through the hierarchy (0.6 ns) on the extraction
-# (flow/scripts/top_branch_balance.tcl). The tiles' registers come 1.00 to
+# (flow/scripts/top_branch_balance.tcl): run C3's change reached 0.498 ns on
+# its own extraction with a window of 0.5, and the flat check of the routed
+# block read 0.628 ns at the slow corner. The tiles' registers come 1.00 to
 # 1.32 ns after the tile's clock pin at the slow corner (flat check on tile
 # run B5 inside top run T25).
-export TOP_BRANCH_WINDOW = 0.5
+export TOP_BRANCH_WINDOW = 0.4
 export TOP_TILE_CLOCK_INSIDE = 1.00 1.32
-# The hold stage repairs the routed change to 0.03 ns of hold at every
+# The hold stage repairs the routed change to 0.1 ns of hold at every
 # corner on its extraction and the kit's Liberty (flow/scripts/top_hold.tcl).
-# Run T31's flat check read 1 endpoint under 0 and 9 more under 0.02 ns.
-export TOP_HOLD_MARGIN = 0.03
+# The tile's fast view is written on the flow's nominal extraction, and run
+# C3's flat check on sign-off's fast extraction read the paths from the tiles
+# into the window queue up to 0.077 ns below sign-off (-0.014 against +0.063
+# ns) after a repair to 0.03 ns.
+export TOP_HOLD_MARGIN = 0.1
+# Clock steps of sg13g2_buf_2 whose clock pins see more than this at the
+# slow corner become sg13g2_buf_4 in the hold stage (flow/scripts/top_hold.tcl).
+export TOP_CLOCK_STEP_SLEW = 0.18
 # Setup is repaired there to 0.2 ns on the kit's Liberty. Sign-off, on the
 # platform's copy, read C2's top 0.16 ns better than that stage (0.454
 # against 0.295 ns).

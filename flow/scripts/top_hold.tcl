@@ -103,8 +103,42 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_extraction
 
-# Setup keeps its margin wherever the hold repair adds delay.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# CLOCK STEPS
+# Sign-off limits the slew at register clock pins to 150 ps at the typical
+# corner. Run C3 read 153.5 ps at seven product registers behind a
+# sg13g2_buf_2 step of the tree (clock_balance_89, over 100 um); at the
+# slow corner on sign-off's extraction the clock pins that passed read up
+# to 0.247 ns. Every sg13g2_buf_1 or sg13g2_buf_2 that drives a clock net
+# whose input pins see more than TOP_CLOCK_STEP_SLEW ns at the slow corner
+# on this extraction becomes a sg13g2_buf_4, before timing is repaired.
+set steps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $::env(TOP_CLOCK_STEP_SLEW)} {
+    lappend steps [format "%s %.3f" [$inst getName] $worst]
+    replace_cell [$inst getName] sg13g2_buf_4
+  }
+}
+puts "top_hold: [llength $steps] clock steps become sg13g2_buf_4: [join $steps {, }]"
+
+# Setup keeps its margin wherever the hold repair adds delay. Run C3's
+# sign-off read 0.625 ns at two SRAM enables that this stage had left
+# within the macro's 0.595 ns with a margin of 10%, so slew and
+# capacitance keep 20% here.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
 

@@ -14,6 +14,54 @@ proc ports_matching {patterns} {
   return $names
 }
 
+# RELEASED PINS
+# Release 1.0 fixed the block's pins: each signal pin goes to its rectangle in
+# that release's pin table (TOP_PIN_TABLE), and the placer keeps them there.
+# The table was written from a layout with the sides below, so the sides are
+# not set again (the pin placer would count the placed pins against their
+# slots). A port that the table does not name, or a name that is not a port,
+# stops the flow. Without a table the sides below apply.
+if {[info exists ::env(TOP_PIN_TABLE)] && $::env(TOP_PIN_TABLE) ne ""} {
+  set block [ord::get_db_block]
+  set table [open $::env(TOP_PIN_TABLE)]
+  set released {}
+  while {[gets $table line] >= 0} {
+    if {![string match "pin *" $line]} {
+      continue
+    }
+    if {[llength $line] != 9} {
+      error "top_pins: unreadable line in $::env(TOP_PIN_TABLE): $line"
+    }
+    lassign $line - name - use layer x1 y1 x2 y2
+    if {$use in {POWER GROUND}} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "top_pins: the pin table names $name, which is not a port"
+    }
+    if {$name in $released} {
+      error "top_pins: the pin table gives $name more than one rectangle"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend released $name
+  }
+  close $table
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $released} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "top_pins: the pin table has no place for $missing"
+  }
+  puts "top_pins: [llength $released] pins placed from the pin table"
+  return
+}
+
 # MACRO EDGES
 set halo $::env(TOP_MACRO_HALO)
 lassign [core_box] core_x1 core_y1 core_x2 core_y2
@@ -80,3 +128,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {[llength $free] > 0} {
   error "top_pins: no side for $free"
 }
+

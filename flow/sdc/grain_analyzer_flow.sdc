@@ -26,10 +26,12 @@ set_load 0.020 [all_outputs]
 
 # INPUT HOLD MARGIN
 # The flat check counts the port budgets from a mean clock arrival that takes in
-# the tiles' registers, up to 0.08 ns earlier than sign-off's at the fast corner.
-# The layout therefore repairs hold on every data input against an input delay
-# 0.1 ns below the budget's 0.
-set input_hold -0.1
+# the tiles' registers, which differs from sign-off's at the fast corner: run C3
+# read the hold of pix_tdata[50] 0.132 ns lower in the flat check (-0.044 ns)
+# than at sign-off (+0.088 ns), with 0.1 ns of margin here. The layout
+# therefore repairs hold on every data input against an input delay 0.15 ns
+# below the budget's 0.
+set input_hold -0.15
 
 # PIXEL STREAM
 set core_clock [at_mean_arrival clk]
