@@ -136,9 +136,10 @@ feeder's edge-2 stall copy).
 
 A frame starts when the head tag has its start-of-frame bit and the loader
 reports the frame's row 0 loaded (``head_ready``). The start cycle issues
-row 0, beat 0, and row and beat return to 0 at the end of row 263, so a
-frame that waits behind the one before starts in the cycle after its last
-beat. The sequencer issues 264 rows of 32 beats and decides each row at its
+row 0, beat 0: row and beat read as 0 from the core reset until the first
+issued beat, and return to 0 at the end of row 263, so a frame that waits
+behind the one before starts in the cycle after its last beat. The row and
+beat registers themselves have no reset. The sequencer issues 264 rows of 32 beats and decides each row at its
 beat 0:
 
 - A row that the loader does not yet report loaded (``load_all``,
