@@ -253,10 +253,12 @@ its first iteration (GPL-0304).
 Pins
 ----
 
-Pin regions are set from the placed macros just before pin placement, and
-the placer orders the pins within each region. Pins go one a track where
-needed, since the data buses leave channels of 30 um. A port that matches no
-group stops the flow.
+Since release 1.0 the pins are fixed. Each signal pin is placed at its
+rectangle in release 1.0's pin table (``flow/grain_analyzer/pins_1.0.txt``)
+just before pin placement, and a port that the table does not name stops the
+flow. The table came from a layout whose pin regions were set from the placed
+macros as below, with the placer ordering the pins within each region and one
+pin a track where needed, since the data buses leave channels of 30 um.
 
 .. list-table::
    :header-rows: 1

@@ -133,7 +133,7 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
 - Clock branches in the change. Every clock gate of ``clk`` that no other
   gate drives, every SRAM's clock buffer and every ungated register (166,
   each stepped at its own clock pin, run T31) heads a branch, and the
-  change brings each branch's sinks into a window of 0.5 ns that ends at
+  change brings each branch's sinks into a window of 0.4 ns that ends at
   the latest sink and holds the tiles' registers
   (``top_branch_balance.tcl``, run T30). Early branches get
   ``sg13g2_buf_2`` steps in front of their heads, and late ones are left
@@ -162,8 +162,10 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   stage does (in run C3 the change's setup repair had strung 59 of them,
   4.5 ns of ``buf_1`` cells, on the paths into
   ``u_ellipse.u_ratio.u_block_2``, and the stage read -1.215 ns of setup
-  there), then repairs slew and capacitance, setup to 0.2 ns
-  (``TOP_SETUP_MARGIN``) and hold to 0.03 ns (``TOP_HOLD_MARGIN``) at every
+  there), turns clock steps (``buf_1``, ``buf_2``) whose clock pins see
+  more than 0.18 ns of slew at the slow corner into ``buf_4``, then repairs
+  slew and capacitance with 20% of margin, setup to 0.2 ns
+  (``TOP_SETUP_MARGIN``) and hold to 0.1 ns (``TOP_HOLD_MARGIN``) at every
   corner on the kit's Liberty (``kit_liberty.tcl``, shared with the
   change), keeps the setup margin where the hold repair adds delay,
   legalizes only its new cells and routes only their nets. Setup joined
@@ -175,15 +177,26 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   +0.038 ns.
 - Hold margins. The repairs after the tree and after global routing fix
   hold to 0.08 ns (``HOLD_SLACK_MARGIN``), and the change to
-  ``TOP_HOLD_MARGIN``. Without margin there (run T35) the flat check of the
-  fast corner missed hold by up to 0.038 ns at 13 endpoints, although 816
-  of C2's 2,011 hold buffers sit in chains that keep 0.03 ns of hold at
-  sign-off without them (``make -C tests/flow hold-buffers``).
+  ``TOP_HOLD_MARGIN``, 0.1 ns. Without margin after the tree and global
+  routing (run T35) the flat check of the fast corner missed hold by up to
+  0.038 ns at 13 endpoints, although 816 of C2's 2,011 hold buffers sit in
+  chains that keep 0.03 ns of hold at sign-off without them (``make -C
+  tests/flow hold-buffers``). The tile's fast view is written on the flow's
+  nominal extraction, and after the change's repair to 0.03 ns run C3's
+  flat check read the paths from the tiles into the window queue up to
+  0.077 ns below sign-off.
+- Skew and slew in the change. The window of the clock branches is 0.4 ns,
+  because C3's change reached 0.498 ns in a window of 0.5 ns and the flat
+  check read 0.628 ns of skew at the slow corner. The hold stage keeps 20%
+  of the slew limits, because C3's sign-off read 0.625 ns at two SRAM
+  enables (limit 0.595 ns) that the stage had left within a 10% margin, and
+  153.5 ps at the typical corner (limit 150 ps) behind a ``buf_2`` clock
+  step.
 - Input hold. The flow's constraints give every data input a minimum input
-  delay of -0.1 ns instead of the budget's 0. The flat check counts the
+  delay of -0.15 ns instead of the budget's 0. The flat check counts the
   port budgets from a mean clock arrival that takes in the tiles' registers,
-  up to 0.08 ns earlier than sign-off's at the fast corner, and T37's hold
-  stage at 0.07 ns left its misses behind the pixel and scan inputs.
+  which differs from sign-off's at the fast corner: with -0.1 ns, run C3's
+  flat check read ``pix_tdata[50]`` at -0.044 ns and sign-off at +0.088 ns.
 - SRAM registers released. The capture and launch registers in front of
   the SRAM pins stay FIRM through placement and the tree and become
   PLACED when the global-route stage begins (``top_route_prepare.tcl``),
