@@ -216,17 +216,18 @@ Runs
        meet the loader at the LUT.
      - all of the above together
    * - ``+test=registers``
-     - Reset values, read and write, byte strobes, address bits 1:0
-       ignored, ``STATUS`` write-one-to-clear with nothing set, writes to
-       read-only registers, ``ID``, unused offsets reading 0 with OKAY, the
-       whole LUT written and read back, the strobe rule with SLVERR, the
-       holding register shared by all entries, ``LO`` reads from the SRAM,
-       and a write and a read presented together. Then a read and a write
-       whose responses wait for their ready when ``rst_cfg_n`` falls, and a
-       write whose data come only after a core reset between its address
-       and its data, which must end with SLVERR. Last, register and LUT
-       writes and reads whose address meets a fall of ``rst_n`` alone (see
-       below).
+     - Reset values, the LUT entries that the loader reads written as
+       disabled before ``CTRL.RUN`` is set, read and write, byte strobes,
+       address bits 1:0 ignored, ``STATUS`` write-one-to-clear with nothing
+       set, writes to read-only registers, ``ID``, unused offsets reading 0
+       with OKAY, the whole LUT written and read back, the strobe rule with
+       SLVERR, the holding register shared by all entries, ``LO`` reads
+       from the SRAM, and a write and a read presented together. Then a
+       read and a write whose responses wait for their ready when
+       ``rst_cfg_n`` falls, and a write whose data come only after a core
+       reset between its address and its data, which must end with SLVERR.
+       Last, register and LUT writes and reads whose address meets a fall
+       of ``rst_n`` alone (see below).
      - interface document, section Registers, and the configuration and
        reset document, section Resets
 
@@ -306,6 +307,13 @@ as follows:
   after ``res_tready`` rises, because the stall must first drain.
 - Disabled LUT entries are written as ``HI`` only, and entries at and above
   40 x SLOTS are not written except in ``registers`` and the reset runs.
+- The LUT has no reset value (the interface document, section Registers),
+  so ``STATUS`` and ``REJECT_COUNT`` are not defined when ``CTRL.RUN`` is
+  set over entries that were never written. They depend on the power-up
+  contents. Every run therefore writes the entries below 40 x SLOTS before
+  it sets ``RUN``. The ``registers`` run has no case and writes entries 0
+  to 479 (40 x 12, the largest slot count that the bench takes) as
+  disabled.
 - After a core reset in mid-frame, the records of every frame not yet taken
   in full are lost. Records are expected again from the first frame whose
   first beat comes after the reset. The rest of the frame in progress is

@@ -169,7 +169,7 @@ module grain_analyzer_tb;
   int record_count = 0;
   int frames = 0;
   int slots = 12;
-  int lut_limit = 480;
+  int lut_limit = DOT_ROWS * 12;
   int update_count = 0;
   int update_after = 0;
   int expected_rejects = 0;
@@ -1974,9 +1974,10 @@ module grain_analyzer_tb;
     lut_write_high(20, 32'h0000_0020);
     lut_check(20);
 
-    // Setting RUN starts the loader's reads of the first frame, so every entry that it reads is
-    // written disabled first. The SRAM holds random values after power-up.
-    for (int index = 0; index < 360; index++)
+    // Entries that the loader reads
+    // These are written disabled before RUN, which starts the reads of the first frame, because the LUT
+    // has no reset value. Without a case, lut_limit covers 12 slots, the most that the bench takes.
+    for (int index = 0; index < lut_limit; index++)
       lut_write_high(index, 32'h0);
 
     // Read and write
