@@ -325,6 +325,15 @@ Configuration access and resets, section Resets. In shift mode
 ``test_mode`` takes both resets straight to the flops, and the tester must
 hold them high while it shifts.
 
+Start-up
+--------
+
+The dot LUT is an SRAM without a reset value. Setting ``CTRL.RUN`` after a
+core reset starts the loader's reads of LUT entries 0 to 40 x SLOTS - 1
+(0 to 359), so the host must write those entries, with unused ones
+disabled, before it sets ``RUN``. Over an unwritten LUT the records,
+``STATUS`` and ``REJECT_COUNT`` are undefined.
+
 Port budgets
 ------------
 
