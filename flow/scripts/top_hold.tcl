@@ -92,16 +92,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
-global_route -start_incremental
-
-# New nets get the placement estimate (the fitted layer values), and every
-# routed net its extraction, as in the change itself. The estimate comes
-# after the fillers are removed and the incremental routing is opened;
-# made before them, it left the parasitics inconsistent and the repair
-# stopped (EST-0104, in the first trial of this stage on run T31).
-estimate_parasitics -placement
-read_extraction
 
 # CLOCK STEPS
 # Sign-off limits the slew at register clock pins to 150 ps at the typical
@@ -110,7 +100,9 @@ read_extraction
 # slow corner on sign-off's extraction the clock pins that passed read up
 # to 0.247 ns. Every sg13g2_buf_1 or sg13g2_buf_2 that drives a clock net
 # whose input pins see more than TOP_CLOCK_STEP_SLEW ns at the slow corner
-# on this extraction becomes a sg13g2_buf_4, before timing is repaired.
+# on this extraction becomes a sg13g2_buf_4. The cells are swapped before the
+# fillers go and the estimate is made: swapped after them, the repair below
+# stopped on inconsistent parasitics (EST-0104, run C4).
 set steps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
@@ -133,6 +125,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "top_hold: [llength $steps] clock steps become sg13g2_buf_4: [join $steps {, }]"
+
+remove_fillers
+global_route -start_incremental
+
+# New nets get the placement estimate (the fitted layer values), and every
+# routed net its extraction, as in the change itself. The estimate comes
+# after the fillers are removed and the incremental routing is opened;
+# made before them, it left the parasitics inconsistent and the repair
+# stopped (EST-0104, in the first trial of this stage on run T31).
+estimate_parasitics -placement
+read_extraction
 
 # Setup keeps its margin wherever the hold repair adds delay. Run C3's
 # sign-off read 0.625 ns at two SRAM enables that this stage had left
