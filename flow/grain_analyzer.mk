@@ -158,7 +158,9 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # not see the wires of the nets that it routes. A net that still breaks the
 # antenna rule after that gets a diode at every gate input and is routed
 # alone (top_eco_antennas.tcl), and a buffer whose input still breaks it is
-# replaced by a larger one (top_eco_buffers.tcl). The flow's run target does not pass on the
+# replaced by a larger one (top_eco_buffers.tcl). The result is extracted
+# once more and every SRAM input whose slew is still near the macro's limit
+# gets a buffer at the macro's edge (top_eco_sram_pins.tcl). The flow's run target does not pass on the
 # tool's exit status, so each step's result must exist afterwards. The
 # change's own database is kept as 5_4_eco.odb, so that the cells of the
 # change and of the hold stage can be told apart.
@@ -166,7 +168,7 @@ TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
   flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
-  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl $(TOP_WORK)/settings/eco.mk
+  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_sram_pins.tcl $(TOP_WORK)/settings/eco.mk
 $(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
@@ -187,6 +189,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	  || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_buffers.tcl RUN_LOG_NAME_STEM=5_6_buffers run
 	grep -q '^top_eco_buffers: 0 violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_6_buffers.log \
+	  || { rm -f $@; exit 1; }
+	$(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract run
+	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_sram_pins.tcl RUN_LOG_NAME_STEM=5_7_sram_pins run
+	grep -q '^top_eco_sram_pins: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_7_sram_pins.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha

@@ -187,6 +187,10 @@ export TOP_HOLD_MARGIN = 0.1
 # Clock steps of sg13g2_buf_2 whose clock pins see more than this at the
 # slow corner become sg13g2_buf_4 in the hold stage (flow/scripts/top_hold.tcl).
 export TOP_CLOCK_STEP_SLEW = 0.18
+# An SRAM input whose slew at the slow corner exceeds this on the routed
+# result's extraction gets a buffer of its own at the macro's edge
+# (flow/scripts/top_eco_sram_pins.tcl); the macros' limit is 0.595 ns.
+export TOP_SRAM_PIN_SLEW = 0.45
 # Setup is repaired there to 0.2 ns on the kit's Liberty. Sign-off, on the
 # platform's copy, read C2's top 0.16 ns better than that stage (0.454
 # against 0.295 ns).

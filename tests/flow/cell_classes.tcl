@@ -59,6 +59,7 @@ set name_groups {
     {test_mode_root "change, test_mode tree"}
     {test_mode_u_tile* "change, test_mode tree"}
     {eco_enable_buffer* "last fixes, SRAM enable slew"}
+    {sram_pin_buffer* "SRAM pin step, input slew"}
   }
   diodes {
     {ANTENNA_* "router antenna repair"}
