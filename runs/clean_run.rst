@@ -5,8 +5,133 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
-C3: the repaired RTL, release 1.1
----------------------------------
+C4: the rtl check mended, release 1.1
+-------------------------------------
+
+C4 rebuilt the top with ``make`` from synthesis in C3's build folder, for
+the feeder change of commit 5458619 and the flow changes of commits 6986f99,
+9dbf421 and dff931e. The tile's inputs are C3's, so its layout was kept, and
+its sign-off ran again on the new RTL (the tile's bench is the top's):
+SIGNOFF PASS with 28 checks, and 29 with ``--release``, figures equal to
+C3's.
+
+The cause of C3's ``rtl`` miss was found by trial synthesis of the top
+(``make`` of the synthesis stage in a scratch folder, then ``signoff run
+--only rtl`` on that netlist, five minutes a trial). The check failed as long
+as the feeder's row and beat registers had an asynchronous reset, on the
+sequencer's gated clock or on the plain clock, and whatever the loader and
+pixel input did. It passed with the registers written without reset. Why the
+reset defeats the check's pairing of registers was not found out. The
+repair keeps the registers without reset and adds a one-bit register, set by
+the core reset and cleared at the first issued beat, under which row and beat
+read as 0, so the start cycle still issues row 0, beat 0. The top's bench
+(16 items), coverage and mutants (27 of 30 and 18 of 20, the same survivors
+as C3) pass on it.
+
+The flow changes answer C3's own-check and pin misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Miss on C3
+     - Cause read from the reports
+     - Change
+   * - 154 pins moved against release 1.0's table
+     - The pin placer placed the top's pins afresh in every run.
+     - Every signal pin is placed at its rectangle in release 1.0's pin
+       table (``top_pins.tcl``, ``TOP_PIN_TABLE``).
+   * - flat hold -0.044 ns at ``pix_tdata[50]``
+     - The flat session counts the port budgets from another mean arrival;
+       sign-off read +0.088 ns on the same path.
+     - Data inputs are repaired against -0.15 ns (was -0.1 ns).
+   * - flat hold -0.014 and -0.010 ns into the window queue
+     - These are paths from the tiles' ``win_data`` outputs (not behind the
+       reset synchronizer, as C3's record said). The tile's fast view comes
+       from the flow's nominal extraction, and sign-off read them at
+       +0.063 ns.
+     - The hold stage repairs to 0.1 ns (was 0.03 ns).
+   * - clk skew 0.628 ns (limit 0.6 ns)
+     - C3's change reached 0.498 ns in a window of 0.5 ns.
+     - Window 0.4 ns.
+   * - two slews after sign-off
+     - A clock step of ``buf_2`` and the nets to two SRAM enables.
+     - The hold stage makes clock steps over 0.18 ns (slow) ``buf_4`` and
+       keeps 20% of the slew limits. The last fixes step of C3 (named
+       cells) leaves the flow.
+
+Two stops on the way, each fixed in the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Stage
+     - What happened
+     - Fix
+   * - hold stage of the change
+     - The clock steps were swapped after the fillers were removed and the
+       estimate made, and the repair stopped on inconsistent parasitics
+       (EST-0104).
+     - The steps are swapped first (commit 9dbf421). The stage and the
+       antenna and buffer steps ran again from the change's database
+       (``5_4_eco.odb``) with the recipe's own commands: setup +0.209 ns
+       (slow), hold +0.100 ns (fast) on the kit's Liberty, 276 new or
+       resized cells, five clock steps made ``buf_4``.
+   * - sign-off
+     - ``electrical`` read 0.657 ns at the LUT's ``A_REN`` (limit
+       0.595 ns), behind a ``buf_4`` some 330 um away whose net had been
+       routed after the hold stage timed it. Every other check passed but
+       ``rtl``, which failed only on its pending row (the check itself
+       passed).
+     - A new last step extracts the routed result again and buffers every
+       SRAM input over 0.45 ns at the slow corner at the macro's edge
+       (``top_eco_sram_pins.tcl``, commit dff931e): ``A_REN`` 0.657,
+       ``A_WEN`` 0.506 and ``A_ADDR[0]`` 0.485 ns, three ``buf_8``. It ran
+       on a copy of the routed database and its result was taken over;
+       the final stage ran from it with ``make``.
+
+Sign-off of the top, on the layout after the SRAM pin step, ``--record``::
+
+    PASS  electrical   19 of 19 items passed, 102 s
+    PASS  slack        39 of 39 items passed, 105 s
+    PASS  rtl          7 of 7 items passed, 630 s
+    figures: ... cell_area_um2=8.3405e+05 wire_length_um=3.9492e+06 power_mw=87.162 period_ns=8.333 setup_slack_ns=0.43389 hold_slack_ns=0.1004 ...
+    SIGNOFF PASS grain_analyzer: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS grain_analyzer: 31 passed; not applicable: frozen, rebuilt, faults   (--release)
+
+The project's own checks, on sign-off's netlists and parasitics of C4::
+
+    PASS flat timing func slow: setup WNS 0.068 ns ...; hold WNS 0.193 ns ...
+    PASS flat timing func fast: setup WNS 2.927 ns ...; hold WNS 0.047 ns ...
+    FAIL clock clk at func slow: insertion 2.795 ns (limit 4.6), skew 0.641 ns (limit 0.6) over 19109 sinks
+    PASS clock clk at func fast: insertion 1.338 ns (limit 4.6), skew 0.370 ns (limit 0.6) over 19109 sinks
+    PASS clock clk_cfg at func slow: insertion 2.265 ns (limit 4.6), skew 0.406 ns (limit 0.6) over 100 sinks
+    PASS tile footprint, tile utilization, tile channels, TopMetal2 spacing
+    PASS cell classes: ... 25215 logic cells, 2539 hold buffers, 46420 cells without fill in 6_final
+    PASS scan-top: 24 chains, longest 856 flops, 1112 shift cycles, every bit delivered
+    PASS reset-top: 8 control outputs known in all 364 cycles after reset, ID 0x47524131 with OKAY, no record
+    POWER RATIO PASS: stalled 12.141 mW / full load 74.116 mW = 0.1638 (limit 0.18)
+    PASS hand-off agreement: ... slacks within 5 ps of runs/signoff.csv
+    PASS pin_table: .../grain_analyzer.lef agrees with flow/grain_analyzer/pins_1.0.txt, ... 363 pins, 478 pin rectangles
+
+Shift mode gives the same figures. The one miss is the clock skew through
+the hierarchy at the slow corner, 0.641 ns against 0.6 ns (C3 0.628 ns). Its
+earliest sink, ``u_ellipse.u_ratio.u_terms.q[49]`` at 2.154 ns, sits in a
+gated branch whose sinks spread over 0.43 ns by themselves, so the change's
+steps in front of branch heads cannot lift it without pushing the branch's
+end past the window. The latest, ``u_ellipse.work[26]`` at 2.795 ns, lies
+0.13 ns past the change's own estimate (2.661 ns), the same drift as in C3.
+Steps at leaf nets inside a branch, and a balance read on an extraction
+after the change's routing, were not tried. The window of 0.4 ns did not
+help. The hold stage's margin of 0.1 ns added hold buffers (2,539 against
+1,507) and 22,600 um2 of cell area. The scan-tile own check was not rerun,
+since the tile's layout is C3's. CI (``.ci/run`` in a clean clone of
+a8ab247, empty HOME) passed in about 12 minutes; the later commits change
+the flow's last steps, records and documents only.
+
+C3: the repaired RTL laid out first
+-----------------------------------
 
 C3 rebuilt both levels with ``make`` on a new machine, from an empty build
 folder, for the RTL repair of commit 8d5cb3d (feeder, parameter loader,

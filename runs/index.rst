@@ -615,6 +615,28 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 811,356
      - clean_run
+   * - C4
+     - tile, C3's layout, sign-off again on the feeder change (5458619)
+     - 5458619 (tile RTL of 6471645)
+     - sign-off: SIGNOFF PASS, release bars pass; figures equal C3's
+     - +0.308 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - none
+     - 0 (sign-off deck)
+     - 365,845
+     - clean_run
+   * - C4
+     - top, from synthesis with pins from release 1.0's table; hold stage and later steps run again by hand after EST-0104, SRAM pin step after a first sign-off
+     - 5458619, tile C3
+     - GDS and sign-off: SIGNOFF PASS (30 checks), release bars pass; own check clk skew 0.641 ns misses
+     - +0.434 (sign-off)
+     - 0.0
+     - +0.100 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 834,050
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C3).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C4).

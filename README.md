@@ -12,50 +12,43 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, clean run C3](runs/grain_analyzer_route.png)
+![Top level after routing, run C4](runs/grain_analyzer_route.png)
 
-Run C3 rebuilt both levels with `make` from an empty build folder after the
-RTL repair of commit 8d5cb3d (the tile's RTL is unchanged). The tile
-`moment_tile` is signed off: SIGNOFF PASS (`signoff run
-signoff/moment_tile.toml`, 28 checks, the lock among them), and its
-release bars pass. The top `grain_analyzer` is **not signed off**. It
-passes 29 checks, DRC, LVS, antennas, setup and hold in both modes at every
-corner, gate-level runs, crossings, clocks, power and drop among them, but
-fails the `rtl` check, which reads 576 of 6,044 registers of the feeder,
-the loader and what they feed as different from the repaired RTL or
-unproved. C2's RTL passes that check on a netlist of the same synthesis
-flow, and the repaired RTL fails it on its own synthesized netlist, so the
-cause lies in the repair's logic or its synthesis, not in the layout. It is
-not yet found. The bench passes on both netlists from random starts, and
-`equiv` proves the layout against the synthesized netlist. Of the project's
-own checks, flat timing across the hierarchy misses hold at the fast corner
-by 0.044 ns at 4 endpoints, and the clock skew through the hierarchy is
-0.628 ns at the slow corner against 0.6 ns, and 154 pins moved against
-release 1.0's pin table. `signoff/pending` lists the four misses. Every figure below is C3's unless the table names another
-source (`runs/clean_run.rst`).
+Both levels are signed off. Run C4 rebuilt the top with `make` from
+synthesis for the feeder change of commit 5458619 (the row and beat
+registers lost their asynchronous reset, which had defeated sign-off's `rtl`
+check on run C3) and kept C3's tile layout, whose inputs are unchanged. The
+top `grain_analyzer`: SIGNOFF PASS (`signoff run signoff/grain_analyzer.toml`,
+30 checks), and its release bars pass (31). The tile `moment_tile`: SIGNOFF
+PASS (28 checks) and release bars pass, run again on the new RTL. Of the
+project's own checks, the clock skew through the hierarchy misses at the
+slow corner (0.641 ns against 0.6 ns); every other one passes, flat timing
+and release 1.0's pin table among them. `signoff/pending` lists the miss.
+Every figure below is C4's unless the table names another source
+(`runs/clean_run.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C3 |
-| Top sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL, 29 checks pass, `rtl` fails (above) | C3 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C4 (layout of C3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C4 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C3 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.372 ns (slow), hold +0.035 ns (fast) (sign-off, extracted) | C3 |
-| Flat timing across the hierarchy | met | **not met**: func slow setup +0.068 ns, hold +0.050 ns; func fast hold -0.044 ns at 4 endpoints, `pix_tdata[50]` counted from a tile register's clock and three window-queue registers (own check, the kit's Liberty) | C3 |
+| Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.100 ns (fast) (sign-off, extracted) | C4 |
+| Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C4 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload; 8,599 in the worst first frame of the bench (`first_frames`) | bench |
-| Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C3 |
-| Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C3 |
+| Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
+| Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C4 |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | **not met**: clk 2.852 ns with 0.628 ns of skew over 19,108 sinks at the slow corner, 1.405 ns with 0.437 ns at the fast corner (func); clk_cfg 0.484 and 0.276 ns (own check, sign-off parasitics) | C3 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | **not met**: clk 2.795 ns with 0.641 ns of skew over 19,109 sinks at the slow corner, 1.338 ns with 0.370 ns at the fast corner (func); clk_cfg 0.406 and 0.255 ns (own check, sign-off parasitics) | C4 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
-| Top cells of its own | about 18,000 | 38,539 synthesized, 45,288 placed in 811,356 um2 (the tiles are macros; 914 of them are tie cells and 1,507 hold buffers) | C3 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed | C3 |
-| Stalled to full-load power | 18% | 14.61% (stalled 10.58 mW, full load 72.37 mW) | C3 |
-| Static IR drop | 1.5% a level | tile 0.08%, top 0.073% (sign-off) | C3 |
-| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C3 |
+| Top cells of its own | about 18,000 | 38,243 synthesized, 46,420 without fill in 834,050 um2 (the tiles are macros; 2,539 of them are hold buffers) | C4 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed, pins as in release 1.0 | C4 |
+| Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.12 mW) | C4 |
+| Static IR drop | 1.5% a level | tile 0.08% (C3), top 0.063% (sign-off) | C4 |
+| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C4 |
 
-The figures are those of the layout of commit 6ff5dda (run C3). Release 1.0 (commit eedbc8a,
+The figures are those of run C4's layout. Release 1.0 (commit eedbc8a,
 run C2) was signed off at both levels with the RTL before the repair.
 
 ## RTL freeze
@@ -111,37 +104,37 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-Run C3 laid out the repaired RTL. The tile is signed off; the top fails
-sign-off's `rtl` check, and every other check of the top passes. Two of
-the project's own checks miss on C3 (flat hold at the fast corner, clock
-skew through the hierarchy), scan shift, four-state reset, tile row and
-channels, TopMetal2 spacing, cell classes, the power ratio and the hand-off
-views' agreement with sign-off pass. The pin table of release 1.0 does not
-hold: 154 pin shapes of the hand-off LEF moved (up to 68.88 um along the
-east edge). `signoff/pending` lists the four misses. The project's own
-checks, for what
-`signoff` does not measure, are in `tests/flow` (flat timing, clock
-insertion and skew through the hierarchy, tile row and channels, TopMetal2
-spacing), `tests/gatesim` (scan shift through every chain, four-state
-reset) and `tests/power` (stalled to full-load power ratio); each was seen
-to fail on a bad input. Clock-path slew has no script, because no
-constraint file limits it. Known weaknesses that miss no target are
-listed in the design review document (section Findings from the layout runs).
+Run C4 signs off both levels. The project's own checks, for what `signoff`
+does not measure, are in `tests/flow` (flat timing, clock insertion and
+skew through the hierarchy, tile row and channels, TopMetal2 spacing, cell
+classes, hand-off agreement, pin table), `tests/gatesim` (scan shift through
+every chain, four-state reset) and `tests/power` (stalled to full-load power
+ratio); each was seen to fail on a bad input. On C4 all pass but the clock
+skew through the hierarchy at the slow corner, 0.641 ns against 0.6 ns: one
+gated branch of the ellipse unit spreads over 0.43 ns by itself, which the
+change's branch steps cannot correct, and the latest sinks come out 0.13 ns
+later than the change estimates (`runs/clean_run.rst`). Clock-path slew has
+no script, because no constraint file limits it. Known weaknesses that miss
+no target are listed in the design review document (section Findings from
+the layout runs).
 
-The flow of C3 differs from release 1.0's: tie cells are shared after
-placement, hold is repaired to 0.08 ns after the tree and global routing
-against input delays 0.1 ns below the budget, the SRAM registers may move
-from the global-route stage on, the change's hold stage removes rebuffer
-chains and repairs setup before hold, a buffer whose input keeps an
-antenna violation beside its diode is made larger, and a last scripted
-step on the routed database fixes two slews that sign-off read over their
-limits (`doc/flow.rst`, `runs/clean_run.rst`).
+The flow of C4 differs from release 1.0's: the top's pins are placed from
+release 1.0's pin table, tie cells are shared after placement, hold is
+repaired to 0.08 ns after the tree and global routing against input delays
+0.15 ns below the budget, the SRAM registers may move from the
+global-route stage on, the change's hold stage removes rebuffer chains,
+makes slow clock steps larger, repairs setup before hold and hold to 0.1 ns,
+a buffer whose input keeps an antenna violation beside its diode is made
+larger, and a last step buffers SRAM inputs whose slew stays near the
+macro's limit (`doc/flow.rst`). The last fixes step of run C3,
+`flow/scripts/top_eco_fixes.tcl`, which names C3's cells, is no longer part
+of the build; it runs at commit 6ff5dda.
 
 ## Releases
 
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | eedbc8a | RTL frozen at 6471645, benches, flow, constraints and sign-off configuration of both levels, from which clean run C2 built and signed off both levels (`runs/clean_run.rst`). The hand-off views are rebuilt by `make signoff`, which also writes them; `runs/handoff.rst` lists the files of C2 with their sizes and SHA-256 sums, and the integration notes describe them. |
+| 1.1 | this table's commit | The repaired RTL (commits 8d5cb3d and 5458619) on the flow of run C4, which signed off both levels (`runs/clean_run.rst`); the top's pins are release 1.0's. `runs/handoff.rst` lists C4's hand-off files. Open: the clock skew through the hierarchy at the slow corner (own check, 0.641 ns against 0.6 ns). |
 
-Release 1.1, the repaired RTL of commit 8d5cb3d on the flow of run C3, waits
-for the top's sign-off.
+
