@@ -135,6 +135,6 @@ of the build; it runs at commit 6ff5dda.
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | eedbc8a | RTL frozen at 6471645, benches, flow, constraints and sign-off configuration of both levels, from which clean run C2 built and signed off both levels (`runs/clean_run.rst`). The hand-off views are rebuilt by `make signoff`, which also writes them; `runs/handoff.rst` lists the files of C2 with their sizes and SHA-256 sums, and the integration notes describe them. |
-| 1.1 | this table's commit | The repaired RTL (commits 8d5cb3d and 5458619) on the flow of run C4, which signed off both levels (`runs/clean_run.rst`); the top's pins are release 1.0's. `runs/handoff.rst` lists C4's hand-off files. Open: the clock skew through the hierarchy at the slow corner (own check, 0.641 ns against 0.6 ns). |
+| 1.1 | 1bb9ea9 (tag v1.1) | The repaired RTL (commits 8d5cb3d and 5458619) on the flow of run C4, which signed off both levels (`runs/clean_run.rst`); the top's pins are release 1.0's. `runs/handoff.rst` lists C4's hand-off files. Open: the clock skew through the hierarchy at the slow corner (own check, 0.641 ns against 0.6 ns). |
 
 
