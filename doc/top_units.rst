@@ -458,30 +458,35 @@ either stream and no stall. Edge a takes the first beat.
      - 8,448 reads, one a cycle. The first is issued in the cycle that
        starts the frame.
    * - a + 8,482
-     - Last beat in the broadcast register, the marker enters the delay line.
-   * - a + 8,489
-     - The marker enters the order FIFO.
+     - Last beat in the broadcast register, the marker enters the delay line
+       of ``MARKER_DELAY`` stages, which the top sets to ``TILE_LATENCY`` + 2,
+       8.
    * - a + 8,490
-     - The ellipse unit takes the marker (a + 8,491 if ``in_ready`` is low).
-   * - a + 8,490 + L
-     - ``out_valid`` of the marker is set.
+     - The marker enters the order FIFO.
+   * - a + 8,491
+     - The ellipse unit takes the marker (a + 8,492 if ``in_ready`` is low).
    * - a + 8,491 + L
-     - The frame-end FIFO holds the address of the last record.
+     - ``out_valid`` of the marker is set.
    * - a + 8,492 + L
-     - The last record is read.
+     - The frame-end FIFO holds the address of the last record.
    * - a + 8,493 + L
-     - It is in the output FIFO.
+     - The last record is read.
    * - a + 8,494 + L
-     - It is in the result registers.
+     - It is in the output FIFO.
    * - a + 8,495 + L
+     - It is in the result registers.
+   * - a + 8,496 + L
      - The receiver takes it.
 
 Here SLOTS is 9 and L is the ellipse unit's latency, 28 edges from taking an
-entry to setting ``out_valid``. The testbench's ``frame_cycles`` counts both
-end cycles, so it is 8,496 + L = 8,524, or one more when the marker meets a
-low ``in_ready``. The bench's workload run measures 8,524. The limit of
-8,704 would allow L up to 208. This is the first frame's latency after a
-core reset. Its start at a + 33 holds for every LUT, since the loader is
+entry to setting ``out_valid``. Counted from the edge that takes the first
+beat to the edge that takes the frame's last record, both edges included, a
+frame takes 8,497 + L = 8,525 cycles, or one more when the marker meets a
+low ``in_ready``. The limit of 8,704 allows L up to 207. The testbench's
+``frame_cycles`` is the difference of those two edges, one end counted, so
+it reads 8,496 + L = 8,524, or one more: the bench's workload run measured
+8,524 in run C4's sign-off. This is the first frame's latency after a core
+reset. Its start at a + 33 holds for every LUT, since the loader is
 ahead of the first row, and only windows that close in the last rows make
 the last record later: the bench's ``first_frames`` case, whose last 36
 windows close in row 263 and queue for the ellipse unit, takes 8,599 cycles

@@ -36,7 +36,7 @@ Every figure below is C4's unless the table names another source
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C3 |
 | Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.100 ns (fast) (sign-off, extracted) | C4 |
 | Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C4 |
-| Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload; 8,599 in the worst first frame of the bench (`first_frames`) | bench |
+| Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench |
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
 | Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C4 |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
