@@ -160,15 +160,18 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # alone (top_eco_antennas.tcl), and a buffer whose input still breaks it is
 # replaced by a larger one (top_eco_buffers.tcl). The result is extracted
 # once more and every SRAM input whose slew is still near the macro's limit
-# gets a buffer at the macro's edge (top_eco_sram_pins.tcl). The flow's run target does not pass on the
-# tool's exit status, so each step's result must exist afterwards. The
+# gets a buffer at the macro's edge (top_eco_sram_pins.tcl). That result is
+# extracted again, and clk's latest and earliest leaves are brought within
+# TOP_SKEW_WINDOW of each other (top_eco_skew.tcl). The flow's run target
+# does not pass on the tool's exit status, so each step's result must exist afterwards. The
 # change's own database is kept as 5_4_eco.odb, so that the cells of the
 # change and of the hold stage can be told apart.
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
   flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
-  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_sram_pins.tcl $(TOP_WORK)/settings/eco.mk
+  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_sram_pins.tcl flow/scripts/top_eco_skew.tcl \
+  $(TOP_WORK)/settings/eco.mk
 $(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
@@ -194,6 +197,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_sram_pins.tcl RUN_LOG_NAME_STEM=5_7_sram_pins run
 	grep -q '^top_eco_sram_pins: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_7_sram_pins.log \
+	  || { rm -f $@; exit 1; }
+	$(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract run
+	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew run
+	grep -q '^top_eco_skew: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_8_skew.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha

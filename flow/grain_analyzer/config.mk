@@ -195,6 +195,15 @@ export TOP_SRAM_PIN_SLEW = 0.45
 # platform's copy, read C2's top 0.16 ns better than that stage (0.454
 # against 0.295 ns).
 export TOP_SETUP_MARGIN = 0.2
+# The last step brings clk's skew through the hierarchy within 0.5 ns on the
+# routed result's extraction (flow/scripts/top_eco_skew.tcl): a late leaf
+# whose driver stands more than 250 um from its own driver hands its
+# registers to an earlier leaf of the same gated clock within 60 um, and an
+# early leaf gets a step in front of its driver. Run C4's sign-off read
+# 0.641 ns (limit 0.6 ns).
+export TOP_SKEW_WINDOW = 0.5
+export TOP_SKEW_FAR = 250
+export TOP_SKEW_REACH = 60
 
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.
