@@ -192,6 +192,21 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   enables (limit 0.595 ns) that the stage had left within a 10% margin, and
   153.5 ps at the typical corner (limit 150 ps) behind a ``buf_2`` clock
   step.
+- Skew on the routed result. The branch window holds on the change's
+  extraction, but the routed result drifts: run C4's sign-off read 0.641 ns
+  of ``clk`` skew at the slow corner. Its latest sinks were four registers
+  behind a split buffer of the change some 900 um from its driver, whose
+  wire gave the buffer 0.36 ns of input slew, and its earliest five leaves
+  of one gated branch whose own latest sinks came 0.43 ns later, so that no
+  step at the gate could move them. The last step (``top_eco_skew.tcl``,
+  step 5_8) works on the extraction of the routed result: a late leaf
+  whose driver stands more than ``TOP_SKEW_FAR`` (250 um) from its own
+  driver hands its registers to the nearest earlier leaf of the same gated
+  clock within ``TOP_SKEW_REACH`` (60 um), and its driver is removed; a
+  leaf that ends more than ``TOP_SKEW_WINDOW`` (0.5 ns) before the latest
+  sink gets a ``buf_2`` step in front of its driver. On C4's routed result
+  (run C5) it moved the four registers to a leaf 29 um away and stepped
+  five leaves, and the extraction of the routed step read 0.481 ns.
 - Input hold. The flow's constraints give every data input a minimum input
   delay of -0.15 ns instead of the budget's 0. The flat check counts the
   port budgets from a mean clock arrival that takes in the tiles' registers,

@@ -180,6 +180,13 @@ proc skew_report {label} {
 }
 
 lassign [skew_report "before"] low high
+# The incremental global route starts before the edits, so that it takes
+# every new net: in run C5's first pass it started after them, and a step
+# whose place was already legal, and so was not moved by the legalization,
+# kept its new net without guides, and the net stayed unrouted (open at
+# sign-off) while the router reported no violation.
+remove_fillers
+global_route -start_incremental
 set touched_nets [dict create]
 set touched_insts {}
 
@@ -272,8 +279,6 @@ report_worst_slack -min -digits 3
 
 # ROUTING
 if {[dict size $touched_nets] > 0} {
-  remove_fillers
-  global_route -start_incremental
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched_insts $inst] < 0} {
       $inst setPlacementStatus LOCKED
@@ -308,6 +313,24 @@ if {[dict size $touched_nets] > 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+} else {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# Every signal net that has loads must have a wire.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 892 "top_eco_skew: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
 }
 puts "top_eco_skew: $moved leaves moved, $steps steps, [dict size $touched_nets] nets routed again"
 
