@@ -502,12 +502,17 @@ balanced in the engineering change, on the extraction
 
 The engineering change now steps every early branch of ``clk`` (each clock
 gate that no other gate drives, each SRAM clock buffer and each ungated
-register) into a window of 0.5 ns that ends at the latest sink
-(``top_branch_balance.tcl``, physical flow document). On clean run C2 the
-SRAM clock pins come at 2.267 to 2.321 ns, the top's registers at 2.217 to
-2.723 ns and the tiles' registers at 2.231 to 2.588 ns: 0.506 ns of skew
-through the hierarchy at the slow corner and 0.391 ns at the fast corner.
-``clk_cfg``'s skew is 0.409 ns.
+register) into a window of 0.4 ns that ends at the latest sink
+(``top_branch_balance.tcl``, physical flow document). That window holds on
+the change's own extraction, but the routed result drifts from it: run C4's
+sign-off read 0.641 ns of skew through the hierarchy at the slow corner. A
+last step on the extraction of the routed result (``top_eco_skew.tcl``)
+hands a late leaf behind a long wire to a nearby earlier leaf of the same
+gated clock and steps leaves that end more than 0.5 ns before the latest
+sink. On run C5 the SRAM clock pins come at 2.293 to 2.393 ns, the top's
+registers at 2.212 to 2.694 ns and the tiles' registers at 2.241 to
+2.674 ns: 0.482 ns of skew through the hierarchy at the slow corner (own
+check on sign-off's parasitics). ``clk_cfg``'s skew is 0.407 ns.
 
 Constraints
 -----------

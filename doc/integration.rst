@@ -266,12 +266,12 @@ chip's tree to balance against:
      - 0.877 ns
 
 Through the hierarchy at the slow corner (the project's clock check on
-C2), ``clk`` reaches the SRAM clock pins at 2.267 to 2.321 ns, the top's
-registers at 2.217 to 2.723 ns and the tiles' registers at 2.231 to
-2.588 ns, which is 2.723 ns of insertion and 0.506 ns of skew against
+C5), ``clk`` reaches the SRAM clock pins at 2.293 to 2.393 ns, the top's
+registers at 2.212 to 2.694 ns and the tiles' registers at 2.241 to
+2.674 ns, which is 2.694 ns of insertion and 0.482 ns of skew against
 limits of 4.6 ns and 0.6 ns (Floorplan and clocking, section Clock plan).
-At the fast corner the figures are 1.346 ns and 0.391 ns. ``clk_cfg``
-reaches 2.432 ns with 0.409 ns of skew. The Liberty views carry these
+At the fast corner the figures are 1.275 ns and 0.306 ns. ``clk_cfg``
+reaches 2.265 ns with 0.407 ns of skew. The Liberty views carry these
 latencies in their arcs.
 
 Resets

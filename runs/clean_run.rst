@@ -5,6 +5,96 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
+C5: the clock skew through the hierarchy met
+--------------------------------------------
+
+C5 is C4's layout with one more step of the change, run on C4's routed
+result (``5_route.odb`` after the SRAM pin step): the routed result is
+extracted again and the clock skew step of commits f046009 and 4de890c
+(``top_eco_skew.tcl``, step 5_8) works on that extraction. The step ran by
+hand with the recipe's own commands; the stamp was then brought up to date
+and the final stage ran with ``make``. The tile's layout, RTL and sign-off
+are C4's (layout of C3).
+
+The cause of C4's miss was read from sign-off's parasitics, sink by sink
+(19,109 sinks of ``clk``, their latency and the cell that drives each one):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - End
+     - Cause
+     - Change
+   * - latest, ``u_ellipse.work[23]`` to ``[26]`` at 2.795 ns; the next
+       sink at 2.694 ns
+     - The change's split buffer ``eco_clock_18`` stood beside the four
+       registers, some 900 um from its driver, and its wire gave it
+       0.36 ns of input slew. A leaf of the same gated clock
+       (``clock_structure_277``, one register, 2.592 ns) stood 29 um away.
+     - The four registers move to that leaf and the split buffer goes.
+   * - earliest, five leaves of ``u_ellipse.u_ratio.u_terms`` at 2.154 to
+       2.182 ns
+     - Their gate's branch ends at 2.62 ns, so a step at the gate would
+       have made a new latest sink. Smaller leaf buffers were tried in a
+       timing session on sign-off's parasitics and moved them by 0.017 ns
+       at most (``buf_4``), since they also unload the buffer above.
+     - A ``buf_2`` step in front of each of the five leaf buffers.
+
+Before changing the layout, the same timing session put the edits' effect
+on the paths at hand: hold from the four registers +0.205 ns and into the
+terms register +0.171 ns at the fast corner, setup out of the terms
+register +1.581 ns at the slow corner, each with room for the 0.1 ns moved.
+
+The first pass stopped at sign-off: ``routing`` and ``lvs`` found
+``branch_step_579_net`` open, and ``parasitics`` found it without
+parasitics, while the router had reported no violation. The incremental
+global route had been opened after the edits, and that step's place was
+already legal, so the legalization did not move it and the route never saw
+its new net. Commit 4de890c opens the route before the edits and makes the
+step fail on any signal net without a wire (that check lists the open net on
+the first pass's database and none on C4's). The second pass ran the step
+again from C4's routed result:
+
+::
+
+    top_eco_skew: before: clk 2.156 ns at u_ellipse.u_ratio.u_terms.q[49] to 2.797 ns at u_ellipse.work[26], skew 0.640 ns
+    top_eco_skew: 4 registers of eco_clock_18_net (2.797 ns) moved to clock_structure_277_net (driver at 2.592 ns, 29 um away); eco_clock_18 removed
+    top_eco_skew: after step round 1 (5 steps): clk 2.215 ns at u_ellipse.u_ratio.u_block_3.q[21] to 2.696 ns at u_window_queue.g_tile[1].u_fifo.entry_data[400], skew 0.481 ns
+    top_eco_skew: 1 leaves moved, 5 steps, 8 nets routed again
+    top_eco_skew: 0 antenna violations
+
+Sign-off of the top, ``--record``::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  parasitics   3 of 3 items passed
+    figures: ... cell_area_um2=8.3408e+05 wire_length_um=3.9481e+06 power_mw=87.151 period_ns=8.333 setup_slack_ns=0.43394 hold_slack_ns=0.10061 ...
+    SIGNOFF PASS grain_analyzer: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS grain_analyzer: 31 passed; not applicable: frozen, rebuilt, faults   (--release)
+
+The project's own checks, on sign-off's netlists and parasitics of C5::
+
+    PASS flat timing func slow: setup WNS 0.068 ns ...; hold WNS 0.193 ns ...
+    PASS flat timing func fast: setup WNS 2.929 ns ...; hold WNS 0.047 ns ...
+    PASS clock clk at func slow: insertion 2.694 ns (limit 4.6), skew 0.482 ns (limit 0.6) over 19109 sinks
+    PASS clock clk at func fast: insertion 1.275 ns (limit 4.6), skew 0.306 ns (limit 0.6) over 19109 sinks
+    PASS clock clk_cfg at func slow: insertion 2.265 ns (limit 4.6), skew 0.407 ns (limit 0.6) over 100 sinks
+    PASS tile footprint, tile utilization, tile channels, TopMetal2 spacing
+    PASS cell classes: ... 25215 logic cells, 2539 hold buffers, 46424 cells without fill in 6_final
+    PASS scan-top: 24 chains, longest 856 flops, 1112 shift cycles, every bit delivered
+    PASS scan-tile: 4 chains, longest 820 flops, 1076 shift cycles, every bit delivered
+    PASS reset-top: 8 control outputs known in all 364 cycles after reset, ID 0x47524131 with OKAY, no record
+    POWER RATIO PASS: stalled 12.141 mW / full load 74.102 mW = 0.1638 (limit 0.18)
+    PASS hand-off agreement: views of grain_analyzer and moment_tile match the sign-off run, slacks within 5 ps of runs/signoff.csv
+    PASS pin_table: .../grain_analyzer.lef agrees with flow/grain_analyzer/pins_1.0.txt, ... 363 pins, 478 pin rectangles
+
+Shift mode gives the same figures. Every own check passes, so C5 signs off
+both levels. The step's estimate on its own extraction (0.481 ns) and the
+own check on sign-off's parasitics (0.482 ns) agree within 1 ps. CI
+(``.ci/run`` in a clean clone with an empty HOME) passed at f046009 in
+12.5 minutes, before the step's fix of commit 4de890c.
+
 C4: the rtl check mended, release 1.1
 -------------------------------------
 

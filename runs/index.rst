@@ -637,6 +637,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 834,050
      - clean_run
+   * - C5
+     - top, C4's routed result with the clock skew step (5_8) run by hand, then the final stage with ``make``; a first pass left one net open and was run again after the step's fix
+     - 5458619 (flow of 4de890c), tile C3
+     - GDS and sign-off: SIGNOFF PASS (30 checks), release bars pass; every own check passes, clk skew 0.482 ns
+     - +0.434 (sign-off)
+     - 0.0
+     - +0.101 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 834,081
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C4).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C5).

@@ -12,19 +12,18 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run C4](runs/grain_analyzer_route.png)
+![Top level after routing, run C5](runs/grain_analyzer_route.png)
 
-Both levels are signed off. Run C4 rebuilt the top with `make` from
-synthesis for the feeder change of commit 5458619 (the row and beat
-registers lost their asynchronous reset, which had defeated sign-off's `rtl`
-check on run C3) and kept C3's tile layout, whose inputs are unchanged. The
-top `grain_analyzer`: SIGNOFF PASS (`signoff run signoff/grain_analyzer.toml`,
-30 checks), and its release bars pass (31). The tile `moment_tile`: SIGNOFF
-PASS (28 checks) and release bars pass, run again on the new RTL. Of the
-project's own checks, the clock skew through the hierarchy misses at the
-slow corner (0.641 ns against 0.6 ns); every other one passes, flat timing
-and release 1.0's pin table among them. `signoff/pending` lists the miss.
-Every figure below is C4's unless the table names another source
+Run C5 signs off both levels: `signoff` passes at each level and every one
+of the project's own checks passes. The top `grain_analyzer`: SIGNOFF PASS
+(`signoff run signoff/grain_analyzer.toml`, 30 checks), and its release
+bars pass (31). The tile `moment_tile`: SIGNOFF PASS (28 checks) and release
+bars pass (29), on run C4 with C3's layout, whose inputs are unchanged. C5
+is C4's layout with one more step of the change on the routed result, which
+brought the clock skew through the hierarchy from 0.641 ns (C4, limit 0.6 ns)
+to 0.482 ns at the slow corner. Run C4, on which release 1.1 is named, is not
+signed off, because that skew missed there. `signoff/pending` is empty.
+Every figure below is C5's unless the table names another source
 (`runs/clean_run.rst`).
 
 ## Targets and results
@@ -32,23 +31,23 @@ Every figure below is C4's unless the table names another source
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C4 (layout of C3) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C5 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C3 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.100 ns (fast) (sign-off, extracted) | C4 |
-| Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C4 |
-| Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench |
+| Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.101 ns (fast) (sign-off, extracted) | C5 |
+| Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C5 |
+| Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench, C5 |
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
 | Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C4 |
 | Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
-| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | **not met**: clk 2.795 ns with 0.641 ns of skew over 19,109 sinks at the slow corner, 1.338 ns with 0.370 ns at the fast corner (func); clk_cfg 0.406 and 0.255 ns (own check, sign-off parasitics) | C4 |
+| Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.694 ns with 0.482 ns of skew over 19,109 sinks at the slow corner, 1.275 ns with 0.306 ns at the fast corner (func and shift); clk_cfg 0.407 and 0.255 ns (own check, sign-off parasitics); C4 missed with 0.641 ns | C5 |
 | Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
-| Top cells of its own | about 18,000 | 38,243 synthesized, 46,420 without fill in 834,050 um2 (the tiles are macros; 2,539 of them are hold buffers) | C4 |
-| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed, pins as in release 1.0 | C4 |
-| Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.12 mW) | C4 |
-| Static IR drop | 1.5% a level | tile 0.08% (C3), top 0.063% (sign-off) | C4 |
-| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C4 |
+| Top cells of its own | about 18,000 | 38,243 synthesized, 46,424 without fill in 834,081 um2 (the tiles are macros; 2,539 of them are hold buffers) | C5 |
+| Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed, pins as in release 1.0 | C5 |
+| Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.10 mW) | C5 |
+| Static IR drop | 1.5% a level | tile 0.08% (C3), top 0.063% (sign-off) | C5 |
+| DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C5 |
 
-The figures are those of run C4's layout. Release 1.0 (commit eedbc8a,
+The figures are those of run C5's layout. Release 1.0 (commit eedbc8a,
 run C2) was signed off at both levels with the RTL before the repair.
 
 ## RTL freeze
@@ -104,29 +103,27 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-Run C4 signs off both levels. The project's own checks, for what `signoff`
+Run C5 signs off both levels. The project's own checks, for what `signoff`
 does not measure, are in `tests/flow` (flat timing, clock insertion and
 skew through the hierarchy, tile row and channels, TopMetal2 spacing, cell
 classes, hand-off agreement, pin table), `tests/gatesim` (scan shift through
 every chain, four-state reset) and `tests/power` (stalled to full-load power
-ratio); each was seen to fail on a bad input. On C4 all pass but the clock
-skew through the hierarchy at the slow corner, 0.641 ns against 0.6 ns: one
-gated branch of the ellipse unit spreads over 0.43 ns by itself, which the
-change's branch steps cannot correct, and the latest sinks come out 0.13 ns
-later than the change estimates (`runs/clean_run.rst`). Clock-path slew has
+ratio); each was seen to fail on a bad input. On C5 all pass
+(`runs/clean_run.rst`). Clock-path slew has
 no script, because no constraint file limits it. Known weaknesses that miss
 no target are listed in the design review document (section Findings from
 the layout runs).
 
-The flow of C4 differs from release 1.0's: the top's pins are placed from
+The flow of C5 differs from release 1.0's: the top's pins are placed from
 release 1.0's pin table, tie cells are shared after placement, hold is
 repaired to 0.08 ns after the tree and global routing against input delays
 0.15 ns below the budget, the SRAM registers may move from the
 global-route stage on, the change's hold stage removes rebuffer chains,
 makes slow clock steps larger, repairs setup before hold and hold to 0.1 ns,
 a buffer whose input keeps an antenna violation beside its diode is made
-larger, and a last step buffers SRAM inputs whose slew stays near the
-macro's limit (`doc/flow.rst`). The last fixes step of run C3,
+larger, a step buffers SRAM inputs whose slew stays near the macro's limit,
+and a last step brings clk's leaves within 0.5 ns of each other on the
+routed result's extraction (`doc/flow.rst`). The last fixes step of run C3,
 `flow/scripts/top_eco_fixes.tcl`, which names C3's cells, is no longer part
 of the build; it runs at commit 6ff5dda.
 
@@ -135,6 +132,6 @@ of the build; it runs at commit 6ff5dda.
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | eedbc8a | RTL frozen at 6471645, benches, flow, constraints and sign-off configuration of both levels, from which clean run C2 built and signed off both levels (`runs/clean_run.rst`). The hand-off views are rebuilt by `make signoff`, which also writes them; `runs/handoff.rst` lists the files of C2 with their sizes and SHA-256 sums, and the integration notes describe them. |
-| 1.1 | 1bb9ea9 (tag v1.1) | The repaired RTL (commits 8d5cb3d and 5458619) on the flow of run C4, which signed off both levels (`runs/clean_run.rst`); the top's pins are release 1.0's. `runs/handoff.rst` lists C4's hand-off files. Open: the clock skew through the hierarchy at the slow corner (own check, 0.641 ns against 0.6 ns). |
+| 1.1 | 1bb9ea9 (tag v1.1) | The repaired RTL (commits 8d5cb3d and 5458619) on the flow of run C4, on which `signoff` passes at both levels (`runs/clean_run.rst`); the top's pins are release 1.0's. Not signed off: the clock skew through the hierarchy at the slow corner misses (own check, 0.641 ns against 0.6 ns). |
 
 
