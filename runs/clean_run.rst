@@ -5,8 +5,8 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
-C5: the clock skew through the hierarchy met
---------------------------------------------
+C5: the clock skew through the hierarchy met, release 1.2
+---------------------------------------------------------
 
 C5 is C4's layout with one more step of the change, run on C4's routed
 result (``5_route.odb`` after the SRAM pin step): the routed result is
@@ -93,7 +93,9 @@ Shift mode gives the same figures. Every own check passes, so C5 signs off
 both levels. The step's estimate on its own extraction (0.481 ns) and the
 own check on sign-off's parasitics (0.482 ns) agree within 1 ps. CI
 (``.ci/run`` in a clean clone with an empty HOME) passed at f046009 in
-12.5 minutes, before the step's fix of commit 4de890c.
+12.5 minutes, before the step's fix of commit 4de890c, and again at
+62ec6a0, which holds C5's records, in 7.7 minutes. Release 1.2 is commit
+62ec6a0.
 
 C4: the rtl check mended, release 1.1
 -------------------------------------

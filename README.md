@@ -133,5 +133,6 @@ of the build; it runs at commit 6ff5dda.
 |---|---|---|
 | 1.0 | eedbc8a | RTL frozen at 6471645, benches, flow, constraints and sign-off configuration of both levels, from which clean run C2 built and signed off both levels (`runs/clean_run.rst`). The hand-off views are rebuilt by `make signoff`, which also writes them; `runs/handoff.rst` lists the files of C2 with their sizes and SHA-256 sums, and the integration notes describe them. |
 | 1.1 | 1bb9ea9 (tag v1.1) | The repaired RTL (commits 8d5cb3d and 5458619) on the flow of run C4, on which `signoff` passes at both levels (`runs/clean_run.rst`); the top's pins are release 1.0's. Not signed off: the clock skew through the hierarchy at the slow corner misses (own check, 0.641 ns against 0.6 ns). |
+| 1.2 | 62ec6a0 (tag v1.2) | Release 1.1's RTL on the flow of run C5, whose last step brings the clock skew through the hierarchy to 0.482 ns; C5 signs off both levels (`signoff` passes at each level and every own check passes, `runs/clean_run.rst`). The top's pins are release 1.0's. `runs/handoff.rst` lists C5's hand-off files. |
 
 
