@@ -13,8 +13,10 @@ result (``5_route.odb`` after the SRAM pin step): the routed result is
 extracted again and the clock skew step of commits f046009 and 4de890c
 (``top_eco_skew.tcl``, step 5_8) works on that extraction. The step ran by
 hand with the recipe's own commands; the stamp was then brought up to date
-and the final stage ran with ``make``. The tile's layout, RTL and sign-off
-are C4's (layout of C3).
+and the final stage ran with ``make``. The tile's layout and RTL are C4's
+(layout of C3); its sign-off ran again after the top's, with the same
+result: SIGNOFF PASS with 28 checks, 29 with ``--release``, and the same
+figures in ``runs/signoff.csv``.
 
 The cause of C4's miss was read from sign-off's parasitics, sink by sink
 (19,109 sinks of ``clk``, their latency and the cell that drives each one):

@@ -638,6 +638,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 834,050
      - clean_run
    * - C5
+     - tile, C3's layout, sign-off again after the top's
+     - 5458619 (tile RTL of 6471645)
+     - sign-off: SIGNOFF PASS, release bars pass; figures equal C3's
+     - +0.308 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - none
+     - 0 (sign-off deck)
+     - 365,845
+     - clean_run
+   * - C5
      - top, C4's routed result with the clock skew step (5_8) run by hand, then the final stage with ``make``; a first pass left one net open and was run again after the step's fix
      - 5458619 (flow of 4de890c), tile C3
      - GDS and sign-off: SIGNOFF PASS (30 checks), release bars pass; every own check passes, clk skew 0.482 ns

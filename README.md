@@ -18,7 +18,7 @@ Run C5 signs off both levels: `signoff` passes at each level and every one
 of the project's own checks passes. The top `grain_analyzer`: SIGNOFF PASS
 (`signoff run signoff/grain_analyzer.toml`, 30 checks), and its release
 bars pass (31). The tile `moment_tile`: SIGNOFF PASS (28 checks) and release
-bars pass (29), on run C4 with C3's layout, whose inputs are unchanged. C5
+bars pass (29), run again in C5 on C3's layout, whose inputs are unchanged. C5
 is C4's layout with one more step of the change on the routed result, which
 brought the clock skew through the hierarchy from 0.641 ns (C4, limit 0.6 ns)
 to 0.482 ns at the slow corner. Run C4, on which release 1.1 is named, is not
@@ -30,7 +30,7 @@ Every figure below is C5's unless the table names another source
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C4 (layout of C3) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C5 (layout of C3) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C5 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C3 |
 | Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.101 ns (fast) (sign-off, extracted) | C5 |
