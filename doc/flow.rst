@@ -212,6 +212,20 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   port budgets from a mean clock arrival that takes in the tiles' registers,
   which differs from sign-off's at the fast corner: with -0.1 ns, run C3's
   flat check read ``pix_tdata[50]`` at -0.044 ns and sign-off at +0.088 ns.
+- Diodes at the macro edges. Before global routing
+  (``top_route_prepare.tcl``, which sources ``top_tile_antennas.tcl``) a
+  diode goes just outside the halo in front of each tile input pin and each
+  SRAM input pin, on the edge that holds the pin, and beside each gate that
+  a tile output drives. The tile's abstract carries no antenna values, and
+  an SRAM's own wire behind an input takes up to 41% of the rule's limit,
+  so the flow's antenna check cannot judge these nets; only the GDS shows
+  them (Hierarchy and layout checks, section Antenna rule on the GDS). Each
+  diode is set in room made by pushing the row's cells into their gaps
+  (``diode_sites.tcl``), within ``TOP_DIODE_REACH`` (40 um) of its spot and
+  with no cell moved further than ``TOP_DIODE_PUSH`` (10 um) in all; where
+  no such room exists, legalization places it. Without that limit the SRAM
+  pin diodes, some three hundred along a macro edge, push cells up to
+  516 um along their rows (a trial on run C6's tile before routing).
 - SRAM registers released. The capture and launch registers in front of
   the SRAM pins stay FIRM through placement and the tree and become
   PLACED when the global-route stage begins (``top_route_prepare.tcl``),
@@ -454,6 +468,31 @@ replacement crashes on this kit once the grid is built.
      - empty (the reset synchronizers' first stages)
 
 The tile's 3,277 flops make four chains of 819 or 820.
+
+Diodes behind the inputs
+------------------------
+
+In the top's GDS the top's wire to a tile input and the tile's own wire
+behind the pin form one antenna, whose gates lie inside the tile. The
+tile's run does not see the top's wire, and the top's run sees no gate
+behind the tile's pin. The rule counts a diode only from the metal layer
+that joins it to the gate, so a diode at the top beside the pin protects
+nothing below the layer on which the tile's wire reaches the pin. Before
+global routing (``PRE_GLOBAL_ROUTE_TCL``, ``tile_port_antennas.tcl``) a
+diode therefore goes beside each gate that a tile input drives: after the
+tree these are the hold delay cells of 173 inputs, the port buffers of 35
+and the clock's root buffer (``test_mode`` drives no gate in the tile).
+
+The rows along the south edge are 85 to 95% full after the tree. Set on
+their gates and left to legalization, the diodes of run C6's tree land up
+to 172 um away, and their wires overflow the global route (171
+overflows). ``diode_sites.tcl`` makes room instead: it pushes the row's
+cells into the gaps nearest to the gate, no cell further than
+``TILE_DIODE_PUSH`` (40 um) in all, and sets the diode as near to the gate
+as ``TILE_DIODE_REACH`` (20 um) allows. On C6, 177 of the 209 diodes stand
+against their gates and every one within 20 um, and 136 cells moved more
+than 20 um along their rows; with a limit of 20 um some gates found no
+room within 40 um.
 
 Checks
 ------

@@ -11,6 +11,8 @@ OpenSTA, OpenROAD and KLayout scripts in ``tests/flow``:
 - clock insertion delay and skew through the hierarchy
 - the tile row of the floorplan (tile footprint, utilization, channels)
 - the TopMetal2 spacing rule TM2.bR, in the power grid as well
+- the antenna rule on the top's GDS, with a diode or driver counted only
+  from the metal layer that joins it
 - the classes of the top's own cells at each stage of the flow
 - the top's LEF against the pin table of release 1.0
 
@@ -47,6 +49,12 @@ With ``-k`` every check runs even after one has failed.
      - TM2.bR on the top's GDS, or on its database before the GDS exists
    * - ``cell-classes``
      - the top's cells by class at each stage, counts and area
+   * - ``antenna-strict``
+     - the antenna rule on the top's GDS, by the strict copy of the kit's
+       deck; ``antenna-strict-tile`` on the tile's GDS alone
+   * - ``antenna-strict-cases``
+     - the same deck on three small layouts of its own, two of which must
+       fail
    * - ``views``
      - netlists and placement parasitics of two placed databases, for trial
        runs before routing
@@ -326,6 +334,43 @@ these wide parts. It counts each pair closer than 5 um whose parallel run
 part lies on its own line and would hide it. The line also gives the closest
 such pair within 20 um.
 
+Antenna rule on the GDS
+-----------------------
+
+The antenna rule (the kit's Ant.b, a cumulative ratio of metal area to
+gate area of 200 on each metal layer) must hold in the top's GDS, where a
+tile input joins the top's wire to the tile's own wire and its gates, and
+an SRAM input joins the top's wire to the macro's own. The flow's
+``check_antennas`` sees neither: the tile's abstract carries no antenna
+values, the tile's own run does not see the top's wire, and an SRAM's LEF
+gives its inner wire only as a partial area. The kit's KLayout deck
+``antenna.drc`` counts a net with any diode or driver under the rule with a
+diode, whose limit of 20,000 nothing reaches, even where the diode joins
+the gate only on a higher metal layer than the wire that charges it.
+
+``antenna-deck`` writes a copy of the kit's deck into ``build/checks`` at
+run time with three changes (``sed`` in ``tests/flow/Makefile``): each
+layer's ratio is counted as zero only where a diode or driver of more than
+0.16 um2 is joined to the gate by that layer or one below it, the flag that
+selects the rule with a diode is always zero, so that Ant.b applies to
+every gate, and the deck's own folder is named, so that it finds the kit's
+rule values. The target fails if the kit's deck no longer takes any of the
+three changes. ``antenna-strict`` runs the copy in KLayout on the top's
+GDS (``TOP_GDS``, top cell ``grain_analyzer``, ``ANTENNA_THREADS`` threads,
+a time-out of 90 minutes) and ``antenna_strict.py`` reads its report: each
+gate over a limit is listed once with the first rule that it breaks and
+its worst cumulative ratio, and any such gate fails the check. A report
+that is missing, cannot be read, lacks the deck's last rules or holds a
+value that the script does not understand fails as well.
+``antenna-strict-tile`` runs it on the tile's GDS alone, which shows the
+tile's inner wires without the top's.
+
+``antenna-strict-cases`` draws three layouts (``tests/cases/antenna/
+gen_antenna_cases.py``): a gate of 0.2 um2 with 50 um2 of Metal1 (ratio
+250), the same with a diode joined on Metal1, and the same with the diode
+joined only through Metal2. The check must fail on the first and third and
+pass on the second; the kit's own deck passes the third.
+
 Cell classes
 ------------
 
@@ -418,7 +463,7 @@ cells:
      - ``test_mode_root``, ``test_mode_u_tile*``
      - the change's ``test_mode`` tree (``top_eco.tcl``)
    * - diodes
-     - ``ANTENNA_*``, ``tile_edge_diode_*``
+     - ``ANTENNA_*``, ``tile_edge_diode_*``, ``sram_pin_diode_*``
      - the router's antenna repair, ``top_tile_antennas.tcl``
 
 A clock buffer whose name is in none of these rows is listed as ``other``.

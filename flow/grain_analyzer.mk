@@ -116,7 +116,7 @@ $(TOP_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/top_clock_detach.tcl flow/scr
   flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
   $(TILE_VIEWS)/clock_insertion.txt $(TOP_WORK)/settings/cts.mk
 $(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk $(TILE_VIEWS)/clock_insertion.txt
-$(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_route_prepare.tcl flow/scripts/top_tile_antennas.tcl \
+$(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_route_prepare.tcl flow/scripts/top_tile_antennas.tcl flow/scripts/diode_sites.tcl \
   flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl \
   $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk

@@ -131,7 +131,7 @@ signoff: $(TILE_VIEWS)/moment_tile.lef $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/moment_tile.toml --out build/signoff/moment_tile $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/grain_analyzer.toml --out build/signoff/grain_analyzer $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -C tests/flow -k flat-timing clock-tree $(SIGNOFF_VIEWS) || status=1; \
-	$(MAKE) -C tests/flow tile-row tm2-spacing cell-classes || status=1; \
+	$(MAKE) -C tests/flow tile-row tm2-spacing cell-classes antenna-strict || status=1; \
 	$(MAKE) -C tests/gatesim scan-tile scan-top reset-top || status=1; \
 	$(MAKE) -C tests/power ratio || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -43,7 +43,7 @@ $(TILE_STAMPS)/place.sha: $(TILE_WORK)/settings/place.mk
 $(TILE_STAMPS)/checks.sha: STAMP_INPUTS = flow/scripts/tile_place_checks.tcl
 $(TILE_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/post_cts_repair.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl $(TILE_WORK)/settings/cts.mk
 $(TILE_STAMPS)/cts.sha: $(TILE_WORK)/settings/cts.mk
-$(TILE_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/tile_fastroute.tcl $(TILE_WORK)/settings/route.mk
+$(TILE_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/tile_fastroute.tcl flow/scripts/tile_port_antennas.tcl flow/scripts/diode_sites.tcl $(TILE_WORK)/settings/route.mk
 $(TILE_STAMPS)/grt.sha: $(TILE_WORK)/settings/route.mk
 $(TILE_STAMPS)/route.sha: STAMP_INPUTS = $(TILE_WORK)/settings/route.mk
 

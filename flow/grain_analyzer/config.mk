@@ -161,6 +161,13 @@ export HOLD_SLACK_MARGIN = 0.08
 # Filler cells only, as for the tile.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_prepare.tcl
+# Before global routing a diode goes beside each tile input pin, each gate
+# that a tile output drives and each SRAM input pin (flow/scripts/
+# top_tile_antennas.tcl), in room made by pushing the row's cells into their
+# gaps, within TOP_DIODE_REACH um and no cell further than TOP_DIODE_PUSH um
+# in all; beyond that, legalization places the diode.
+export TOP_DIODE_REACH = 40
+export TOP_DIODE_PUSH = 10
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_clock_ports.tcl
 # One antenna violation was left after the first repair, with no diode

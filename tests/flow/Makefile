@@ -209,3 +209,68 @@ clock-branches:
 	    || { tail -5 $(BUILD)/clock_branches_$$corner.log; exit 1; }; \
 	  test -s $(BUILD)/clock_branches_$$corner.tsv || exit 1; \
 	done
+
+# STRICT ANTENNA RULE
+# The kit's antenna deck, changed at run time in three places: a diode or a
+# driver counts for a metal layer only when that layer or one below it joins
+# it to the gate, and the rule with a diode gives way to the one without
+# (a cumulative ratio of 200). The kit's deck counts a diode that only a
+# higher metal joins, and the flow's check_antennas sees neither the tile's
+# gates behind its pins nor the metal inside the SRAMs, so only the GDS
+# shows such a gate. The deck is written into the build folder and is not
+# part of the repository. The top's GDS holds the tiles' and the SRAMs'
+# layouts; the tile's GDS alone serves as an earlier look.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK := $(BUILD)/antenna_strict.drc
+TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 8
+
+.PHONY: antenna-deck antenna-strict antenna-strict-tile antenna-strict-cases
+
+antenna-deck:
+	@mkdir -p $(BUILD)
+	@test -s $(KIT_DECKS)/antenna.drc || { echo "FAIL antenna_deck: no kit deck at $(KIT_DECKS)/antenna.drc"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_DECK)
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DECK) && grep -q '{ "d" => diode, var =>' $(ANTENNA_DECK) \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DECK) && grep -q "^script_dir = '" $(ANTENNA_DECK) \
+	  || { echo "FAIL antenna_deck: the kit's deck no longer takes the three changes"; exit 1; }
+
+# $(call antenna_run,NAME,GDS,TOP CELL)
+define antenna_run
+	@test -s $(2) || { echo "FAIL $(1): no GDS at $(2)"; exit 1; }
+	@rm -f $(BUILD)/$(1).lyrdb
+	$(call run,$(1),sh -c 'klayout -b -r $(ANTENNA_DECK) -rd input=$(2) -rd topcell=$(3) -rd report=$(BUILD)/$(1).lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(BUILD)/$(1)_klayout.log 2>&1 && python3 antenna_strict.py $(BUILD)/$(1).lyrdb --name $(1)')
+endef
+
+antenna-strict: TIMEOUT := 5400
+antenna-strict: antenna-deck
+	$(call antenna_run,antenna_strict,$(call from_root,$(TOP_GDS)),grain_analyzer)
+
+antenna-strict-tile: TIMEOUT := 3600
+antenna-strict-tile: antenna-deck
+	$(call antenna_run,antenna_strict_tile,$(call from_root,$(TILE_GDS)),moment_tile)
+
+# The check on small layouts of its own (tests/cases/antenna): a gate with
+# too long a wire and no diode fails, with a diode joined on Metal1 it
+# passes, and with a diode joined only by Metal2 it fails, as the kit's deck
+# would not.
+ANTENNA_CASES := $(BUILD)/antenna_cases
+antenna-strict-cases: antenna-deck
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL antenna_strict_cases: PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
+	rm -rf $(ANTENNA_CASES)
+	mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) $(ROOT)/tests/cases/antenna/gen_antenna_cases.py $(ANTENNA_CASES)
+	@for case in gate_wire:FAIL diode_metal1:PASS diode_metal2:FAIL; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  $(MAKE) --no-print-directory antenna-case CASE=$$name > $(ANTENNA_CASES)/$$name.log 2>&1; status=$$?; \
+	  verdict=$$(grep -m1 -o '^\(PASS\|FAIL\) antenna_case_'$$name $(ANTENNA_CASES)/$$name.log | cut -d' ' -f1); \
+	  echo "$$name: $$verdict, expected $$want"; \
+	  if [ "$$want" = PASS ] && [ $$status -ne 0 -o "$$verdict" != PASS ]; then echo "FAIL antenna_strict_cases: $$name"; exit 1; fi; \
+	  if [ "$$want" = FAIL ] && [ $$status -eq 0 -o "$$verdict" != FAIL ]; then echo "FAIL antenna_strict_cases: $$name"; exit 1; fi; \
+	done
+	@echo "PASS antenna_strict_cases: the check failed on both bad layouts and passed the good one"
+
+antenna-case:
+	$(call antenna_run,antenna_case_$(CASE),$(ANTENNA_CASES)/$(CASE).gds,$(CASE))

@@ -64,6 +64,7 @@ set name_groups {
   diodes {
     {ANTENNA_* "router antenna repair"}
     {tile_edge_diode_* "tile edge diodes"}
+    {sram_pin_diode_* "SRAM pin diodes"}
   }
 }
 
