@@ -257,3 +257,21 @@ here with the run that showed it and what the flow does about it.
        them as they were. The stage must time the port paths as the flat
        check does.
      - T35, T37
+   * - L16
+     - In the GDS of a clean build of commit 055e1b2 (the flow of run C5),
+       two tile inputs broke the antenna rule, counted with a diode or
+       driver only from the metal layer that joins it to the gate:
+       ``u_tile3/bc_data[25]`` at 362 on Metal4 and ``u_tile3/bc_data[16]``
+       at 261 on Metal3 (limit 200); that build was not repeated. The
+       top's wire and the tile's wire behind the pin form one antenna whose
+       gates lie inside the tile; neither level's ``check_antennas`` sees
+       both halves, sign-off has no such check, and the kit's antenna deck
+       counts the top's diode beside the pin although only a higher metal
+       joins it. An SRAM's own wire behind an input takes up to 41% of the
+       limit in the same way.
+     - A diode beside each gate that a tile input drives, in the tile
+       (``tile_port_antennas.tcl``), and beside each SRAM input pin at the
+       top (``top_tile_antennas.tcl``), each in room made along its row
+       (``diode_sites.tcl``); the strict copy of the deck is an own check
+       on the top's GDS (``antenna-strict``).
+     - C5, C6

@@ -187,7 +187,10 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # 0.13 ns or more at sign-off, so the change repairs setup to 0.25 ns of
 # margin. Hold is repaired to TOP_HOLD_MARGIN, because the hold stage
 # repairs it again on the kit's Liberty and the routed change's extraction.
-repair_timing -setup_margin 0.25 -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+# The repair keeps every buffer: removing one inside the incremental global
+# route left a net whose routing reached no segment at a pin, and the
+# change stopped (GRT-0703, run C6).
+repair_timing -setup_margin 0.25 -hold_margin $::env(TOP_HOLD_MARGIN) -skip_buffer_removal -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
 # front of its endpoint alone.

@@ -140,9 +140,10 @@ read_extraction
 # Setup keeps its margin wherever the hold repair adds delay. Run C3's
 # sign-off read 0.625 ns at two SRAM enables that this stage had left
 # within the macro's 0.595 ns with a margin of 10%, so slew and
-# capacitance keep 20% here.
+# capacitance keep 20% here. Setup repair keeps every buffer, as in the
+# change (GRT-0703 there, run C6).
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
 
 # A hold miss that the repair gives up on (RSZ-0064) gets a delay cell in
