@@ -5,6 +5,68 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
+C6: diodes across the macro edges, the antenna rule on the GDS
+--------------------------------------------------------------
+
+A clean build of commit 055e1b2 (C5's flow) gave a GDS in which two tile
+inputs broke the antenna rule, counted with a diode or driver only from
+the metal layer that joins it to the gate: ``u_tile3/bc_data[25]`` at 362
+on Metal4 and ``u_tile3/bc_data[16]`` at 261 on Metal3 (limit 200). That
+build was not repeated here. C6 is a build of both levels from an empty
+build folder at commits 2e5af5b (diodes, the strict check) and 930cd41
+(the change's repair keeps its buffers), ``make`` of the top's
+``6_final.odb`` with the tile first, then sign-off and the own checks by
+hand, each in the background, from 02:04; at this commit the top's change was in its last step.
+
+Tile. The tile's inputs drive 209 gates after the tree (173 hold delay
+cells, 35 port buffers and the clock's root buffer; ``test_mode`` drives
+none). The first global route, with the diodes set on their gates and
+left to legalization, overflowed (171) with diodes up to 172 um from their
+gates; it is not part of C6's result. With room made along the rows
+(``diode_sites.tcl``, 20 um reach, 40 um push limit)::
+
+    tile_port_antennas: 209 diodes beside the gates of 210 inputs, the farthest 16.56 um from its gate
+    tile_port_antennas: 5504 cells pushed along their rows to make room, by 39.84 um at most
+    tile_port_antennas: inputs that drive no gate: test_mode
+
+Global routing had no overflow, detailed routing took 41 minutes and ended
+with no violation. 177 of the 209 diodes touch their gates and all lie
+within 19.6 um (bounding boxes, on a trial copy of the same step).
+
+Sign-off of the tile, ``--record``::
+
+    figures: ... placed_cells=17778 cell_area_um2=3.6623e+05 wire_length_um=9.1576e+05 power_mw=9.7166 setup_slack_ns=0.31944 hold_slack_ns=0.054033 ...
+    SIGNOFF PASS moment_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS moment_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (--release)
+
+The strict antenna deck on the tile's GDS alone (``antenna-strict-tile``,
+four minutes)::
+
+    PASS antenna_strict_tile: no gate over the limits in .../antenna_strict_tile.lyrdb (31 rules read)
+
+Top. Before global routing::
+
+    top_tile_antennas: 2469 diodes at the tile edges
+    top_tile_antennas: 1816 diodes at the inputs of 6 SRAMs
+    top_tile_antennas: the farthest 50.55 um from its spot, 17295 cells pushed along their rows by 9.60 um at most, 3 left to legalization
+
+Global routing had no overflow (worst setup -0.08 ns on the flow's
+estimate), and detailed routing ended with no violation. The change's
+first pass stopped in its setup repair, which had removed a buffer inside
+the incremental global route (GRT-0703); with ``-skip_buffer_removal``
+(commit 930cd41) the change stage ran again from the routed database:
+
+::
+
+    top_eco: 1449 new or resized cells, 2524 nets routed again
+    top_hold: after slow setup 0.212 hold 0.200, 0 register endpoints under 0.100 ns of hold
+    top_hold: after fast setup 3.080 hold 0.100, 0 register endpoints under 0.100 ns of hold
+    top_eco_antennas: 0 violations after the repair
+    top_eco_sram_pins: 2 buffers for 2 pins over 0.45 ns: u_dot_lut.u_sram.u_macro/A_ADDR[0] 0.541, u_dot_lut.u_sram.u_macro/A_WEN 0.465
+    top_eco_skew: after step round 3 (0 steps): clk 2.178 ns ... to 2.670 ns ..., skew 0.492 ns
+
+The top's sign-off, the strict deck on its GDS and the own checks had not run at this commit.
+
 C5: the clock skew through the hierarchy met, release 1.2
 ---------------------------------------------------------
 

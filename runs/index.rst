@@ -659,6 +659,28 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 834,081
      - clean_run
+   * - C6
+     - tile, from RTL, a diode beside each gate behind the inputs (room made along the rows)
+     - 5458619 (tile RTL of 6471645), flow of 2e5af5b
+     - GDS and sign-off: SIGNOFF PASS (28 checks), release bars pass; strict antenna deck on the tile's GDS passes
+     - +0.319 (sign-off)
+     - 0.0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 366,229
+     - clean_run
+   * - C6
+     - top, from synthesis on tile C6, diodes beside every SRAM input pin; change run again after GRT-0703 with the repair keeping its buffers
+     - 5458619, flow of 930cd41, tile C6
+     - change and its hold, antenna, SRAM pin and skew steps; sign-off not yet run at this commit
+     - 
+     - 0.0
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C5).

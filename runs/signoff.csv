@@ -22,15 +22,15 @@ moment_tile,bench_load_end_ns,141761
 moment_tile,bench_load_start_ns,82030.1
 moment_tile,bench_stall_end_ns,558041
 moment_tile,bench_stall_start_ns,533042
-moment_tile,cell_area_um2,365845
+moment_tile,cell_area_um2,366229
 moment_tile,core_area_um2,541860
 moment_tile,die_area_um2,564159
 moment_tile,excepted_endpoints,0
 moment_tile,exceptions,4
-moment_tile,hold_slack_ns,0.075574
+moment_tile,hold_slack_ns,0.054033
 moment_tile,period_ns,8.333
-moment_tile,power_mw,9.74174
-moment_tile,setup_slack_ns,0.307741
+moment_tile,power_mw,9.71658
+moment_tile,setup_slack_ns,0.319438
 moment_tile,synth_cells,14438
 moment_tile,timed_endpoints,20178
-moment_tile,wire_length_um,916095
+moment_tile,wire_length_um,915757

@@ -14,38 +14,40 @@ SRAMs and the shared ellipse unit, and four copies of the hardened tile
 
 ![Top level after routing, run C5](runs/grain_analyzer_route.png)
 
-Run C5 signs off both levels: `signoff` passes at each level and every one
-of the project's own checks passes. The top `grain_analyzer`: SIGNOFF PASS
-(`signoff run signoff/grain_analyzer.toml`, 30 checks), and its release
-bars pass (31). The tile `moment_tile`: SIGNOFF PASS (28 checks) and release
-bars pass (29), run again in C5 on C3's layout, whose inputs are unchanged. C5
-is C4's layout with one more step of the change on the routed result, which
-brought the clock skew through the hierarchy from 0.641 ns (C4, limit 0.6 ns)
-to 0.482 ns at the slow corner. Run C4, on which release 1.1 is named, is not
-signed off, because that skew missed there. `signoff/pending` is empty.
-Every figure below is C5's unless the table names another source
-(`runs/clean_run.rst`).
+Run C5, on which release 1.2 is named, passed `signoff` at both levels
+and every own check of its day, but a clean build of its commit 055e1b2
+gave a GDS in which two tile inputs break the kit's antenna rule when a
+diode or driver counts only from the metal layer that joins it to the gate
+(362 and 261 against 200; `signoff` has no such check). Run C6 adds a
+diode beside each gate behind the tile's inputs and beside each SRAM input
+pin, and checks the rule on the GDS with a strict copy of the kit's deck
+(`make -C tests/flow antenna-strict`; Hierarchy and layout checks, section
+Antenna rule on the GDS). C6's tile: SIGNOFF PASS (28 checks), release
+bars pass (29), and the strict deck finds no gate over the limit on the
+tile's GDS. C6's top was in the last step of its change at this commit; its sign-off and the strict deck on its GDS had not run, so C6 signs off the tile only so far. `signoff/pending` is empty. Every figure below is
+C5's unless the table names C6 or another source (`runs/clean_run.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C5 (layout of C3) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C6 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C5 |
-| Core clock, tile, slow corner | 8.333 ns | setup +0.308 ns, hold +0.076 ns (sign-off, extracted) | C3 |
+| Core clock, tile, slow corner | 8.333 ns | setup +0.319 ns (slow), hold +0.054 ns (fast) (sign-off, extracted) | C6 |
 | Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.101 ns (fast) (sign-off, extracted) | C5 |
 | Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench, C5 |
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
 | Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C4 |
-| Tile clock insertion | about 1.5 ns | 1.35 ns, skew 0.32 ns (sign-off) | C3 |
+| Tile clock insertion | about 1.5 ns | 1.36 ns, skew 0.32 ns (sign-off) | C6 |
 | Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.694 ns with 0.482 ns of skew over 19,109 sinks at the slow corner, 1.275 ns with 0.306 ns at the fast corner (func and shift); clk_cfg 0.407 and 0.255 ns (own check, sign-off parasitics); C4 missed with 0.641 ns | C5 |
-| Tile cells as placed | about 16,000 | 17,627 routed, 67.5% of the core | C3 |
+| Tile cells as placed | about 16,000 | 17,778 routed, 67.6% of the core | C6 |
 | Top cells of its own | about 18,000 | 38,243 synthesized, 46,424 without fill in 834,081 um2 (the tiles are macros; 2,539 of them are hold buffers) | C5 |
 | Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed, pins as in release 1.0 | C5 |
 | Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.10 mW) | C5 |
-| Static IR drop | 1.5% a level | tile 0.08% (C3), top 0.063% (sign-off) | C5 |
+| Static IR drop | 1.5% a level | tile 0.088% (C6), top 0.063% (sign-off) | C5 |
 | DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C5 |
+| Antenna rule on the GDS, a diode counted from the metal that joins it | ratio 200 | tile: no gate over the limit (own check `antenna-strict-tile`); top: not yet run on C6 | C6 |
 
 The figures are those of run C5's layout. Release 1.0 (commit eedbc8a,
 run C2) was signed off at both levels with the RTL before the repair.
@@ -103,13 +105,14 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-Run C5 signs off both levels. The project's own checks, for what `signoff`
+C5 signs off both levels by `signoff`, but its GDS breaks the antenna rule as the strict deck counts it; C6's tile passes both, and C6's top had not reached sign-off at this commit. The project's own checks, for what `signoff`
 does not measure, are in `tests/flow` (flat timing, clock insertion and
 skew through the hierarchy, tile row and channels, TopMetal2 spacing, cell
-classes, hand-off agreement, pin table), `tests/gatesim` (scan shift through
-every chain, four-state reset) and `tests/power` (stalled to full-load power
-ratio); each was seen to fail on a bad input. On C5 all pass
-(`runs/clean_run.rst`). Clock-path slew has
+classes, the antenna rule on the GDS, hand-off agreement, pin table),
+`tests/gatesim` (scan shift through every chain, four-state reset) and
+`tests/power` (stalled to full-load power ratio); each was seen to fail on
+a bad input. On C5 all but the antenna rule, which did not exist then,
+pass (`runs/clean_run.rst`). Clock-path slew has
 no script, because no constraint file limits it. Known weaknesses that miss
 no target are listed in the design review document (section Findings from
 the layout runs).
