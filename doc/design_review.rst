@@ -275,3 +275,19 @@ here with the run that showed it and what the flow does about it.
        (``diode_sites.tcl``); the strict copy of the deck is an own check
        on the top's GDS (``antenna-strict``).
      - C5, C6
+   * - L17
+     - The strict deck on C6's top GDS found two nets over the limit. The
+       gate ``hold6495`` behind ``u_tile0/bc_data[42]`` read 622.51 on
+       Metal3: the global route's hold repair had put delay cells right
+       behind the tile's pins after the diodes were placed, and 68 of the
+       209 gates behind the inputs had no diode within 20 um in the routed
+       tile. ``loader_entry[2]``, a net of the top's own logic, read
+       200.33 on Metal4, where ``check_antennas`` read 199.61, since it
+       leaves out the cells' own Metal1. At the top, 29 macro-edge spots
+       had no diode of their net within 40 um after the change, 15 SRAM
+       inputs among them with none at all.
+     - The tile's diode script runs again after the global route's repairs
+       (``tile_port_antennas.tcl``), and the change's last step gives each
+       macro-edge spot without its diode a new one and repairs nets within
+       10% of the limit (``top_eco_diodes.tcl``).
+     - C6, C7

@@ -226,6 +226,18 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   no such room exists, legalization places it. Without that limit the SRAM
   pin diodes, some three hundred along a macro edge, push cells up to
   516 um along their rows (a trial on run C6's tile before routing).
+- Diodes at the macro edges again, as the change's last step
+  (``top_eco_diodes.tcl``, step 5_9). The repairs after global routing and
+  the change's steps put buffers between a spot and its diode: on run C6's
+  routed result (a trial of the step) 29 spots had no diode of their net
+  within 40 um, and 15 SRAM inputs, two tile inputs and three gates behind
+  tile outputs none at all. The step gives each
+  spot without a diode of its net within ``TOP_DIODE_REACH`` a new one, in
+  room made along the rows, and routes the changed nets again. It then runs
+  ``repair_antennas`` with a margin of ``TOP_ANTENNA_MARGIN`` (10%), since
+  the rule on the GDS counts the cells' own Metal1, which ``check_antennas``
+  leaves out: C6's ``loader_entry[2]`` read 199.61 in ``check_antennas``
+  and 200.33 in the GDS (limit 200).
 - SRAM registers released. The capture and launch registers in front of
   the SRAM pins stay FIRM through placement and the tree and become
   PLACED when the global-route stage begins (``top_route_prepare.tcl``),
@@ -477,22 +489,34 @@ behind the pin form one antenna, whose gates lie inside the tile. The
 tile's run does not see the top's wire, and the top's run sees no gate
 behind the tile's pin. The rule counts a diode only from the metal layer
 that joins it to the gate, so a diode at the top beside the pin protects
-nothing below the layer on which the tile's wire reaches the pin. Before
-global routing (``PRE_GLOBAL_ROUTE_TCL``, ``tile_port_antennas.tcl``) a
-diode therefore goes beside each gate that a tile input drives: after the
-tree these are the hold delay cells of 173 inputs, the port buffers of 35
-and the clock's root buffer (``test_mode`` drives no gate in the tile).
+nothing below the layer on which the tile's wire reaches the pin. Every
+gate that a tile input drives therefore has a diode of that input within
+``TILE_DIODE_REACH`` (20 um) in the routed tile (``tile_port_antennas.tcl``).
+The script runs twice in the global-route stage:
+
+- Before global routing (``PRE_GLOBAL_ROUTE_TCL``) it gives each such gate
+  its diode. After the tree these gates are the hold delay cells of 173
+  inputs, the port buffers of 35 and the clock's root buffer
+  (``test_mode`` drives no gate in the tile).
+- After the stage's repairs (``POST_GLOBAL_ROUTE_TCL``), on the incremental
+  route, it runs again. The hold repair there puts new delay cells right
+  behind the pins and the design repair adds and removes buffers, so a
+  diode that no longer stands within reach of a gate of its input is
+  removed, and each gate without a diode within reach gets one. A later
+  diode's push can move an earlier diode or its gate away, so the gates
+  are gone over again, three rounds at most. The stage fails if a gate is
+  left without a diode within reach.
 
 The rows along the south edge are 85 to 95% full after the tree. Set on
 their gates and left to legalization, the diodes of run C6's tree land up
 to 172 um away, and their wires overflow the global route (171
 overflows). ``diode_sites.tcl`` makes room instead: it pushes the row's
 cells into the gaps nearest to the gate, no cell further than
-``TILE_DIODE_PUSH`` (40 um) in all, and sets the diode as near to the gate
-as ``TILE_DIODE_REACH`` (20 um) allows. On C6, 177 of the 209 diodes stand
-against their gates and every one within 20 um, and 136 cells moved more
-than 20 um along their rows; with a limit of 20 um some gates found no
-room within 40 um.
+``TILE_DIODE_PUSH`` (40 um) in a pass, and sets the diode as near to the
+gate as the reach allows. On run C7 the first pass placed 209 diodes, the
+farthest 16.56 um from its gate, and pushed 5,504 cells by up to
+39.84 um; the second removed 72 diodes and placed 70, the farthest
+3.78 um from its gate, and pushed 2,218 cells by up to 17.28 um.
 
 Checks
 ------

@@ -464,7 +464,8 @@ cells:
      - the change's ``test_mode`` tree (``top_eco.tcl``)
    * - diodes
      - ``ANTENNA_*``, ``tile_edge_diode_*``, ``sram_pin_diode_*``
-     - the router's antenna repair, ``top_tile_antennas.tcl``
+     - the router's antenna repair, ``top_tile_antennas.tcl``,
+       ``top_eco_diodes.tcl``
 
 A clock buffer whose name is in none of these rows is listed as ``other``.
 

@@ -116,7 +116,7 @@ $(TOP_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/top_clock_detach.tcl flow/scr
   flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
   $(TILE_VIEWS)/clock_insertion.txt $(TOP_WORK)/settings/cts.mk
 $(TOP_STAMPS)/cts.sha: $(TOP_WORK)/settings/cts.mk $(TILE_VIEWS)/clock_insertion.txt
-$(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_route_prepare.tcl flow/scripts/top_tile_antennas.tcl flow/scripts/diode_sites.tcl \
+$(TOP_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/top_fastroute.tcl flow/scripts/top_route_prepare.tcl flow/scripts/top_tile_antennas.tcl flow/scripts/macro_diodes.tcl flow/scripts/diode_sites.tcl \
   flow/scripts/top_route_repair.tcl flow/scripts/top_channel_cells.tcl \
   $(TOP_WORK)/settings/route.mk
 $(TOP_STAMPS)/grt.sha: $(TOP_WORK)/settings/route.mk
@@ -162,7 +162,9 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # once more and every SRAM input whose slew is still near the macro's limit
 # gets a buffer at the macro's edge (top_eco_sram_pins.tcl). That result is
 # extracted again, and clk's latest and earliest leaves are brought within
-# TOP_SKEW_WINDOW of each other (top_eco_skew.tcl). The flow's run target
+# TOP_SKEW_WINDOW of each other (top_eco_skew.tcl). Last, each macro-edge
+# spot that the repairs left without its diode gets a new one, and nets
+# near the antenna limit get diodes (top_eco_diodes.tcl). The flow's run target
 # does not pass on the tool's exit status, so each step's result must exist afterwards. The
 # change's own database is kept as 5_4_eco.odb, so that the cells of the
 # change and of the hold stage can be told apart.
@@ -171,8 +173,9 @@ TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
 $(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
   flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
   flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_sram_pins.tcl flow/scripts/top_eco_skew.tcl \
-  $(TOP_WORK)/settings/eco.mk
-$(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk
+  flow/scripts/top_eco_diodes.tcl flow/scripts/macro_diodes.tcl flow/scripts/diode_sites.tcl \
+  $(TOP_WORK)/settings/eco.mk $(TOP_WORK)/settings/route.mk
+$(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk $(TOP_WORK)/settings/route.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
@@ -202,6 +205,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew run
 	grep -q '^top_eco_skew: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_8_skew.log \
+	  || { rm -f $@; exit 1; }
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_diodes.tcl RUN_LOG_NAME_STEM=5_9_diodes run
+	grep -q '^top_eco_diodes: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_9_diodes.log \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha

@@ -16,7 +16,7 @@ build was not repeated here. C6 is a build of both levels from an empty
 build folder at commits 2e5af5b (diodes, the strict check) and 930cd41
 (the change's repair keeps its buffers), ``make`` of the top's
 ``6_final.odb`` with the tile first, then sign-off and the own checks by
-hand, each in the background, from 02:04; at this commit the top's change was in its last step.
+hand, each in the background, from 02:04.
 
 Tile. The tile's inputs drive 209 gates after the tree (173 hold delay
 cells, 35 port buffers and the clock's root buffer; ``test_mode`` drives
@@ -65,7 +65,41 @@ the incremental global route (GRT-0703); with ``-skip_buffer_removal``
     top_eco_sram_pins: 2 buffers for 2 pins over 0.45 ns: u_dot_lut.u_sram.u_macro/A_ADDR[0] 0.541, u_dot_lut.u_sram.u_macro/A_WEN 0.465
     top_eco_skew: after step round 3 (0 steps): clk 2.178 ns ... to 2.670 ns ..., skew 0.492 ns
 
-The top's sign-off, the strict deck on its GDS and the own checks had not run at this commit.
+Sign-off of the top, ``--record``, with the tile's sign-off of the same
+run in ``build/signoff/moment_tile``::
+
+    figures: ... cell_area_um2=8.3673e+05 wire_length_um=3.9504e+06 power_mw=86.806 period_ns=8.333 setup_slack_ns=0.40273 hold_slack_ns=0.046733 timed_endpoints=28107 exceptions=8 excepted_endpoints=840 ...
+    SIGNOFF PASS grain_analyzer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+A ``--release`` run beside it failed only its record check, because it
+compared with the record that the ``--record`` run was rewriting at the
+same time (``excepted_endpoints: 840, recorded as 830``); every other
+check passed. It was not run again.
+
+The strict deck on the top's GDS (``antenna-strict``, 28 minutes) fails::
+
+    gate in grain_analyzer at (76.940, 982.330): first Ant.b_Metal3, worst 622.51 on Ant.b_Metal3
+    gate in grain_analyzer at (76.940, 984.295): first Ant.b_Metal3, worst 622.51 on Ant.b_Metal3
+    gate in grain_analyzer at (1943.580, 380.470): first Ant.b_Metal4, worst 200.33 on Ant.b_Metal4
+    gate in grain_analyzer at (1943.580, 378.600): first Ant.b_Metal4, worst 200.33 on Ant.b_Metal4
+    FAIL antenna_strict: 4 gates over the limits in .../antenna_strict.lyrdb
+
+(the ratios as the parser now prints them; the run printed them rounded
+to whole numbers). The first two are the gate of ``hold6495`` inside
+``u_tile0``, behind ``bc_data[42]``: the global route's hold repair had
+put the delay cell at the pin after the diodes were placed, and the
+tile's diode for that input stood 120 um away. In C6's routed tile 68 of
+the 209 gates behind the inputs had no diode within 20 um. The other two
+are the input of ``place21605`` on ``loader_entry[2]``, a net of the top's
+own logic, which ``check_antennas`` read at 199.61 on Metal4. Design
+review finding L17; run C7 carries the repair.
+
+The own checks on sign-off's netlists and parasitics pass: flat timing
+(func slow setup +0.034 ns, hold +0.192 ns; func fast hold +0.015 ns),
+clock tree (clk at the func slow corner 2.659 ns of insertion with
+0.478 ns of skew over 19,109 sinks, clk_cfg 2.335 ns with 0.471 ns), tile row, TopMetal2 spacing and cell classes. The scan
+flush, the four-state reset, the power ratio, the hand-off views and the
+pin table were not run on C6.
 
 C5: the clock skew through the hierarchy met, release 1.2
 ---------------------------------------------------------

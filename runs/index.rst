@@ -673,14 +673,14 @@ global and detailed routing. Area is standard-cell area without fill.
    * - C6
      - top, from synthesis on tile C6, diodes beside every SRAM input pin; change run again after GRT-0703 with the repair keeping its buffers
      - 5458619, flow of 930cd41, tile C6
-     - change and its hold, antenna, SRAM pin and skew steps; sign-off not yet run at this commit
-     - 
+     - sign-off: SIGNOFF PASS (30 checks); the strict antenna deck on the GDS fails on two nets (622.51 on Metal3 inside ``u_tile0``, 200.33 on Metal4); own checks that ran pass
+     - +0.403 (sign-off)
      - 0.0
-     - 
+     - +0.047 (sign-off)
      - 0
-     - 0 (router)
-     - 
+     - 0 (router); 0 (sign-off deck)
+     - 836,732
      - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C5).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C6).

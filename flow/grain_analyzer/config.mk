@@ -211,6 +211,11 @@ export TOP_SETUP_MARGIN = 0.2
 export TOP_SKEW_WINDOW = 0.5
 export TOP_SKEW_FAR = 250
 export TOP_SKEW_REACH = 60
+# The last step gives each macro-edge spot that the repairs have left
+# without a diode within TOP_DIODE_REACH um a new one, and repairs every net
+# within TOP_ANTENNA_MARGIN per cent of the antenna limit
+# (flow/scripts/top_eco_diodes.tcl).
+export TOP_ANTENNA_MARGIN = 10
 
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.

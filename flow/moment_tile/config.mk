@@ -89,15 +89,18 @@ export HOLD_SLACK_MARGIN = 0.08
 # wires, and placed before routing they leave no site for the antenna diodes
 # that the router's own repair adds.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Each gate that a tile input drives gets a diode beside it before global
-# routing (flow/scripts/tile_port_antennas.tcl): the top's wire to the pin
-# and the tile's wire behind it form one antenna that only the GDS shows.
-# Each diode stands right beside its gate, or within TILE_DIODE_REACH um,
-# in room that the script makes by pushing the row's cells into their gaps,
-# no cell further than TILE_DIODE_PUSH um in all. The rows along the south
-# edge are 85 to 95% full after the tree: on run C6's tree a limit
-# of 20 um found no room for some gates within 40 um, and 40 um put 177 of
-# the 209 diodes against their gates and all within 20 um.
+# Each gate that a tile input drives has a diode of that input within
+# TILE_DIODE_REACH um (flow/scripts/tile_port_antennas.tcl): the top's wire
+# to the pin and the tile's wire behind it form one antenna that only the
+# GDS shows. The script places the diodes before global routing and runs
+# again after the stage's repairs, which put hold delay cells right behind
+# the pins: on run C6, which placed them only before, 68 of the 209 gates
+# behind the inputs had no diode within 20 um in the routed tile. The diodes
+# go in room that the script makes by pushing the row's cells into their
+# gaps, no cell further than TILE_DIODE_PUSH um in a pass. The rows along
+# the south edge are 85 to 95% full after the tree: on run C6's tree a limit
+# of 20 um found no room for some gates within 40 um.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/tile_port_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/tile_port_antennas.tcl
 export TILE_DIODE_REACH = 20
 export TILE_DIODE_PUSH = 40

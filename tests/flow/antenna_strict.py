@@ -103,7 +103,7 @@ def main():
         x = min(p[0] for p in corners)
         y = min(p[1] for p in corners)
         ratio, category = entry["worst"]
-        shown = "no ratio" if ratio is None else f"{ratio:.0f}"
+        shown = "no ratio" if ratio is None else f"{ratio:.2f}"
         print(f"  gate in {cell} at ({x:.3f}, {y:.3f}): first {entry['first']}, worst {shown} on {category}")
     fail(name, f"{len(gates)} gates over the limits in {args.report}")
 

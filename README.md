@@ -12,7 +12,7 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run C5](runs/grain_analyzer_route.png)
+![Top level after routing, run C6](runs/grain_analyzer_route.png)
 
 Run C5, on which release 1.2 is named, passed `signoff` at both levels
 and every own check of its day, but a clean build of its commit 055e1b2
@@ -22,10 +22,15 @@ diode or driver counts only from the metal layer that joins it to the gate
 diode beside each gate behind the tile's inputs and beside each SRAM input
 pin, and checks the rule on the GDS with a strict copy of the kit's deck
 (`make -C tests/flow antenna-strict`; Hierarchy and layout checks, section
-Antenna rule on the GDS). C6's tile: SIGNOFF PASS (28 checks), release
-bars pass (29), and the strict deck finds no gate over the limit on the
-tile's GDS. C6's top was in the last step of its change at this commit; its sign-off and the strict deck on its GDS had not run, so C6 signs off the tile only so far. `signoff/pending` is empty. Every figure below is
-C5's unless the table names C6 or another source (`runs/clean_run.rst`).
+Antenna rule on the GDS). C6 passes `signoff` at both levels (tile 28
+checks, top 30), but the strict deck finds two nets over the limit in its
+top GDS: a hold delay cell that the global route's repair put behind a tile
+pin after the diodes were placed (622.51 on Metal3), and a net of the top's
+own logic at 200.33 on Metal4. Run C7 places the tile's diodes again after
+those repairs and gives the top's change a last step that restores the
+macro-edge diodes and repairs nets within 10% of the limit; its results
+are not in at this commit. `signoff/pending` is empty. Every figure below
+is C5's unless the table names C6 or another source (`runs/clean_run.rst`).
 
 ## Targets and results
 
@@ -47,7 +52,7 @@ C5's unless the table names C6 or another source (`runs/clean_run.rst`).
 | Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.10 mW) | C5 |
 | Static IR drop | 1.5% a level | tile 0.088% (C6), top 0.063% (sign-off) | C5 |
 | DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C5 |
-| Antenna rule on the GDS, a diode counted from the metal that joins it | ratio 200 | tile: no gate over the limit (own check `antenna-strict-tile`); top: not yet run on C6 | C6 |
+| Antenna rule on the GDS, a diode counted from the metal that joins it | ratio 200 | tile alone: no gate over the limit (own check `antenna-strict-tile`); top: missed, 622.51 on Metal3 at a gate inside `u_tile0` and 200.33 on Metal4 (own check `antenna-strict`) | C6 |
 
 The figures are those of run C5's layout. Release 1.0 (commit eedbc8a,
 run C2) was signed off at both levels with the RTL before the repair.
@@ -105,7 +110,7 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-C5 signs off both levels by `signoff`, but its GDS breaks the antenna rule as the strict deck counts it; C6's tile passes both, and C6's top had not reached sign-off at this commit. The project's own checks, for what `signoff`
+C5 and C6 sign off both levels by `signoff`, but their top GDS breaks the antenna rule as the strict deck counts it; run C7, which carries the repair, had not finished at this commit. The project's own checks, for what `signoff`
 does not measure, are in `tests/flow` (flat timing, clock insertion and
 skew through the hierarchy, tile row and channels, TopMetal2 spacing, cell
 classes, the antenna rule on the GDS, hand-off agreement, pin table),
