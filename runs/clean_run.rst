@@ -5,6 +5,41 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
+C7: the diodes placed again after the repairs
+---------------------------------------------
+
+C7 is a build of the tile from its global route and of the top from its
+floorplan (the tile's abstract changed), at commit 878aea6, with ``make``
+of the tile's views and then of the top's ``6_final.odb``, followed by
+sign-off and the own checks by hand, each in the background, from 15:04.
+The tile's RTL, synthesis, placement and tree are C6's.
+
+Tile. The global-route stage places the input diodes before routing and
+again after its repairs (``tile_port_antennas.tcl``)::
+
+    tile_port_antennas: before global routing, 209 diodes added in 2 rounds and 0 removed, the farthest 16.56 um from its gate
+    tile_port_antennas: after the repairs, 70 diodes added in 3 rounds and 72 removed, the farthest 3.78 um from its gate
+    tile_port_antennas: after the repairs, 2218 cells pushed along their rows to make room, by 17.28 um at most
+    tile_port_antennas: after the repairs, each of the 209 gates behind 210 inputs has a diode within 20 um
+
+(a round that adds nothing ends the count). Global routing had no
+overflow, and detailed routing took 55 minutes and ended with no
+violation. A query of the routed tile found every one of the 209 gates
+with a diode of its input within 20 um. Sign-off, ``--record``::
+
+    figures: ... cell_area_um2=3.6621e+05 wire_length_um=9.1002e+05 power_mw=9.7141 period_ns=8.333 setup_slack_ns=0.29132 hold_slack_ns=0.054305 ...
+    SIGNOFF PASS moment_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS moment_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (--release, after the record)
+
+with 17,774 cells placed (67.6% of the core), clk at 1.369 ns at the slow
+corner with 0.325 ns of skew, and 0.088% of static drop. The strict deck
+on the tile's GDS alone::
+
+    PASS antenna_strict_tile: no gate over the limits in .../antenna_strict_tile.lyrdb (31 rules read)
+
+Top. At this commit the top's change stage was running; its sign-off and
+the strict deck on its GDS had not run.
+
 C6: diodes across the macro edges, the antenna rule on the GDS
 --------------------------------------------------------------
 

@@ -681,6 +681,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 836,732
      - clean_run
+   * - C7
+     - tile, C6's tree, global route and later again; the input diodes placed again after the global route's repairs
+     - 5458619 (tile RTL of 6471645), flow of 878aea6
+     - GDS and sign-off: SIGNOFF PASS (28 checks), release bars pass; strict antenna deck on the tile's GDS passes
+     - +0.291 (sign-off)
+     - 0.0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 366,208
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C6).

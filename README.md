@@ -28,29 +28,31 @@ top GDS: a hold delay cell that the global route's repair put behind a tile
 pin after the diodes were placed (622.51 on Metal3), and a net of the top's
 own logic at 200.33 on Metal4. Run C7 places the tile's diodes again after
 those repairs and gives the top's change a last step that restores the
-macro-edge diodes and repairs nets within 10% of the limit; its results
-are not in at this commit. `signoff/pending` is empty. Every figure below
-is C5's unless the table names C6 or another source (`runs/clean_run.rst`).
+macro-edge diodes and repairs nets within 10% of the limit. C7's tile
+signs off (SIGNOFF PASS, 28 checks; release bars pass) and passes the
+strict deck on its own GDS; C7's top was in its change stage at this
+commit. `signoff/pending` is empty. Every figure below is C5's unless the
+table names C6, C7 or another source (`runs/clean_run.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C5 |
-| Core clock, tile, slow corner | 8.333 ns | setup +0.319 ns (slow), hold +0.054 ns (fast) (sign-off, extracted) | C6 |
+| Core clock, tile, slow corner | 8.333 ns | setup +0.291 ns (slow), hold +0.054 ns (fast) (sign-off, extracted) | C7 |
 | Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.101 ns (fast) (sign-off, extracted) | C5 |
 | Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench, C5 |
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
 | Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C4 |
-| Tile clock insertion | about 1.5 ns | 1.36 ns, skew 0.32 ns (sign-off) | C6 |
+| Tile clock insertion | about 1.5 ns | 1.37 ns, skew 0.33 ns (sign-off) | C7 |
 | Clock insertion and skew through the hierarchy | 4.6 ns, 0.6 ns | clk 2.694 ns with 0.482 ns of skew over 19,109 sinks at the slow corner, 1.275 ns with 0.306 ns at the fast corner (func and shift); clk_cfg 0.407 and 0.255 ns (own check, sign-off parasitics); C4 missed with 0.641 ns | C5 |
-| Tile cells as placed | about 16,000 | 17,778 routed, 67.6% of the core | C6 |
+| Tile cells as placed | about 16,000 | 17,774 routed, 67.6% of the core | C7 |
 | Top cells of its own | about 18,000 | 38,243 synthesized, 46,424 without fill in 834,081 um2 (the tiles are macros; 2,539 of them are hold buffers) | C5 |
 | Top outline | about 3:2 | 2,774.4 x 1,931.6 um (1.44:1), fixed, pins as in release 1.0 | C5 |
 | Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.10 mW) | C5 |
-| Static IR drop | 1.5% a level | tile 0.088% (C6), top 0.063% (sign-off) | C5 |
+| Static IR drop | 1.5% a level | tile 0.088% (C7), top 0.063% (sign-off) | C5 |
 | DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C5 |
 | Antenna rule on the GDS, a diode counted from the metal that joins it | ratio 200 | tile alone: no gate over the limit (own check `antenna-strict-tile`); top: missed, 622.51 on Metal3 at a gate inside `u_tile0` and 200.33 on Metal4 (own check `antenna-strict`) | C6 |
 
