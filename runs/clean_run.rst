@@ -37,8 +37,68 @@ on the tile's GDS alone::
 
     PASS antenna_strict_tile: no gate over the limits in .../antenna_strict_tile.lyrdb (31 rules read)
 
-Top. At this commit the top's change stage was running; its sign-off and
-the strict deck on its GDS had not run.
+Top. Before global routing::
+
+    top_tile_antennas: 2475 diodes at the tile edges
+    top_tile_antennas: 1816 diodes at the inputs of the six SRAMs
+    top_tile_antennas: the farthest 57.89 um from its spot, 17323 cells pushed along their rows by 9.60 um at most, 20 left to legalization
+
+Global routing had no overflow. Detailed routing took 65 minutes; its
+antenna repair found 29 violations and inserted 39 diodes, and it ended
+with no violation and no antenna violation. The change::
+
+    top_eco: 1364 new or resized cells, 2361 nets routed again
+    top_hold: after slow setup 0.175 hold 0.204, 0 register endpoints under 0.100 ns of hold
+    top_hold: after fast setup 2.796 hold 0.100, 0 register endpoints under 0.100 ns of hold
+    top_eco_antennas: 0 violations after the repair
+    top_eco_sram_pins: 2 buffers for 2 pins over 0.45 ns: u_dot_lut.u_sram.u_macro/A_WEN 0.481, u_dot_lut.u_sram.u_macro/A_MEN 0.480
+    top_eco_skew: after step round 2 (0 steps): clk 2.178 ns ... to 2.659 ns ..., skew 0.481 ns
+    top_eco_diodes: 60 spots without a diode within 40 um, 58 diodes added, the farthest 8.53 um from its spot, 690 cells pushed by 5.28 um at most, 0 left to legalization
+    top_eco_diodes: 818 nets routed again
+    top_eco_diodes: repair_antennas at a margin of 10% returned 9
+    top_eco_diodes: 0 spots without a diode within 40 um after the step
+    top_eco_diodes: 0 antenna violations
+
+After the margin repair ``check_antennas`` still found a violation, and
+one round at a margin of 20% inserted two more diodes. The GDS was written
+at 20:29.
+
+Sign-off of the top, ``--record``, with the tile's sign-off of the same
+run in ``build/signoff/moment_tile``, fails one check::
+
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.045504 ns (at least 0), u_window_queue.order_rd[1]$_DFFE_PN0P_/Q to u_ellipse.u_input.group[2].bits[129]$_DFF_P_/D; 1 of 13534 endpoints miss, by 0.0455 ns in all
+    figures: ... cell_area_um2=8.3753e+05 wire_length_um=3.9006e+06 power_mw=86.905 period_ns=8.333 setup_slack_ns=-0.045504 hold_slack_ns=0.073903 timed_endpoints=28099 exceptions=8 excepted_endpoints=824 ...
+    SIGNOFF FAIL grain_analyzer (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+On that path ``_55684_`` (``sg13g2_a221oi_1``) drives 100.8 fF with a
+slew of 2.0 ns and takes 1.69 ns. The hold stage of the change had read
+the slow corner at +0.175 ns of setup on its own extraction; the logs of
+the steps after it (SRAM pins, clock skew, macro-edge diodes) give no
+setup figure. Which of them cost the path its margin was not looked into,
+and no repair was run.
+
+The strict deck on the top's GDS (``antenna-strict``, 25 minutes)::
+
+    gate in grain_analyzer at (893.420, 616.730): first Ant.b_Metal3, worst 202.54 on Ant.b_Metal3
+    gate in grain_analyzer at (893.420, 618.695): first Ant.b_Metal3, worst 202.54 on Ant.b_Metal3
+    gate in grain_analyzer at (2359.565, 223.710): first Ant.b_Metal3, worst 200.34 on Ant.b_Metal3
+    gate in grain_analyzer at (2359.565, 225.155): first Ant.b_Metal3, worst 200.34 on Ant.b_Metal3
+    FAIL antenna_strict: 4 gates over the limits in .../antenna_strict.lyrdb
+
+Each pair is one gate: the input of the hold delay cell ``hold24024`` on
+``rd_data[100]``, and the input of the clock buffer ``clock_structure_271``
+on ``clknet_leaf_79_clk``, both nets of the top's own logic. No gate behind
+a tile pin or an SRAM pin is over the limit. These two nets passed
+``check_antennas`` and its repair at a margin of 10%; why the GDS reads
+them more than 10% above ``check_antennas`` was not looked into.
+
+Own checks on C7: tile row, TopMetal2 spacing and cell classes pass (2,363
+hold buffers); flat timing and the clock tree on sign-off's netlists and
+parasitics were still running at this commit (the fast corner's flat
+timing had passed, hold +0.027 ns). The scan flush, the four-state
+reset, the power ratio, the hand-off views and the pin table were not run
+on C7, and neither was a ``--release`` run of the top.
 
 C6: diodes across the macro edges, the antenna rule on the GDS
 --------------------------------------------------------------

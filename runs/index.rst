@@ -692,6 +692,17 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 366,208
      - clean_run
+   * - C7
+     - top, from the floorplan on tile C7; the change's last step restores the macro-edge diodes and repairs nets within 10% of the antenna limit
+     - 5458619, flow of 878aea6, tile C7
+     - GDS and sign-off: SIGNOFF FAIL, 29 passed, slack failed (one endpoint); the strict antenna deck fails on two nets of the top's logic (202.54 and 200.34 on Metal3)
+     - -0.046 (sign-off)
+     - -0.046 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off deck)
+     - 837,530
+     - clean_run
 
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C6).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C7).

@@ -12,36 +12,44 @@ The design has two levels: the top `grain_analyzer`, with the stream path, six
 SRAMs and the shared ellipse unit, and four copies of the hardened tile
 `moment_tile`, which accumulates the raw moments of its dot rows' windows.
 
-![Top level after routing, run C6](runs/grain_analyzer_route.png)
+![Top level after routing, run C7](runs/grain_analyzer_route.png)
 
 Run C5, on which release 1.2 is named, passed `signoff` at both levels
 and every own check of its day, but a clean build of its commit 055e1b2
 gave a GDS in which two tile inputs break the kit's antenna rule when a
 diode or driver counts only from the metal layer that joins it to the gate
-(362 and 261 against 200; `signoff` has no such check). Run C6 adds a
-diode beside each gate behind the tile's inputs and beside each SRAM input
-pin, and checks the rule on the GDS with a strict copy of the kit's deck
-(`make -C tests/flow antenna-strict`; Hierarchy and layout checks, section
-Antenna rule on the GDS). C6 passes `signoff` at both levels (tile 28
-checks, top 30), but the strict deck finds two nets over the limit in its
-top GDS: a hold delay cell that the global route's repair put behind a tile
-pin after the diodes were placed (622.51 on Metal3), and a net of the top's
-own logic at 200.33 on Metal4. Run C7 places the tile's diodes again after
-those repairs and gives the top's change a last step that restores the
-macro-edge diodes and repairs nets within 10% of the limit. C7's tile
-signs off (SIGNOFF PASS, 28 checks; release bars pass) and passes the
-strict deck on its own GDS; C7's top was in its change stage at this
-commit. `signoff/pending` is empty. Every figure below is C5's unless the
-table names C6, C7 or another source (`runs/clean_run.rst`).
+(362 and 261 against 200; `signoff` has no such check). The flow now
+puts a diode beside each gate behind the tile's inputs, placed before the
+global route and again after its repairs, and beside each tile pin, each
+gate that a tile output drives and each SRAM input pin at the top, where
+the change's last step restores any that the repairs left bare and adds
+diodes to nets within 10% of the limit. The rule is checked on the GDS
+with a strict copy of the kit's deck (`make -C tests/flow antenna-strict`;
+Hierarchy and layout checks, section Antenna rule on the GDS).
+
+Run C7 is the latest build. Its tile signs off (SIGNOFF PASS, 28 checks;
+release bars pass) and passes the strict deck on its own GDS. Its top
+does not sign off: `signoff` fails one check, slack, with one endpoint
+0.046 ns short at the slow corner (`u_window_queue.order_rd[1]` to
+`u_ellipse.u_input.group[2].bits[129]`, through an `a221oi_1` that drives
+101 fF with a 2.0 ns slew). The strict deck on C7's top GDS finds no gate
+over the limit behind a macro edge, but two nets of the top's own logic
+stand just over it: `rd_data[100]` at 202.54 and `clknet_leaf_79_clk` at
+200.34 on Metal3 (limit 200). Runs C5 and C6 sign off both levels by
+`signoff`, but their top GDS breaks the antenna rule as the strict deck
+counts it (C6: 622.51 on Metal3 at a gate inside `u_tile0`). No run so far
+both signs off and passes the strict deck. `signoff/pending`
+is empty. Every figure below is C5's unless the table names C6, C7 or
+another source (`runs/clean_run.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars pass | C5 |
+| Top sign-off | SIGNOFF PASS | C7: SIGNOFF FAIL, slack (one endpoint 0.046 ns short at the slow corner), every other check passes; C5 and C6: SIGNOFF PASS, 30 checks (C5: release bars pass) | C7, C6, C5 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.291 ns (slow), hold +0.054 ns (fast) (sign-off, extracted) | C7 |
-| Core clock, top, slow corner | 8.333 ns | setup +0.434 ns (slow), hold +0.101 ns (fast) (sign-off, extracted) | C5 |
+| Core clock, top, slow corner | 8.333 ns | C7: setup -0.046 ns (slow), hold +0.074 ns (fast); C5: setup +0.434 ns, hold +0.101 ns (sign-off, extracted) | C7, C5 |
 | Flat timing across the hierarchy | met | func slow setup +0.068 ns, hold +0.193 ns; func fast hold +0.047 ns (own check, the kit's Liberty) | C5 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench, C5 |
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
@@ -54,7 +62,7 @@ table names C6, C7 or another source (`runs/clean_run.rst`).
 | Stalled to full-load power | 18% | 16.38% (stalled 12.14 mW, full load 74.10 mW) | C5 |
 | Static IR drop | 1.5% a level | tile 0.088% (C7), top 0.063% (sign-off) | C5 |
 | DRC and LVS | clean | no deck violation and LVS match at both levels (sign-off) | C5 |
-| Antenna rule on the GDS, a diode counted from the metal that joins it | ratio 200 | tile alone: no gate over the limit (own check `antenna-strict-tile`); top: missed, 622.51 on Metal3 at a gate inside `u_tile0` and 200.33 on Metal4 (own check `antenna-strict`) | C6 |
+| Antenna rule on the GDS, a diode counted from the metal that joins it | ratio 200 | tile alone: no gate over the limit (own check `antenna-strict-tile`); top: missed, 202.54 on `rd_data[100]` and 200.34 on `clknet_leaf_79_clk`, both Metal3 (own check `antenna-strict`); C6's top: 622.51 on Metal3 inside `u_tile0` | C7 |
 
 The figures are those of run C5's layout. Release 1.0 (commit eedbc8a,
 run C2) was signed off at both levels with the RTL before the repair.
@@ -112,7 +120,7 @@ Python 3 with pytest (Debian's `python3-pytest`), and the IHP SG13G2 kit in
 
 ## Status
 
-C5 and C6 sign off both levels by `signoff`, but their top GDS breaks the antenna rule as the strict deck counts it; run C7, which carries the repair, had not finished at this commit. The project's own checks, for what `signoff`
+C5 and C6 sign off both levels by `signoff`, but their top GDS breaks the antenna rule as the strict deck counts it. C7's tile signs off and passes it; C7's top misses sign-off by 0.046 ns on one endpoint and the strict deck by two nets of its own logic at 202.54 and 200.34. The project's own checks, for what `signoff`
 does not measure, are in `tests/flow` (flat timing, clock insertion and
 skew through the hierarchy, tile row and channels, TopMetal2 spacing, cell
 classes, the antenna rule on the GDS, hand-off agreement, pin table),
