@@ -94,9 +94,12 @@ a tile pin or an SRAM pin is over the limit. These two nets passed
 them more than 10% above ``check_antennas`` was not looked into.
 
 Own checks on C7: tile row, TopMetal2 spacing and cell classes pass (2,363
-hold buffers); flat timing and the clock tree on sign-off's netlists and
-parasitics were still running at this commit (the fast corner's flat
-timing had passed, hold +0.027 ns). The scan flush, the four-state
+hold buffers). On sign-off's netlists and parasitics, flat timing fails
+at the func slow corner on the same endpoint as sign-off, by more
+(-0.216 ns on the kit's Liberty; hold +0.188 ns), and passes the other
+three (func fast hold +0.027 ns); the clock tree passes: clk 2.646 ns of
+insertion with 0.475 ns of skew over 19,109 sinks at the slow corner,
+clk_cfg 2.214 ns with 0.427 ns. The scan flush, the four-state
 reset, the power ratio, the hand-off views and the pin table were not run
 on C7, and neither was a ``--release`` run of the top.
 
