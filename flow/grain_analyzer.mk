@@ -152,63 +152,129 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # ENGINEERING CHANGE
 # The last timing misses are repaired on the routed database with the
 # parasitics that OpenRCX extracts from it, and the changed nets are routed
-# again. The result takes the place of the flow's copy 5_route.odb. The
-# routed change is extracted again and its hold repaired to TOP_HOLD_MARGIN
-# on that extraction (top_hold.tcl), since the change's own extraction does
-# not see the wires of the nets that it routes. A net that still breaks the
-# antenna rule after that gets a diode at every gate input and is routed
-# alone (top_eco_antennas.tcl), and a buffer whose input still breaks it is
-# replaced by a larger one (top_eco_buffers.tcl). The result is extracted
-# once more and every SRAM input whose slew is still near the macro's limit
-# gets a buffer at the macro's edge (top_eco_sram_pins.tcl). That result is
-# extracted again, and clk's latest and earliest leaves are brought within
-# TOP_SKEW_WINDOW of each other (top_eco_skew.tcl). Last, each macro-edge
-# spot that the repairs left without its diode gets a new one, and nets
-# near the antenna limit get diodes (top_eco_diodes.tcl). The flow's run target
-# does not pass on the tool's exit status, so each step's result must exist afterwards. The
-# change's own database is kept as 5_4_eco.odb, so that the cells of the
-# change and of the hold stage can be told apart.
+# again (top_eco.tcl). The routed change is extracted again and its hold
+# repaired to TOP_HOLD_MARGIN on that extraction (top_hold.tcl), since the
+# change's own extraction does not see the wires of the nets that it routes.
+# A net that still breaks the antenna rule after that gets a diode at every
+# gate input and is routed alone (top_eco_antennas.tcl), and a buffer whose
+# input still breaks it is replaced by a larger one (top_eco_buffers.tcl).
+# The result is extracted once more and every SRAM input whose slew is
+# still near the macro's limit gets a buffer at the macro's edge
+# (top_eco_sram_pins.tcl). That result is extracted again, and clk's latest
+# and earliest leaves are brought within TOP_SKEW_WINDOW of each other
+# (top_eco_skew.tcl). The hold stage then runs once more on a new
+# extraction, so that the steps after its first run leave setup, hold, slew
+# and capacitance repaired. Last, each macro-edge spot that the repairs
+# left without its diode gets a new one, and nets over TOP_ANTENNA_LIMIT
+# get diodes (top_eco_diodes.tcl). The result is extracted and timed in
+# both modes at both corners (top_eco_timing.tcl), and the stage fails on
+# any miss.
+#
+# Every step loads 5_route.odb and writes it back, and its result is kept
+# under the step's name, so that a changed step starts from the result of
+# the one before. The flow's run target does not pass on the tool's exit
+# status, so each step's closing line is looked for in its log.
+TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base
 TOP_ECO_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_3_fillcell.spef
 TOP_HOLD_SPEF := $(TOP_WORK)/objects/ihp-sg13g2/grain_analyzer/base/5_route.spef
-$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
-  flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/top_eco_antennas.tcl \
-  flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl flow/scripts/top_eco_buffers.tcl flow/scripts/top_eco_sram_pins.tcl flow/scripts/top_eco_skew.tcl \
-  flow/scripts/top_eco_diodes.tcl flow/scripts/macro_diodes.tcl flow/scripts/diode_sites.tcl \
-  $(TOP_WORK)/settings/eco.mk $(TOP_WORK)/settings/route.mk
-$(TOP_STAMPS)/eco.sha: $(TOP_WORK)/settings/eco.mk $(TOP_WORK)/settings/route.mk
 $(TOP_WORK)/settings/eco.mk: TOP_SECTIONS := ENGINEERING CHANGE
+TOP_ECO_SETTINGS := $(TOP_WORK)/settings/eco.mk $(TOP_WORK)/settings/route.mk
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
-	rm -f $@ $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef) \
+$(TOP_STAMPS)/eco.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_channel_cells.tcl \
+  flow/scripts/top_port_balance.tcl flow/scripts/top_branch_balance.tcl flow/scripts/kit_liberty.tcl flow/scripts/top_hold.tcl \
+  $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/antennas.sha: STAMP_INPUTS = flow/scripts/top_eco_antennas.tcl $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/buffers.sha: STAMP_INPUTS = flow/scripts/top_eco_buffers.tcl $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/sram_pins.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco_sram_pins.tcl flow/scripts/eco_timing.tcl \
+  $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/skew.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco_skew.tcl flow/scripts/top_branch_balance.tcl \
+  flow/scripts/eco_timing.tcl $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/repair.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_hold.tcl flow/scripts/kit_liberty.tcl \
+  $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/diodes.sha: STAMP_INPUTS = flow/scripts/top_eco_diodes.tcl flow/scripts/macro_diodes.tcl flow/scripts/diode_sites.tcl \
+  flow/scripts/antenna_limit.tcl $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/timing.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco_timing.tcl flow/scripts/kit_liberty.tcl \
+  flow/sdc/grain_analyzer_func.sdc flow/sdc/grain_analyzer_shift.sdc $(TOP_ECO_SETTINGS)
+$(addprefix $(TOP_STAMPS)/,eco.sha antennas.sha buffers.sha sram_pins.sha skew.sha repair.sha diodes.sha timing.sha): $(TOP_ECO_SETTINGS)
+
+# $(call eco_step,STEM,SCRIPT): one step, run on 5_route.odb
+eco_step = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(1) run
+# $(call eco_extract,STEM): OpenRCX on 5_route.odb, in a session of its own
+eco_extract = $(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(1) run \
+  && test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef)
+# $(call eco_input,STEM): the result of the step before becomes 5_route
+define eco_input
+	rm -f $@ $(TOP_HOLD_SPEF) $(TOP_HOLD_SPEF:.spef=_slow.spef) $(TOP_HOLD_SPEF:.spef=_fast.spef)
+	cp $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/$(1).sdc $(TOP_RESULTS)/5_route.sdc
+endef
+# $(call eco_result,STEM,PATTERN): the step's closing line, and its result kept
+define eco_result
+	grep -q '$(2)' $(TOP_LOGS)/$(1).log
+	cp $(TOP_RESULTS)/5_route.odb $@
+	cp $(TOP_RESULTS)/5_route.sdc $(@:.odb=.sdc)
+endef
+
+# The change's own database is kept as 5_4_eco.odb, so that the cells of the
+# change and of the hold stage can be told apart.
+$(TOP_RESULTS)/5_4_hold.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
+	rm -f $@ $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.sdc \
+	  $(TOP_ECO_SPEF) $(TOP_ECO_SPEF:.spef=_slow.spef) $(TOP_ECO_SPEF:.spef=_fast.spef) \
 	  $(TOP_HOLD_SPEF) $(TOP_HOLD_SPEF:.spef=_slow.spef) $(TOP_HOLD_SPEF:.spef=_fast.spef)
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	test -f $(TOP_ECO_SPEF:.spef=_slow.spef) && test -f $(TOP_ECO_SPEF:.spef=_fast.spef)
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $@ && test -f $(TOP_RESULTS)/5_route.sdc
-	cp $@ $(TOP_RESULTS)/5_4_eco.odb
-	$(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_hold_extract run
-	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=5_4_hold run
-	grep -q '^top_hold: written' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_4_hold.log || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_antennas run
-	grep -q '^top_eco_antennas: [0-9]* violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_5_antennas.log \
-	  || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_buffers.tcl RUN_LOG_NAME_STEM=5_6_buffers run
-	grep -q '^top_eco_buffers: 0 violations after the repair' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_6_buffers.log \
-	  || { rm -f $@; exit 1; }
-	$(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract run
-	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_sram_pins.tcl RUN_LOG_NAME_STEM=5_7_sram_pins run
-	grep -q '^top_eco_sram_pins: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_7_sram_pins.log \
-	  || { rm -f $@; exit 1; }
-	$(TOP_ORFS) ECO_EXTRACT_DB=5_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract run
-	test -f $(TOP_HOLD_SPEF:.spef=_slow.spef) && test -f $(TOP_HOLD_SPEF:.spef=_fast.spef) || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew run
-	grep -q '^top_eco_skew: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_8_skew.log \
-	  || { rm -f $@; exit 1; }
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_diodes.tcl RUN_LOG_NAME_STEM=5_9_diodes run
-	grep -q '^top_eco_diodes: 0 antenna violations' $(TOP_WORK)/logs/ihp-sg13g2/grain_analyzer/base/5_9_diodes.log \
-	  || { rm -f $@; exit 1; }
+	$(call eco_step,5_4_eco,top_eco.tcl)
+	test -f $(TOP_RESULTS)/5_route.odb && test -f $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb
+	$(call eco_extract,5_4_hold_extract)
+	$(call eco_step,5_4_hold,top_hold.tcl)
+	$(call eco_result,5_4_hold,^top_hold: written)
+
+$(TOP_RESULTS)/5_5_antennas.odb: $(TOP_RESULTS)/5_4_hold.odb $(TOP_STAMPS)/antennas.sha
+	$(call eco_input,5_4_hold)
+	$(call eco_step,5_5_antennas,top_eco_antennas.tcl)
+	$(call eco_result,5_5_antennas,^top_eco_antennas: [0-9]* violations after the repair)
+
+$(TOP_RESULTS)/5_6_buffers.odb: $(TOP_RESULTS)/5_5_antennas.odb $(TOP_STAMPS)/buffers.sha
+	$(call eco_input,5_5_antennas)
+	$(call eco_step,5_6_buffers,top_eco_buffers.tcl)
+	$(call eco_result,5_6_buffers,^top_eco_buffers: 0 violations after the repair)
+
+$(TOP_RESULTS)/5_7_sram_pins.odb: $(TOP_RESULTS)/5_6_buffers.odb $(TOP_STAMPS)/sram_pins.sha
+	$(call eco_input,5_6_buffers)
+	$(call eco_extract,5_7_extract)
+	$(call eco_step,5_7_sram_pins,top_eco_sram_pins.tcl)
+	$(call eco_result,5_7_sram_pins,^top_eco_sram_pins: 0 antenna violations)
+
+$(TOP_RESULTS)/5_8_skew.odb: $(TOP_RESULTS)/5_7_sram_pins.odb $(TOP_STAMPS)/skew.sha
+	$(call eco_input,5_7_sram_pins)
+	$(call eco_extract,5_8_extract)
+	$(call eco_step,5_8_skew,top_eco_skew.tcl)
+	$(call eco_result,5_8_skew,^top_eco_skew: 0 antenna violations)
+
+$(TOP_RESULTS)/5_9_repair.odb: $(TOP_RESULTS)/5_8_skew.odb $(TOP_STAMPS)/repair.sha
+	$(call eco_input,5_8_skew)
+	$(call eco_extract,5_9_extract)
+	$(call eco_step,5_9_repair,top_hold.tcl)
+	$(call eco_result,5_9_repair,^top_hold: written)
+
+$(TOP_RESULTS)/5_10_diodes.odb: $(TOP_RESULTS)/5_9_repair.odb $(TOP_STAMPS)/diodes.sha
+	$(call eco_input,5_9_repair)
+	$(call eco_step,5_10_diodes,top_eco_diodes.tcl)
+	grep -q '^top_eco_diodes: 0 antenna violations at a cumulative ratio of' $(TOP_LOGS)/5_10_diodes.log
+	$(call eco_result,5_10_diodes,^top_eco_diodes: 0 antenna violations$$)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_10_diodes.odb $(TOP_STAMPS)/timing.sha
+	$(call eco_input,5_10_diodes)
+	$(call eco_extract,5_11_extract)
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_ORFS) ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
+	    RUN_LOG_NAME_STEM=5_11_timing_$${mode}_$$corner run > /dev/null; \
+	  grep '^top_eco_timing:' $(TOP_LOGS)/5_11_timing_$${mode}_$$corner.log; \
+	  grep -q '^top_eco_timing: .*: met$$' $(TOP_LOGS)/5_11_timing_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) clean_finish

@@ -211,11 +211,13 @@ export TOP_SETUP_MARGIN = 0.2
 export TOP_SKEW_WINDOW = 0.5
 export TOP_SKEW_FAR = 250
 export TOP_SKEW_REACH = 60
-# The last step gives each macro-edge spot that the repairs have left
-# without a diode within TOP_DIODE_REACH um a new one, and repairs every net
-# within TOP_ANTENNA_MARGIN per cent of the antenna limit
-# (flow/scripts/top_eco_diodes.tcl).
-export TOP_ANTENNA_MARGIN = 10
+# The last change step gives each macro-edge spot that the repairs have
+# left without a diode within TOP_DIODE_REACH um a new one, and repairs
+# every net over a cumulative antenna ratio of TOP_ANTENNA_LIMIT
+# (flow/scripts/top_eco_diodes.tcl). The limit is 200; 190 leaves room for
+# the gates' own Metal1 and the ports' pins, which check_antennas does not
+# count and the rule on the GDS does (5.2 at most).
+export TOP_ANTENNA_LIMIT = 190
 
 # FINISH
 # The GDS takes the tile's own routed layout and the kit's SRAM layouts.

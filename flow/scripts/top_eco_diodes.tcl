@@ -10,10 +10,11 @@ set block [ord::get_db_block]
 # inputs and three gates behind tile outputs none at all. This last step
 # of the change gives each spot without a diode of its net within
 # TOP_DIODE_REACH um a new one (flow/scripts/macro_diodes.tcl), routes the
-# changed nets again, and then repairs every net whose ratio
-# check_antennas puts within TOP_ANTENNA_MARGIN per cent of the limit.
+# changed nets again, and then repairs every net whose cumulative ratio
+# check_antennas puts over TOP_ANTENNA_LIMIT.
 source [file join [file dirname [info script]] diode_sites.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] antenna_limit.tcl]
 
 proc uncovered_spots {} {
   set bare {}
@@ -43,7 +44,7 @@ puts [format "top_eco_diodes: %d spots without a diode within %s um, %d diodes a
   [llength $before] $::env(TOP_DIODE_REACH) [llength $added] [dict get $macro_diodes::moves farthest] \
   [dict get $macro_diodes::moves pushed] [dict get $macro_diodes::moves largest] [llength $macro_diodes::legalized]]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_diodes_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_10_diodes_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
 if {[llength $added] > 0} {
   # Only the diodes left to legalization may move.
   foreach inst [$block getInsts] {
@@ -81,20 +82,8 @@ if {[llength $added] > 0} {
   global_route -end_incremental
 }
 
-# Nets near the limit. The rule on the GDS counts the cells' own Metal1,
-# which check_antennas leaves out: run C6's loader_entry[2] read 199.61
-# against 200 in check_antennas and 200.33 in the GDS.
-set margin_diodes [repair_antennas -ratio_margin $::env(TOP_ANTENNA_MARGIN)]
-puts "top_eco_diodes: repair_antennas at a margin of $::env(TOP_ANTENNA_MARGIN)% returned $margin_diodes"
-if {$margin_diodes} {
-  detailed_route {*}$route_args
-}
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas -ratio_margin 20
-  detailed_route {*}$route_args
-  incr rounds
-}
+# Nets near the limit (flow/scripts/antenna_limit.tcl)
+antenna_repair top_eco_diodes $::env(TOP_ANTENNA_LIMIT) $route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -123,7 +112,7 @@ if {[catch {
   foreach spot $after {
     puts "top_eco_diodes:   [lindex $spot 5]"
   }
-  set left [check_antennas -report_file $::env(REPORTS_DIR)/5_9_diodes_antennas.log]
+  set left [check_antennas -report_file $::env(REPORTS_DIR)/5_10_diodes_antennas.log]
   puts "top_eco_diodes: $left antenna violations"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -9,6 +9,8 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
+source [file join [file dirname [info script]] eco_timing.tcl]
+eco_timing "top_eco_skew: before the step"
 # The branch balance's procedures read latencies and place steps.
 source [file join [file dirname [info script]] top_branch_balance.tcl]
 

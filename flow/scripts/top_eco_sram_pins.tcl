@@ -9,6 +9,8 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
+source [file join [file dirname [info script]] eco_timing.tcl]
+eco_timing "top_eco_sram_pins: before the step"
 
 # SRAM PINS
 # Nothing routes upright over an SRAM, so a net to a pin on its bottom edge
