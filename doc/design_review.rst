@@ -288,6 +288,21 @@ here with the run that showed it and what the flow does about it.
        inputs among them with none at all.
      - The tile's diode script runs again after the global route's repairs
        (``tile_port_antennas.tcl``), and the change's last step gives each
-       macro-edge spot without its diode a new one and repairs nets within
-       10% of the limit (``top_eco_diodes.tcl``).
+       macro-edge spot without its diode a new one (``top_eco_diodes.tcl``).
      - C6, C7
+   * - L18
+     - On C7's top the strict deck found the input of ``hold24024`` at
+       202.54 and that of ``clock_structure_271`` at 200.34 on Metal3, and
+       sign-off missed setup by 0.046 ns at one endpoint. ``repair_antennas
+       -ratio_margin`` tightens only partial ratios, and the technology LEF
+       gives the metals cumulative ones alone, so the last step's margin of
+       10% repaired nothing; ``check_antennas`` reads the two gates 3.87 and
+       0.69 lower than the GDS does, by their own Metal1. The hold stage
+       had read +0.175 ns of setup, and no later step printed a figure.
+     - The last step repairs at a cumulative limit of 190
+       (``antenna_limit.tcl``). The hold stage runs again after the skew
+       step, and the result is timed with the func and shift constraints at
+       both corners, the stage failing on a miss (``top_eco_timing.tcl``).
+       The tile's repair after detailed routing still works with the margin
+       (``tile_route_antennas.tcl``).
+     - C7, C8

@@ -226,18 +226,45 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   no such room exists, legalization places it. Without that limit the SRAM
   pin diodes, some three hundred along a macro edge, push cells up to
   516 um along their rows (a trial on run C6's tile before routing).
+- The hold stage again (step 5_9). Once the antenna, buffer, SRAM-pin and
+  skew steps are routed, the result is extracted again and
+  ``top_hold.tcl`` runs a second time, so that setup, hold, slew and
+  capacitance keep the stage's margins after those steps as well. On run
+  C7, where the hold stage ran once, its own figure was +0.175 ns of setup
+  at the slow corner and the flat check of the finished top read
+  -0.216 ns. The SRAM-pin and skew steps print setup and hold on their
+  extraction before they start, so the log shows what each step costs.
 - Diodes at the macro edges again, as the change's last step
-  (``top_eco_diodes.tcl``, step 5_9). The repairs after global routing and
+  (``top_eco_diodes.tcl``, step 5_10). The repairs after global routing and
   the change's steps put buffers between a spot and its diode: on run C6's
   routed result (a trial of the step) 29 spots had no diode of their net
   within 40 um, and 15 SRAM inputs, two tile inputs and three gates behind
-  tile outputs none at all. The step gives each
-  spot without a diode of its net within ``TOP_DIODE_REACH`` a new one, in
-  room made along the rows, and routes the changed nets again. It then runs
-  ``repair_antennas`` with a margin of ``TOP_ANTENNA_MARGIN`` (10%), since
-  the rule on the GDS counts the cells' own Metal1, which ``check_antennas``
-  leaves out: C6's ``loader_entry[2]`` read 199.61 in ``check_antennas``
-  and 200.33 in the GDS (limit 200).
+  tile outputs none at all. The step gives each spot without a diode of its
+  net within ``TOP_DIODE_REACH`` a new one, in room made along the rows,
+  and routes the changed nets again.
+- Antenna limit of the last step. The rule on the GDS counts each gate's
+  own Metal1, which ``check_antennas`` leaves out: up to 3.9 of the limit
+  of 200 at a cell input (``sg13g2_dlygate4sd3_1``) and up to 1.3 more at a
+  port's pin. ``repair_antennas -ratio_margin`` tightens only the partial
+  ratios, and the technology LEF gives the metals a cumulative ratio alone,
+  so a margin given that way changes nothing. The last step therefore
+  lowers the cumulative ratio of every metal to ``TOP_ANTENNA_LIMIT``
+  (190) for its repair (``antenna_limit.tcl``), repairs and routes again
+  until nothing is over it, and puts the limit back before the database is
+  written. Run C7's top, repaired at the limit itself, held two gates over
+  it in the GDS: ``hold24024`` at 202.54 and ``clock_structure_271`` at
+  200.34 on Metal3, 3.87 and 0.69 above their reading in
+  ``check_antennas``.
+- Timing of the change. The result of the last step is extracted and
+  timed at the slow and fast corners with the project's func and shift
+  constraints and the kit's Liberty (``top_eco_timing.tcl``, one session
+  each), and the stage fails on any setup or hold miss or any slew or
+  capacitance violation. With the tile's clock cut to 7.8 ns the check
+  failed on the tile's routed database (setup -0.167 ns at 32 endpoints).
+- Saved steps. Each step of the change loads ``5_route.odb`` and writes it
+  back, and make keeps its result under the step's name (``5_4_hold`` to
+  ``5_10_diodes``) with a content stamp of the scripts that it reads, so
+  that a changed step starts from the result of the one before.
 - SRAM registers released. The capture and launch registers in front of
   the SRAM pins stay FIRM through placement and the tree and become
   PLACED when the global-route stage begins (``top_route_prepare.tcl``),
@@ -517,6 +544,14 @@ gate as the reach allows. On run C7 the first pass placed 209 diodes, the
 farthest 16.56 um from its gate, and pushed 5,504 cells by up to
 39.84 um; the second removed 72 diodes and placed 70, the farthest
 3.78 um from its gate, and pushed 2,218 cells by up to 17.28 um.
+
+After detailed routing the tile runs ``repair_antennas -ratio_margin 10``
+until it finds nothing (``tile_route_antennas.tcl``). That margin reaches
+only partial ratios, which the technology LEF does not give the metals, so
+the step repairs at the limit of 200 itself, as the flow's own repair
+before it does, and does not cover the gates' own Metal1 that the rule on
+the GDS counts. ``check_antennas`` with the cumulative ratio of every metal
+lowered to 190 finds no net of run C8's tile over it.
 
 Checks
 ------
