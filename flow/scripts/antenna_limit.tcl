@@ -6,7 +6,7 @@
 # gives the metals a cumulative ratio alone, so the cumulative limit of each
 # metal is lowered to LIMIT for the repair and put back before the database
 # is written. Diodes go in, and the changed nets are routed again, until a
-# repair at that limit finds nothing.
+# check at that limit finds nothing.
 proc antenna_repair {label limit route_args} {
   set tech [[ord::get_db] getTech]
   set rules {}
@@ -19,12 +19,15 @@ proc antenna_repair {label limit route_args} {
     $rule setCAR $limit
   }
 
+  # The repair's return value stayed true after a round that found nothing
+  # (a trial on run C8's tile), so the check decides each round.
   set rounds 0
-  while {[repair_antennas -diode_only]} {
+  while {[check_antennas] > 0} {
     incr rounds
     if {$rounds > 4} {
       utl::error FLW 898 "$label: nets over the antenna ratio of $limit after four rounds of repair"
     }
+    repair_antennas -diode_only
     detailed_route {*}$route_args
   }
   set left [check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log]
