@@ -5,6 +5,56 @@ A clean run is ``make signoff`` in a fresh clone of the repository with an
 empty build folder: both levels from RTL to GDS, the change stage included,
 ``signoff`` on each level, and the project's own checks.
 
+C8: the antenna limit lowered to 190, the change's steps timed
+--------------------------------------------------------------
+
+C8 is a build from an empty folder at commits 19aa594 (tile) and 15703fc
+(top's change), with ``make`` in stages from 14:24. The tile is C7's cell
+for cell: ``signoff`` by hand gave SIGNOFF PASS with C7's figures (setup
++0.291 ns, hold +0.054 ns, 366,210 um2), and the strict deck passes on its
+GDS. ``check_antennas`` with every metal's cumulative ratio lowered to 190
+finds no net of the tile over it. The tile's hook repairs with
+``-ratio_margin 10``, which on IHP's metals changes nothing.
+
+The change's last step repaired at a cumulative limit of 190::
+
+    top_eco_diodes: 0 antenna violations at a cumulative ratio of 190 after 1 rounds of repair
+
+Setup, as each step read it on a fresh extraction (slow corner, kit's
+Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup (ns)
+   * - hold stage, after, on its estimate of the new nets
+     - +0.175
+   * - after the hold stage, antenna and buffer steps (extracted)
+     - -0.039
+   * - after the SRAM-pin step
+     - -0.039
+   * - after the skew step (2 leaves moved, 4 steps)
+     - -0.204
+   * - hold stage again, after, on its estimate
+     - +0.195
+   * - after the diodes, extracted (``top_eco_timing.tcl``)
+     - -0.106
+
+The final check failed, so the stage stopped before the GDS::
+
+    top_eco_timing: func slow: setup -0.106 ns (1 endpoints failing), hold 0.254 ns (0 failing), 0 slew and 0 capacitance violations
+    top_eco_timing: func fast: met (hold 0.027 ns)
+    top_eco_timing: shift slow: met
+    top_eco_timing: shift fast: met
+
+The endpoint is C7's, ``u_window_queue.order_rd[1]`` to
+``u_ellipse.u_input.group[2].bits[129]``. Two causes show: the hold
+stage's own figure, on the placement estimate of the nets it routes,
+reads 0.2 to 0.3 ns better than the routed extraction, and the skew step
+costs 0.165 ns. Neither is mended yet. No GDS, sign-off of the top,
+strict deck on the top or later own check ran on C8.
+
 C7: the diodes placed again after the repairs
 ---------------------------------------------
 
