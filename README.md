@@ -22,25 +22,24 @@ diode or driver counts only from the metal layer that joins it to the gate
 puts a diode beside each gate behind the tile's inputs, placed before the
 global route and again after its repairs, and beside each tile pin, each
 gate that a tile output drives and each SRAM input pin at the top, where
-the change's last step restores any that the repairs left bare and adds
-diodes to nets within 10% of the limit. The rule is checked on the GDS
+the change's last step restores any that the repairs left bare and
+repairs every net over a cumulative ratio of 190. The rule is checked on the GDS
 with a strict copy of the kit's deck (`make -C tests/flow antenna-strict`;
 Hierarchy and layout checks, section Antenna rule on the GDS).
 
-Run C7 is the latest build. Its tile signs off (SIGNOFF PASS, 28 checks;
-release bars pass) and passes the strict deck on its own GDS. Its top
-does not sign off: `signoff` fails one check, slack, with one endpoint
-0.046 ns short at the slow corner (`u_window_queue.order_rd[1]` to
-`u_ellipse.u_input.group[2].bits[129]`, through an `a221oi_1` that drives
-101 fF with a 2.0 ns slew). The strict deck on C7's top GDS finds no gate
-over the limit behind a macro edge, but two nets of the top's own logic
-stand just over it: `rd_data[100]` at 202.54 and `clknet_leaf_79_clk` at
-200.34 on Metal3 (limit 200). Runs C5 and C6 sign off both levels by
-`signoff`, but their top GDS breaks the antenna rule as the strict deck
-counts it (C6: 622.51 on Metal3 at a gate inside `u_tile0`). No run so far
-both signs off and passes the strict deck. `signoff/pending`
-is empty. Every figure below is C5's unless the table names C6, C7 or
-another source (`runs/clean_run.rst`).
+The design is not signed off. Run C8 (commits 19aa594 and 15703fc) is the
+latest build. Its tile is C7's and signs off; its top's change repairs
+every net over a cumulative antenna ratio of 190, but the change's timing
+check stops it before the GDS at -0.106 ns of setup at the slow corner
+(`u_window_queue.order_rd[1]` to `u_ellipse.u_input.group[2].bits[129]`),
+so no top GDS was written. The last finished layout is run C7, at
+commit 878aea6: its tile signs off and passes the strict deck; its top
+misses sign-off's slack by 0.046 ns at the same endpoint, and two nets of
+its own logic stand over the strict rule (202.54 and 200.34 on Metal3).
+Runs C5 and C6 sign off both levels by `signoff`, but their top GDS breaks
+the antenna rule as the strict deck counts it. The open misses stand in
+`signoff/pending`. Every figure below is C5's unless the table names C6,
+C7 or another source (`runs/clean_run.rst`).
 
 ## Targets and results
 
