@@ -166,9 +166,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.
 # extraction, so that the steps after its first run leave setup, hold, slew
 # and capacitance repaired. Last, each macro-edge spot that the repairs
 # left without its diode gets a new one, and nets over TOP_ANTENNA_LIMIT
-# get diodes (top_eco_diodes.tcl). The result is extracted and timed in
-# both modes at both corners (top_eco_timing.tcl), and the stage fails on
-# any miss.
+# get diodes (top_eco_diodes.tcl). Setup is then repaired on the
+# extraction of that result by sizing alone (top_eco_setup.tcl). The result
+# is extracted and timed in both modes at both corners (top_eco_timing.tcl),
+# and the stage fails on any miss.
 #
 # Every step loads 5_route.odb and writes it back, and its result is kept
 # under the step's name, so that a changed step starts from the result of
@@ -193,9 +194,11 @@ $(TOP_STAMPS)/repair.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scrip
   $(TOP_ECO_SETTINGS)
 $(TOP_STAMPS)/diodes.sha: STAMP_INPUTS = flow/scripts/top_eco_diodes.tcl flow/scripts/macro_diodes.tcl flow/scripts/diode_sites.tcl \
   flow/scripts/antenna_limit.tcl $(TOP_ECO_SETTINGS)
+$(TOP_STAMPS)/setup.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco_setup.tcl flow/scripts/kit_liberty.tcl \
+  flow/scripts/eco_timing.tcl flow/scripts/antenna_limit.tcl $(TOP_ECO_SETTINGS)
 $(TOP_STAMPS)/timing.sha: STAMP_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/top_eco_timing.tcl flow/scripts/kit_liberty.tcl \
   flow/sdc/grain_analyzer_func.sdc flow/sdc/grain_analyzer_shift.sdc $(TOP_ECO_SETTINGS)
-$(addprefix $(TOP_STAMPS)/,eco.sha antennas.sha buffers.sha sram_pins.sha skew.sha repair.sha diodes.sha timing.sha): $(TOP_ECO_SETTINGS)
+$(addprefix $(TOP_STAMPS)/,eco.sha antennas.sha buffers.sha sram_pins.sha skew.sha repair.sha diodes.sha setup.sha timing.sha): $(TOP_ECO_SETTINGS)
 
 # $(call eco_step,STEM,SCRIPT): one step, run on 5_route.odb
 eco_step = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(1) run
@@ -264,15 +267,21 @@ $(TOP_RESULTS)/5_10_diodes.odb: $(TOP_RESULTS)/5_9_repair.odb $(TOP_STAMPS)/diod
 	grep -q '^top_eco_diodes: 0 antenna violations at a cumulative ratio of' $(TOP_LOGS)/5_10_diodes.log
 	$(call eco_result,5_10_diodes,^top_eco_diodes: 0 antenna violations$$)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_10_diodes.odb $(TOP_STAMPS)/timing.sha
+$(TOP_RESULTS)/5_11_setup.odb: $(TOP_RESULTS)/5_10_diodes.odb $(TOP_STAMPS)/setup.sha
 	$(call eco_input,5_10_diodes)
 	$(call eco_extract,5_11_extract)
+	$(call eco_step,5_11_setup,top_eco_setup.tcl)
+	$(call eco_result,5_11_setup,^top_eco_setup: 0 antenna violations)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_11_setup.odb $(TOP_STAMPS)/timing.sha
+	$(call eco_input,5_11_setup)
+	$(call eco_extract,5_12_extract)
 	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  $(TOP_ORFS) ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_timing.tcl \
-	    RUN_LOG_NAME_STEM=5_11_timing_$${mode}_$$corner run > /dev/null; \
-	  grep '^top_eco_timing:' $(TOP_LOGS)/5_11_timing_$${mode}_$$corner.log; \
-	  grep -q '^top_eco_timing: .*: met$$' $(TOP_LOGS)/5_11_timing_$${mode}_$$corner.log || status=1; \
+	    RUN_LOG_NAME_STEM=5_12_timing_$${mode}_$$corner run > /dev/null; \
+	  grep '^top_eco_timing:' $(TOP_LOGS)/5_12_timing_$${mode}_$$corner.log; \
+	  grep -q '^top_eco_timing: .*: met$$' $(TOP_LOGS)/5_12_timing_$${mode}_$$corner.log || status=1; \
 	done; done; \
 	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
