@@ -255,7 +255,15 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   it in the GDS: ``hold24024`` at 202.54 and ``clock_structure_271`` at
   200.34 on Metal3, 3.87 and 0.69 above their reading in
   ``check_antennas``.
-- Timing of the change. The result of the last step is extracted and
+- Setup on the routed result (step 5_11). The hold stage times the nets
+  that it routes on the placement estimate, which on run C8 read 0.2 to
+  0.3 ns better than their extraction, and the skew step moved leaves after
+  it (-0.039 to -0.204 ns). ``top_eco_setup.tcl`` therefore repairs setup
+  to 0.1 ns on the extraction of the diodes' result by sizing and pin
+  swaps alone, so that the wires and their extraction stay, routes the
+  nets of the resized cells again and repairs antennas at the lowered
+  limit.
+- Timing of the change (step 5_12). The result of the last step is extracted and
   timed at the slow and fast corners with the project's func and shift
   constraints and the kit's Liberty (``top_eco_timing.tcl``, one session
   each), and the stage fails on any setup or hold miss or any slew or
@@ -263,7 +271,7 @@ The top follows the same scheme in ``flow/grain_analyzer.mk``, from
   failed on the tile's routed database (setup -0.167 ns at 32 endpoints).
 - Saved steps. Each step of the change loads ``5_route.odb`` and writes it
   back, and make keeps its result under the step's name (``5_4_hold`` to
-  ``5_10_diodes``) with a content stamp of the scripts that it reads, so
+  ``5_11_setup``) with a content stamp of the scripts that it reads, so
   that a changed step starts from the result of the one before.
 - SRAM registers released. The capture and launch registers in front of
   the SRAM pins stay FIRM through placement and the tree and become
