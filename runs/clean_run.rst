@@ -41,19 +41,33 @@ Liberty):
    * - after the diodes, extracted (``top_eco_timing.tcl``)
      - -0.106
 
-The final check failed, so the stage stopped before the GDS::
+The first timing check, at commit 15703fc, failed and stopped the stage
+before the GDS::
 
     top_eco_timing: func slow: setup -0.106 ns (1 endpoints failing), hold 0.254 ns (0 failing), 0 slew and 0 capacitance violations
-    top_eco_timing: func fast: met (hold 0.027 ns)
-    top_eco_timing: shift slow: met
-    top_eco_timing: shift fast: met
 
 The endpoint is C7's, ``u_window_queue.order_rd[1]`` to
 ``u_ellipse.u_input.group[2].bits[129]``. Two causes show: the hold
 stage's own figure, on the placement estimate of the nets it routes,
 reads 0.2 to 0.3 ns better than the routed extraction, and the skew step
-costs 0.165 ns. Neither is mended yet. No GDS, sign-off of the top,
-strict deck on the top or later own check ran on C8.
+costs 0.165 ns. Commit ae78700 added a step that repairs setup on the
+extraction of the diodes' result by sizing alone (``top_eco_setup.tcl``,
+5_11); ``make`` then ran that step and the ones after it from the saved
+5_10 result::
+
+    top_eco_setup: before: slow setup -0.106 ns, hold 0.254 ns
+    top_eco_setup: after, on the extraction: slow setup 0.115 ns, hold 0.254 ns
+    top_eco_setup: _33439_ sg13g2_nor2_1 to sg13g2_nor2_2
+    top_eco_setup: 0 antenna violations at a cumulative ratio of 190 after 0 rounds of repair
+    top_eco_timing: func slow: setup 0.057 ns (0 endpoints failing), hold 0.253 ns (0 failing), 0 slew and 0 capacitance violations
+    top_eco_timing: func fast: setup 2.826 ns (0 endpoints failing), hold 0.027 ns (0 failing), 0 slew and 0 capacitance violations
+    top_eco_timing: shift slow: met (setup 12.379 ns, hold 0.253 ns)
+    top_eco_timing: shift fast: met (setup 17.261 ns, hold 0.027 ns)
+
+The top's GDS was written at 20:37. Every step's router ended with no
+violation. The sizing step's own figure (+0.115 ns) and the extraction
+after its routing (+0.057 ns) differ by 0.06 ns, since the resized
+cell's three nets were routed again.
 
 C7: the diodes placed again after the repairs
 ---------------------------------------------
