@@ -27,19 +27,22 @@ repairs every net over a cumulative ratio of 190. The rule is checked on the GDS
 with a strict copy of the kit's deck (`make -C tests/flow antenna-strict`;
 Hierarchy and layout checks, section Antenna rule on the GDS).
 
-The design is not signed off. Run C8 (commits 19aa594 and 15703fc) is the
-latest build. Its tile is C7's and signs off; its top's change repairs
-every net over a cumulative antenna ratio of 190, but the change's timing
-check stops it before the GDS at -0.106 ns of setup at the slow corner
-(`u_window_queue.order_rd[1]` to `u_ellipse.u_input.group[2].bits[129]`),
-so no top GDS was written. The last finished layout is run C7, at
-commit 878aea6: its tile signs off and passes the strict deck; its top
-misses sign-off's slack by 0.046 ns at the same endpoint, and two nets of
-its own logic stand over the strict rule (202.54 and 200.34 on Metal3).
-Runs C5 and C6 sign off both levels by `signoff`, but their top GDS breaks
-the antenna rule as the strict deck counts it. The open misses stand in
-`signoff/pending`. Every figure below is C5's unless the table names C6,
-C7 or another source (`runs/clean_run.rst`).
+The design is not signed off: no `make signoff` has yet run from an
+empty build folder at one commit with every check passing. Run C8 is the
+latest build, from an empty folder, with the tile at commit 19aa594 and
+the top's change at ae78700 (its last step, setup on the routed result,
+joined while the run stood at the change's timing check, and `make` ran
+it and the steps after it from the saved result before it). Its tile is
+C7's cell for cell and signs off. On its top the strict deck passes with
+the tiles in the GDS, the change's own timing check is met in both modes
+at both corners, and flat timing passes (func slow setup +0.032 ns,
+func fast hold +0.027 ns). Its sign-off of the top was run by hand; its
+slack check failed only on a stale pending row, every timing item
+passing (`runs/clean_run.rst`). The scan flush, the four-state reset, the
+power ratio, the hand-off views, the pin table and a `--release` run
+were not run on C8. The last layout before it is run C7, at commit
+878aea6. Every figure below is C5's unless the table names C6, C7, C8 or
+another source.
 
 ## Targets and results
 
