@@ -69,6 +69,34 @@ violation. The sizing step's own figure (+0.115 ns) and the extraction
 after its routing (+0.057 ns) differ by 0.06 ns, since the resized
 cell's three nets were routed again.
 
+The strict deck on the top's GDS, with the tiles and SRAMs in it
+(``antenna-strict``, 4 threads)::
+
+    PASS antenna_strict: no gate over the limits in .../antenna_strict.lyrdb (31 rules read)
+
+Sign-off of the top, by hand with ``--record`` and the tile's sign-off of
+the same run in ``build/signoff/moment_tile``, found every check that it
+had reported by 21:46 passing but slack, which failed only on its pending
+item: signoff/pending still held the row of C7's miss, and nothing failed
+under it, so the row was removed. On sign-off's netlists and
+parasitics::
+
+    PASS flat timing func slow: setup WNS 0.032 ns TNS 0.000 ns, 0 failing endpoints; hold WNS 0.188 ns
+    PASS flat timing func fast: setup WNS 2.856 ns TNS 0.000 ns, 0 failing endpoints; hold WNS 0.027 ns
+    PASS flat timing shift slow: setup WNS 12.378 ns; hold WNS 0.188 ns
+    PASS flat timing shift fast: setup WNS 17.261 ns; hold WNS 0.027 ns
+    PASS clock clk at func slow: insertion 2.648 ns (limit 4.6), skew 0.464 ns (limit 0.6) over 19109 sinks
+    PASS clock clk_cfg at func slow: insertion 2.213 ns (limit 4.6), skew 0.427 ns (limit 0.6) over 100 sinks
+
+Not run on C8: ``make signoff`` as one command, the tile row, TopMetal2
+spacing and cell-class checks, the scan flush, the four-state reset, the
+power ratio, the hand-off views, the pin table and a ``--release`` run.
+The tile's hook after detailed routing still repaired with
+``-ratio_margin 10``, which changes nothing on IHP's metals, and its loop
+reads the repair's return value, which a trial showed to stay true after
+an empty round; on C8's tile it found nothing at the limit of 200 and
+ended after no round.
+
 C7: the diodes placed again after the repairs
 ---------------------------------------------
 

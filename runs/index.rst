@@ -704,5 +704,27 @@ global and detailed routing. Area is standard-cell area without fill.
      - 837,530
      - clean_run
 
+   * - C8
+     - tile, from an empty build folder; C7's tile cell for cell
+     - 19aa594
+     - GDS and sign-off by hand: SIGNOFF PASS (29 checks); strict antenna deck on the tile's GDS passes; no net over a cumulative ratio of 190 in ``check_antennas``
+     - +0.291 (sign-off)
+     - 0.0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (router)
+     - 366,210
+     - clean_run
+   * - C8
+     - top, from synthesis on tile C8; antennas repaired at a cumulative limit of 190, the hold stage again after the skew step, setup by sizing on the routed result, the change timed in both modes
+     - ae78700, tile C8
+     - GDS; strict antenna deck on the top's GDS passes; flat timing and clock tree pass; sign-off by hand: slack failed only on a stale pending row
+     - +0.032 (flat)
+     - 0.0
+     - +0.027 (flat, fast)
+     - 0
+     - 0 (router)
+     - see clean_run
+     - clean_run
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
-``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C7).
+``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C8).
