@@ -703,7 +703,6 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router); 0 (sign-off deck)
      - 837,530
      - clean_run
-
    * - C8
      - tile, from an empty build folder; C7's tile cell for cell
      - 19aa594
@@ -726,5 +725,6 @@ global and detailed routing. Area is standard-cell area without fill.
      - 0 (router)
      - see clean_run
      - clean_run
+
 Pictures: ``moment_tile_place.png`` (R3), ``moment_tile_route.png`` (B4),
 ``grain_analyzer_place.png`` (T4) and ``grain_analyzer_route.png`` (C8).
