@@ -303,6 +303,6 @@ here with the run that showed it and what the flow does about it.
        (``antenna_limit.tcl``). The hold stage runs again after the skew
        step, and the result is timed with the func and shift constraints at
        both corners, the stage failing on a miss (``top_eco_timing.tcl``).
-       The tile's repair after detailed routing still works with the margin
+       The tile repairs at the same limit after detailed routing
        (``tile_route_antennas.tcl``).
      - C7, C8

@@ -553,13 +553,12 @@ farthest 16.56 um from its gate, and pushed 5,504 cells by up to
 39.84 um; the second removed 72 diodes and placed 70, the farthest
 3.78 um from its gate, and pushed 2,218 cells by up to 17.28 um.
 
-After detailed routing the tile runs ``repair_antennas -ratio_margin 10``
-until it finds nothing (``tile_route_antennas.tcl``). That margin reaches
-only partial ratios, which the technology LEF does not give the metals, so
-the step repairs at the limit of 200 itself, as the flow's own repair
-before it does, and does not cover the gates' own Metal1 that the rule on
-the GDS counts. ``check_antennas`` with the cumulative ratio of every metal
-lowered to 190 finds no net of run C8's tile over it.
+After detailed routing the tile repairs every net over a cumulative
+antenna ratio of ``TILE_ANTENNA_LIMIT`` (190), as the top's last change
+step does (``tile_route_antennas.tcl``, ``antenna_limit.tcl``). Run C8's
+tile was routed before this step and repaired at the limit of 200;
+``check_antennas`` with every metal's cumulative ratio lowered to 190
+finds no net of it over that.
 
 Checks
 ------

@@ -45,7 +45,7 @@ $(TILE_STAMPS)/cts.sha: STAMP_INPUTS = flow/scripts/post_cts_repair.tcl flow/scr
 $(TILE_STAMPS)/cts.sha: $(TILE_WORK)/settings/cts.mk
 $(TILE_STAMPS)/grt.sha: STAMP_INPUTS = flow/scripts/tile_fastroute.tcl flow/scripts/tile_port_antennas.tcl flow/scripts/diode_sites.tcl $(TILE_WORK)/settings/route.mk
 $(TILE_STAMPS)/grt.sha: $(TILE_WORK)/settings/route.mk
-$(TILE_STAMPS)/route.sha: STAMP_INPUTS = flow/scripts/tile_route_antennas.tcl flow/scripts/antenna_margin.tcl $(TILE_WORK)/settings/route.mk
+$(TILE_STAMPS)/route.sha: STAMP_INPUTS = flow/scripts/tile_route_antennas.tcl flow/scripts/antenna_limit.tcl $(TILE_WORK)/settings/route.mk
 
 # STAGES
 # ORFS tracks its own stage databases by date, counts the configuration file
@@ -102,7 +102,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/grt.sha
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_STAMPS)/route.sha
 	rm -f $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_3_fillcell.odb
 	$(TILE_ORFS) do-5_2_route
-	grep -q '^tile_route_antennas: no net within' $(TILE_WORK)/logs/ihp-sg13g2/moment_tile/base/5_2_route.log
+	grep -q '^tile_route_antennas: 0 antenna violations at a cumulative ratio' $(TILE_WORK)/logs/ihp-sg13g2/moment_tile/base/5_2_route.log
 	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb

@@ -104,8 +104,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/tile_port_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/tile_port_antennas.tcl
 export TILE_DIODE_REACH = 20
 export TILE_DIODE_PUSH = 40
-# After detailed routing, every net within TILE_ANTENNA_MARGIN per cent of
-# the antenna limit gets a diode (flow/scripts/antenna_margin.tcl), because
+# After detailed routing, every net over a cumulative antenna ratio of
+# TILE_ANTENNA_LIMIT gets a diode (flow/scripts/antenna_limit.tcl), because
 # the rule on the GDS also counts each gate's own Metal1.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/tile_route_antennas.tcl
-export TILE_ANTENNA_MARGIN = 10
+export TILE_ANTENNA_LIMIT = 190

@@ -1,2 +1,2 @@
-source [file join [file dirname [info script]] antenna_margin.tcl]
-antenna_margin tile_route_antennas $::env(TILE_ANTENNA_MARGIN) $::all_args
+source [file join [file dirname [info script]] antenna_limit.tcl]
+antenna_repair tile_route_antennas $::env(TILE_ANTENNA_LIMIT) $::all_args
