@@ -40,7 +40,9 @@ func fast hold +0.027 ns). Its sign-off of the top was run by hand; its
 slack check failed only on a stale pending row, every timing item
 passing (`runs/clean_run.rst`). The scan flush, the four-state reset, the
 power ratio, the hand-off views, the pin table and a `--release` run
-were not run on C8. The last layout before it is run C7, at commit
+were not run on C8. The tile's repair after detailed routing changed to
+the top's limit of 190 after C8 (commit bbcc0a8) and is not yet laid out.
+The last layout before it is run C7, at commit
 878aea6. Every figure below is C5's unless the table names C6, C7, C8 or
 another source.
 
