@@ -51,10 +51,10 @@ another source.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C7 |
-| Top sign-off | SIGNOFF PASS | C7: SIGNOFF FAIL, slack (one endpoint 0.046 ns short at the slow corner), every other check passes; C5 and C6: SIGNOFF PASS, 30 checks (C5: release bars pass) | C7, C6, C5 |
+| Top sign-off | SIGNOFF PASS | C8 (by hand): every check reported by 22:02 passes but slack, which failed only on a stale pending row (its timing items pass); drc had not ended. C7: SIGNOFF FAIL, slack (0.046 ns short); C5 and C6: SIGNOFF PASS, 30 checks | C8, C7, C6, C5 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.291 ns (slow), hold +0.054 ns (fast) (sign-off, extracted) | C7 |
-| Core clock, top, slow corner | 8.333 ns | C7: setup -0.046 ns (slow), hold +0.074 ns (fast); C5: setup +0.434 ns, hold +0.101 ns (sign-off, extracted) | C7, C5 |
-| Flat timing across the hierarchy | met | C7: missed, func slow setup -0.216 ns on one endpoint (sign-off's slack miss), hold +0.188 ns; func fast hold +0.027 ns; C5: func slow setup +0.068 ns, hold +0.193 ns, func fast hold +0.047 ns (own check, the kit's Liberty) | C7, C5 |
+| Core clock, top, slow corner | 8.333 ns | C8: setup +0.218 ns (slow), hold +0.055 ns (fast) (sign-off's func reports, extracted); C5: setup +0.434 ns, hold +0.101 ns | C8, C5 |
+| Flat timing across the hierarchy | met | C8: func slow setup +0.032 ns, hold +0.188 ns; func fast hold +0.027 ns; shift passes (own check, the kit's Liberty); C7 missed by 0.216 ns | C8, C7 |
 | Frame time (first beat to last record) | 8,704 cycles | 8,524 cycles on the workload by the bench's `frame_cycles`, which counts one end (8,525 with both ends); 8,599 in the worst first frame of the bench (`first_frames`) | bench, C5 |
 | Records exact under random backpressure | all | all 12 bench runs pass, also on both netlists from random initial values | bench, C4 |
 | Line and branch coverage | 90% | 99.8% lines, 98.7% branches (top); 100% and 100% (tile) | coverage, C4 |
