@@ -79,8 +79,14 @@ the same run in ``build/signoff/moment_tile``, found every check that it
 had reported by 21:46 passing but slack, which failed only on its pending
 item: signoff/pending still held the row of C7's miss, and nothing failed
 under it, so the row was removed. Sign-off's func reports read setup
-+0.218 ns at the slow corner and hold +0.055 ns at the fast corner. Its
-DRC had not ended at 22:02, and no verdict line was written by then. On sign-off's netlists and
++0.218 ns at the slow corner and hold +0.055 ns at the fast corner. The run
+ended at 22:09::
+
+    PASS  drc          3 of 3 items passed, 4417 s
+    SIGNOFF FAIL grain_analyzer (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+With the row gone, a run of sign-off at the same layout should pass; it
+was not run. On sign-off's netlists and
 parasitics::
 
     PASS flat timing func slow: setup WNS 0.032 ns TNS 0.000 ns, 0 failing endpoints; hold WNS 0.188 ns

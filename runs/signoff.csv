@@ -4,19 +4,19 @@ grain_analyzer,bench_load_end_ns,141761
 grain_analyzer,bench_load_start_ns,82030.1
 grain_analyzer,bench_stall_end_ns,558041
 grain_analyzer,bench_stall_start_ns,533042
-grain_analyzer,cell_area_um2,837525
+grain_analyzer,cell_area_um2,837846
 grain_analyzer,core_area_um2,5.25757e+06
 grain_analyzer,die_area_um2,5.35898e+06
 grain_analyzer,excepted_endpoints,824
 grain_analyzer,exceptions,8
-grain_analyzer,hold_slack_ns,0.073903
+grain_analyzer,hold_slack_ns,0.055089
 grain_analyzer,max_delays_ns,28
 grain_analyzer,period_ns,8.333
-grain_analyzer,power_mw,86.9047
-grain_analyzer,setup_slack_ns,-0.045504
+grain_analyzer,power_mw,86.9092
+grain_analyzer,setup_slack_ns,0.217634
 grain_analyzer,synth_cells,38243
 grain_analyzer,timed_endpoints,28099
-grain_analyzer,wire_length_um,3.90062e+06
+grain_analyzer,wire_length_um,3.90186e+06
 moment_tile,bench_frame_cycles,8524
 moment_tile,bench_load_end_ns,141761
 moment_tile,bench_load_start_ns,82030.1

@@ -36,9 +36,9 @@ it and the steps after it from the saved result before it). Its tile is
 C7's cell for cell and signs off. On its top the strict deck passes with
 the tiles in the GDS, the change's own timing check is met in both modes
 at both corners, and flat timing passes (func slow setup +0.032 ns,
-func fast hold +0.027 ns). Its sign-off of the top was run by hand; its
-slack check failed only on a stale pending row, every timing item
-passing (`runs/clean_run.rst`). The scan flush, the four-state reset, the
+func fast hold +0.027 ns). Its sign-off of the top, run by hand, passed 29
+checks, DRC and LVS among them, and gave SIGNOFF FAIL only because its
+slack check failed on a stale pending row, every timing item passing (`runs/clean_run.rst`). The scan flush, the four-state reset, the
 power ratio, the hand-off views, the pin table and a `--release` run
 were not run on C8. The tile's repair after detailed routing changed to
 the top's limit of 190 after C8 (commit bbcc0a8) and is not yet laid out.
@@ -51,7 +51,7 @@ another source.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass | C7 |
-| Top sign-off | SIGNOFF PASS | C8 (by hand): every check reported by 22:02 passes but slack, which failed only on a stale pending row (its timing items pass); drc had not ended. C7: SIGNOFF FAIL, slack (0.046 ns short); C5 and C6: SIGNOFF PASS, 30 checks | C8, C7, C6, C5 |
+| Top sign-off | SIGNOFF PASS | C8 (by hand): SIGNOFF FAIL, 29 passed, DRC and LVS among them; slack failed only on a stale pending row, its timing items passing. C7: SIGNOFF FAIL, slack (0.046 ns short); C5 and C6: SIGNOFF PASS, 30 checks | C8, C7, C6, C5 |
 | Core clock, tile, slow corner | 8.333 ns | setup +0.291 ns (slow), hold +0.054 ns (fast) (sign-off, extracted) | C7 |
 | Core clock, top, slow corner | 8.333 ns | C8: setup +0.218 ns (slow), hold +0.055 ns (fast) (sign-off's func reports, extracted); C5: setup +0.434 ns, hold +0.101 ns | C8, C5 |
 | Flat timing across the hierarchy | met | C8: func slow setup +0.032 ns, hold +0.188 ns; func fast hold +0.027 ns; shift passes (own check, the kit's Liberty); C7 missed by 0.216 ns | C8, C7 |
